@@ -1,0 +1,516 @@
+Seychelles-SDE specification
+============================
+
+Seychelles-SDE searches replayed oscilloscope records for serial-protocol
+events. The memory controller replays a record as 512-bit beats on
+``clk_rd``. Each beat carries sixteen 8-bit samples for each of four channels
+and a segment tag. A decode lane for each channel slices the samples,
+recovers the bit clock, aligns and decodes 8b/10b or 64b/66b, and compares the
+first eight symbols of every frame with four masked patterns. Each match
+becomes a mark on a valid/ready output. Software configures the lanes and
+reads the decoded symbol history over AXI4-Lite.
+
+The block is one flat level, ``seychelles_sde``, in ASAP7. It holds about
+50,000 placed standard cells and 17 SRAM macros at ``LANES`` = 4. The ports
+and registers are specified in the interface manual. This document gives the
+structure, the algorithms that the reference model and the RTL both
+implement, the floorplan and clocking, and the main sizes and margins.
+
+Parameters
+----------
+
+========== ======= =====================================================
+name       value   meaning
+========== ======= =====================================================
+LANES      4       decode lanes, 2 to 4; lane k decodes channel k
+SEGMENTS   64      segment tags (6 bits)
+DEPTH      128     readout buffer entries for each lane
+QUEUE      64      mark queue entries
+HISTORY    128     symbol history entries for each lane
+========== ======= =====================================================
+
+Clocks and modes
+----------------
+
+========= ============ =========== ==================================== =================================================
+clock     func period  shift       source                               contents
+========= ============ =========== ==================================== =================================================
+clk_core  1000 ps      10 ns       acquisition PLL                      issue, lanes, carry state, symbol write, mark queue, readout read side
+clk_cfg   2000 ps      10 ns       acquisition PLL divided by two       AXI4-Lite slave, registers, symbol read
+clk_rd    833.33 ps    10 ns       memory controller PLL, asynchronous  replay input registers, readout write side, credits
+========= ============ =========== ==================================== =================================================
+
+``clk_cfg`` rises with every other ``clk_core`` edge. Paths between the two
+are timed as synchronous in both directions, and the clock tree builds
+``clk_cfg`` to the mean insertion delay of ``clk_core`` within 20 ps. An event
+that crosses between them is sent as a toggle, never as a one-cycle pulse,
+because ``clk_cfg`` samples only every other ``clk_core`` edge. Levels that
+only change while the receiver ignores them (lane configuration) cross
+directly.
+
+``clk_rd`` is asynchronous to both. It crosses only at the readout buffer:
+the write and read pointers in Gray code through two-flop synchronizers, the
+four flush levels through two-flop synchronizers, and the tag column and
+readout macros as FIFO storage qualified by the synchronized write pointer.
+
+Shift mode runs every clock at 100 MHz with ``scan_en`` at 1. No chain mixes
+clock domains, so no shift path crosses clocks.
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the macros, whose Liberty views are typical only.
+Timing figures that depend on the macros are estimates for that reason.
+
+Data flow
+---------
+
+============== ========= =====================================================================
+unit           clock     work
+============== ========= =====================================================================
+replay ingress clk_rd    input registers, write pointer, tag column write, credits, flush (write side)
+issue          clk_core  read pointer, tag look-ahead, swap decision, carry-state port schedule, mark-space reservation, flush (read side)
+lane           clk_core  stages C1 to M7, swap register, write-back register, symbol writer, segment valid bits
+mark queue     clk_core  per-lane frame FIFOs, round-robin arbiter, queue macro, output stage
+register file  clk_cfg   AXI4-Lite slave, lane configuration and status, history reads
+============== ========= =====================================================================
+
+A beat is written at the write pointer into the lane's two readout macros
+(samples 0 to 7 in the low macro, 8 to 15 in the high one, for each lane)
+and its tag and first flag into the tag column. The issue unit reads the
+head of the tag column, decides whether the beat starts a swap, and issues it
+to every lane at once. All lanes see the same beats in the same cycles.
+
+Lane pipeline
+-------------
+
+The lane pipeline accepts one beat every ``clk_core`` cycle and never stalls.
+Cycle ``i`` is the cycle in which the lane's readout and carry-state
+addresses are presented (stage I0). The macros return data in cycle ``i+1``.
+
+===== ======= ================================================================== ==========================
+stage cycle   work                                                               state kept between beats
+===== ======= ================================================================== ==========================
+I0    i       readout read address; carry-state read address at a swap          none
+C1    i+1     32 flags, each sample against the high and the low threshold       none
+H2    i+2     16 levels with hysteresis, edge vector                             last level
+R3    i+3     first-edge priority encode, sampling points, next phase            phase, beat count
+G4    i+4     selects up to seven bits at the sampling points                    none
+A5    i+5     comma or sync-header search, lock, slip, symbol assembly           lock, counters, assembly
+D6    i+6     two 8b/10b symbols or one descrambled 66-bit block                 running disparity or scrambler
+M7    i+7     frame start, incremental match against four patterns              frame progress, match flags
+===== ======= ================================================================== ==========================
+
+Control from the issue unit is registered once inside each lane, so no
+single-cycle path crosses the die. What a later stage needs of a beat
+(levels, sampling points, bit times, beat count) travels beside the beat in
+pipeline registers. A stage never reads another stage's state registers,
+because they may already hold another segment.
+
+G4 keeps no state. The plan placed the bit buffer in G4; it sits in A5 with
+the search, because the search decides where each symbol starts, and a slip
+decided in A5 must not feed back into an earlier stage.
+
+Times
+~~~~~
+
+The time of a sample is its index counted from sample 0 of the segment's
+first beat, the beat that carried ``replay_first``. The beat count of a
+segment counts its decoded beats from 0, so sample ``s`` of beat ``b`` has
+time ``16*b + s``. Times are 48 bits wide. A beat that a lane skips does not
+advance the beat count.
+
+Inside the pipeline a pending time is kept as an age, the number of samples
+between that time and the start of the next beat. An age grows by 16 with
+every beat of its segment that the stage processes, so the carry state
+stores ages and never a full 48-bit time. The mark time is computed in M7 as
+``16*(b+1) - age``, where ``b`` is the beat count of the beat in M7.
+
+C1 compare
+~~~~~~~~~~
+
+For sample ``s`` (0 to 15) of the lane's channel, with thresholds ``high``
+and ``low`` from the lane's THRESHOLD register:
+``above[s] = sample > high`` and ``below[s] = sample < low``. Both flags may be
+set if ``low > high``; ``above`` then wins in H2.
+
+H2 hysteresis
+~~~~~~~~~~~~~
+
+``level[-1]`` is the stored last level. For ``s`` = 0 to 15:
+``level[s] = 1`` if ``above[s]``, else ``0`` if ``below[s]``, else
+``level[s-1]``. An edge is ``edge[s] = level[s] != level[s-1]``. The stored
+last level becomes ``level[15]``. The reset state is level 0.
+
+R3 recovery
+~~~~~~~~~~~
+
+Positions inside a beat are in units of 1/16 sample, so the beat spans 0 to
+255 and sample ``s`` covers ``16*s`` to ``16*s+15``. The lane's bit period
+``P`` comes from the PERIOD register (samples per bit times 16) and is
+clamped to 40..1024, which is 2.5 to 64 samples per bit. The phase ``phi``
+(0 to 1023) is the position of the next sampling point relative to the start
+of the beat.
+
+Let ``e`` be the index of the first edge in the beat. Sampling points are:
+
+* the old points ``phi + k*P`` for k = 0, 1, ... that lie below ``16*e``
+  (below 256 when the beat has no edge);
+* when the beat has an edge, the new points ``base + k*P`` for k = 0, 1, ...
+  that lie below 256, with ``base = 16*e + floor(P/2)``.
+
+The next phase is ``t - 256`` for the first point ``t`` of the last series
+(new points if there is an edge, else old points) that is 256 or more. At most
+seven points fall in one beat, since ``P`` is at least 40 and the gap at an
+edge is more than ``P/2``. A point at position ``t`` samples
+``level[floor(t/16)]`` and has sample offset ``floor(t/16)``. The reset state
+is phase 0 and beat count 0. R3 also increments the beat count; the beat's
+count travels with it to M7.
+
+G4 gather
+~~~~~~~~~
+
+G4 takes the points of the beat from R3's pipeline registers (``phi``,
+``e``, edge present, ``P``) and forms up to seven bits in time order, each
+with its 4-bit sample offset, and their number (0 to 7).
+
+A5 align
+~~~~~~~~
+
+A5 processes the new bits one after another in time order, within one
+cycle. The time of each new bit is known from its offset, so every stored
+time is taken from a new bit.
+
+8b/10b. The bits are transmitted ``a`` first, so a symbol ``abcdei fghj`` is
+the ten bits in time order. A comma is the ten bits ``0011111010`` or
+``1100000101`` (K28.5) in time order. The window is the last nine stored bits
+followed by the new bits. After each new bit A5 tests whether the last ten
+bits form a comma. On a comma the lane is locked, the next bit starts a
+symbol, and the first pair after it tells D6 to start from positive running
+disparity after ``0011111010`` and from negative after ``1100000101``. The comma itself is not
+passed on. A comma found while locked at another alignment realigns the lane
+in the same way; one at the current alignment is a normal symbol. While
+locked, bits are assembled into pairs of symbols. The time of each symbol is
+the time of its first bit. When the twentieth bit of a pair arrives, the pair
+is passed to D6 with both times. At most one pair completes in a beat. The
+8b/10b lane never loses lock except through a reset, a disable, a flush or a
+new segment.
+
+64b/66b. The bits of a block are the two sync-header bits followed by the 64
+payload bits, payload bit 0 first. A5 counts the bits of the current
+candidate block (0 to 65) and keeps the bit before the current one. When the
+second bit of a candidate arrives, the header formed by the first two bits is
+valid if they differ.
+
+* Unlocked: a valid header increments the good count and the candidate is
+  assembled; the eighth good header in a row sets lock, and that block is the
+  first passed on. An invalid header clears the good count and slips by one
+  bit: the second bit becomes the first bit of the next candidate, with its
+  own time.
+* Locked: an invalid header increments the bad count, a valid one clears it.
+  The fourth bad header in a row clears lock and the good count; that block
+  is not passed on, and the search goes on without a slip from the next
+  block.
+
+When the 66th bit of a block arrives while locked, the block, its header
+validity and the time of its first bit are passed to D6. At most one block
+completes in a beat.
+
+D6 decode
+~~~~~~~~~
+
+8b/10b. Each symbol of the pair is decoded by the 5b/6b and 3b/4b tables of
+IEEE 802.3 clause 36, taking ``abcdei`` as the 6b sub-block and ``fghj`` as
+the 4b sub-block. A symbol is the 9-bit value ``{K, HGFEDCBA}``. A symbol has
+a code error if either sub-block is not in the column of the current running
+disparity, or if the symbol is not a valid data or control code. The running
+disparity then follows the sub-blocks as transmitted (a sub-block with
+unequal numbers of ones and zeros flips it). A symbol with a code error
+decodes as 0x000 with its error flag set.
+
+64b/66b. The payload is descrambled by the self-synchronizing scrambler
+``1 + x^39 + x^58``: ``out[n] = in[n] xor in[n-39] xor in[n-58]`` over the
+stream of scrambled payload bits, headers excluded. The stored state is the
+last 58 scrambled bits. A block's symbols are its eight payload octets,
+octet ``j`` being bits ``8j`` to ``8j+7``, each with ``K`` equal to 1 for a
+control block (header ``10`` in time order, that is bit ``c`` = 0 is 1) and 0
+for a data block (header ``01``).
+
+The scrambler state advances over every payload bit while locked, including
+blocks with an invalid header. Blocks assembled while unlocked do not pass
+through D6.
+
+M7 match
+~~~~~~~~
+
+A frame starts with a start symbol: ``K27.7`` (``{1, 0xFB}``) in 8b/10b, or a
+control block whose first octet is 0x78 in 64b/66b. The frame's time is the
+time of the start symbol's first bit (for 64b/66b, the first header bit of
+the start block). The next eight symbols after the start symbol are compared
+with the four patterns, one symbol at a time, as they arrive: pattern ``p``
+matches if, for every one of the eight symbols ``j``,
+``(symbol[j] xor value[p][j]) and mask[p][j]`` is zero. M7 keeps one match
+flag for each pattern and the number of symbols compared so far. A start
+symbol seen before the eighth symbol restarts the frame. A symbol with a code
+error is compared like any other. When the eighth symbol is compared, the
+frame is complete: the lane counts it, and if at least one enabled pattern
+matches, passes one frame result (time, segment, match flags of the enabled
+patterns) to its frame FIFO in the mark queue. Each set flag gives one mark.
+
+In 64b/66b the eight symbols are the octets of the block after the start
+block. In 8b/10b the symbols after the start symbol may arrive in the same
+pair as the start symbol.
+
+Symbol writer
+~~~~~~~~~~~~~
+
+Every pair of 8b/10b symbols makes one history entry, and every 64b/66b block
+makes two, the header entry and then the payload entry. Entries enter a
+four-entry holding FIFO, which writes one entry per cycle to the lane's
+symbol macro at the history write pointer (0 to 127, wrapping). Within a run
+of one segment blocks complete at least nine cycles apart, but at a swap two
+blocks can complete in consecutive cycles, one from each segment, which asks
+for four writes in two cycles. The FIFO absorbs that. A symbol write never
+stalls the lane.
+
+======= ===================================================================
+kind    bits
+======= ===================================================================
+8b/10b  [63:62] 00, [61:56] segment, [19] error of symbol 1, [18] error of symbol 0, [17:9] symbol 1, [8:0] symbol 0; others 0
+header  [63:62] 01, [61:56] segment, [2] header invalid, [1:0] header bits (bit 0 first in time); others 0
+payload [63:0] descrambled payload, bit 0 first in time
+======= ===================================================================
+
+When the lane's freeze bit is set, the writer stops at the next entry that
+starts a group (an 8b/10b entry or a header entry). Later entries are dropped,
+the write pointer holds, and the status shows frozen. History reads return
+consistent entries only while the lane is frozen. Clearing freeze resumes
+writing at the held pointer.
+
+Segment swap
+------------
+
+The issue unit sees the next beat's tag and first flag at the head of the
+tag column. A beat starts a swap if its tag differs from the current segment
+or it carries ``replay_first`` (so a segment replayed twice restarts). In the
+beat's issue cycle ``i`` the carry-state read of the new segment is presented
+with the readout read. The read data arrives in cycle ``i+1`` and loads the
+swap register at the end of that cycle. A ``replay_first`` beat loads the
+reset state instead and sets the segment's valid bit.
+
+Each stateful stage takes its state through a two-input multiplexer: its own
+registers, or, for the first beat of a new segment, its slice of the swap
+register, delayed by one register for each stage after H2. H2 takes the new
+slice in cycle ``i+2``, R3 in ``i+3``, A5 in ``i+5``, D6 in ``i+6`` and M7 in
+``i+7``. The old segment's final state stays in each stage's registers for the
+cycle after its last beat, and the write-back register copies each slice from
+the stage's outputs in that cycle: H2's at the end of ``i+2``, M7's at the end
+of ``i+7``. The write-back is written to the old segment's carry-state entry
+in cycle ``i+8``. No path into the write-back register starts inside a loop
+cone.
+
+The carry-state macro has one port. The issue unit holds a swap until the
+previous write-back has been written, so swap reads are at least nine cycles
+apart and a read never meets a write or returns stale state. Runs of nine
+beats or more never stall.
+
+A lane decodes a segment only from its ``replay_first`` beat. Each lane keeps
+a valid bit for each segment. A ``replay_first`` beat sets it. The beats of a
+segment whose bit is clear are skipped and counted, and that segment gets no
+write-back. The valid bits are cleared by a ``clk_core`` reset, by a lane
+disable, by the lane's SEGMENT_CLEAR command, and by every flush of the
+readout buffer, whichever side requested it.
+
+Carry-state fields
+~~~~~~~~~~~~~~~~~~
+
+A lane's carry state is one 256-bit entry for each segment. The fields of
+H2, R3 and M7 are common to both protocols; A5 and D6 overlay their fields by
+protocol. Unused bits are written as 0.
+
+=========== ====== ============ ============================================================
+bits        width  stage        field
+=========== ====== ============ ============================================================
+0           1      H2           last level
+10:1        10     R3           phase
+54:11       44     R3           beat count
+149:55      95     A5           alignment, by protocol (below)
+207:150     58     D6           running disparity in bit 150 (8b/10b), or scrambler state (64b/66b)
+230:208     23     M7           frame active [208], symbols compared [212:209], match flags [216:213], frame age [230:217]
+255:231     25                  unused
+=========== ====== ============ ============================================================
+
+A5 fields, as offsets from bit 55:
+
+====== ================================== ==========================================
+offset 8b/10b                             64b/66b
+====== ================================== ==========================================
+0      lock                               lock
+9:1    last nine bits, newest in bit 1    7:1 bits of the candidate so far (0 to 65), 8 previous bit
+14:10  bits of the pair so far (0 to 19)  11:9 good count, 13:12 bad count
+33:15  pair assembly (19 bits)            78:14 block assembly (65 bits)
+61:34  ages of symbols 0 and 1 (2 x 14)   92:79 age of the block's first bit
+63:62  start disparity pending and value
+====== ================================== ==========================================
+
+An age is at most the span of a 64b/66b start block and the next block at 64
+samples per bit plus one beat, 132 x 64 + 16 = 8,464 samples, which needs 14
+bits. The 44-bit beat count with four bits of sample offset gives the 48-bit
+mark time. The fields add up to 231 bits in 64b/66b and fewer in 8b/10b,
+within the macro's 256.
+
+Mark-space reservation and backpressure
+---------------------------------------
+
+Lanes never stall once a beat is issued, and marks are never dropped. A
+lane passes each completed frame with a match to its frame FIFO as one frame
+result (time, segment, lane and one flag for each pattern), so the queue
+holds frame results and the output stage turns each into one mark for each
+set flag, in pattern order. Each queue entry thus holds up to four marks. A
+frame result (48 + 6 + 2 + 4 = 60 bits) fits the 64-bit queue macro.
+
+The issue unit issues a beat only if the free space is at least
+``LANES * k`` entries. ``k`` is 2 if the candidate beat starts a swap or a swap
+was issued in the last eight cycles, and 1 otherwise. The free space is
+``QUEUE`` less the frame results in the frame FIFOs, the arbiter, the queue
+macro and the output stage. At 2.5 samples per bit or more a frame takes at
+least nine symbols, so one lane completes at most one frame of a run in any
+ten beats, and the eight beats in flight hold at most ``k`` completions in
+each lane. Each frame FIFO has two entries, which the round-robin arbiter
+drains within ``LANES`` cycles. A held beat stays in the buffer and holds
+back its credit, so the controller stops.
+
+The issue unit issues at most one beat a cycle, so a lane decodes 16 samples
+a cycle while the buffer holds beats, the queue has room and no swap is
+held.
+
+Credits
+-------
+
+While ``replay_active`` is low the controller holds no credits and sends
+nothing, and a beat presented in such a cycle is discarded. The write side
+keeps a credit pointer that counts credits sent. It sends one
+``replay_credit`` pulse a cycle while the credit pointer differs from the
+synchronized read pointer plus ``DEPTH``, so after a flush it sends 128
+credits. The controller sends a beat only against a credit it holds.
+
+Resets
+------
+
+Each reset is active low and synchronous to its own clock. It is registered
+at the pin and then fanned out through one register for each unit, so a
+unit's reset follows the pin by two cycles.
+
+============ ================================================================================================
+reset        effect
+============ ================================================================================================
+rst_core_n   issue unit, lanes (pipelines, valid bits, write-back, symbol writers, counters), mark queue; read side of the flush
+rst_rd_n     replay ingress (input registers, write pointer, credits); write side of the flush
+rst_cfg_n    register file and AXI4-Lite slave: registers to their defaults, which disable every lane
+============ ================================================================================================
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+A reset on either side of the readout buffer starts a flush. The handshake
+uses four levels, a request and an acknowledge in each direction, each
+through a two-flop synchronizer. The plan's two levels deadlock when both
+resets overlap and end at different times: each side then takes the other's
+level as its acknowledge and waits for it to fall. Each side has a requester
+and an acknowledger:
+
+* While its unit reset is asserted the side is closed, its pointer is 0, its
+  request is raised and its acknowledge is low.
+* Requester: once out of reset and acknowledged, it clears its pointer,
+  waits eight cycles of its own clock (longer than the synchronizer's
+  latency of three peer cycles) and drops its request. Its exchange ends when
+  the acknowledge falls.
+* Acknowledger: on a request it stops, clears its pointer, ignores the
+  synchronized peer pointer and raises its acknowledge, also while its own
+  request is pending. It drops the acknowledge when the request falls.
+* A side reopens only when both exchanges have ended and the peer's request
+  is low. Reopening never depends on a pointer value.
+
+``replay_active`` is low from the start of a flush until the write side
+reopens. The beats in the buffer are discarded. While the read side is
+closed, every lane discards its beats in flight and clears its segment valid
+bits, so a flush started by ``rst_rd_n`` alone also restarts every segment at
+its next ``replay_first`` beat.
+
+Lane disable
+~~~~~~~~~~~~
+
+A lane that is disabled, by register or by ``rst_cfg_n``, stops at once,
+discards its beats in flight and its pending write-back, clears its segment
+valid bits and takes no part in the hold rule, so the other lanes run on.
+The issue unit stops reading only when every lane is disabled, and credits
+then stop. A lane's clock gate stays open while its unit reset is asserted
+and for sixteen cycles after a disable, so that the synchronous clear
+reaches every flop of the lane. The gate closes only when the clear is done.
+
+Cross-domain events
+~~~~~~~~~~~~~~~~~~~
+
+The SEGMENT_CLEAR command crosses from ``clk_cfg`` to ``clk_core`` as a
+toggle. The receiver also takes the sender's unit reset over a timed path
+and, while it is asserted, copies the toggle without firing, so neither
+reset alone makes a false event.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must be held long enough for the pin register, the unit register and
+one clock with every flop in reset, and for a ``clk_cfg`` receiver to sample
+a ``clk_core`` unit reset at least once. The flush needs no length of its
+own, because the request stays raised after the reset until the exchange
+ends.
+
+========== ===================== =========================================================
+reset      minimum               derivation
+========== ===================== =========================================================
+rst_core_n 4 clk_core cycles     pin register 1, unit register 1, clear 1, clk_cfg sample 1
+rst_cfg_n  3 clk_cfg cycles      pin register 1, unit register 1, clear 1
+rst_rd_n   3 clk_rd cycles       pin register 1, unit register 1, clear 1
+========== ===================== =========================================================
+
+Clock gating, scan and test
+---------------------------
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``. Each lane has one on its pipeline, open while the lane
+is enabled, in reset or clearing. Synthesis infers gates on wide register
+banks. Scan replaces every flip-flop after the floorplan and stitches 32
+chains by location after global placement, balanced within each clock domain
+and never ending on a synchronizer's first stage. The scan ports stand in
+the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The core outline comes from the first synthesis after scan mapping, at 54%
+utilization of cells and macros over the core less the keep-out, in a 1.6:1
+rectangle with the long edges south and north. The monitor keep-out is
+24 x 24 um, centred at a third of the die width from the west edge and at
+mid-height, and is closed to cells, macros and M1 to M4. Signals route on M1
+to M7, and M8 and M9 carry power only.
+
+============================ ==================================================================================
+region                       contents
+============================ ==================================================================================
+south band                   readout macros in four mirrored pairs under each lane's quarter of the south edge, with the input registers and C1 in the channel between each pair; ingress control at the centre
+west column                  carry-state macros of lane 1 (lower) and lane 0 (upper), pins facing east
+east column                  carry-state macros of lane 2 (lower) and lane 3 (upper), pins facing west
+west and east centre         lanes 0 and 1, and lanes 2 and 3, with H2 and R3 at their carry-state macro's pin edge
+north band                   symbol macros in two mirrored pairs, mark queue macro east of centre, register file west of centre
+============================ ==================================================================================
+
+Macros stand in R0 or MY, since their pins lie on one vertical edge on M4.
+The outline, the macro positions and the halos are derived in the floorplan
+scripts from the synthesized area and recorded in the runs.
+
+Power
+-----
+
+M1 and M2 carry the cell rails. M5 and M6 straps cross the macros and reach
+their M4 supply pins, and M8 and M9 straps carry power to the block pins on
+M9. For static IR the macros draw 3 mW for each 128x64, 2 mW for the 64x64
+and 5 mW for each 64x256. The drop is judged at sources on a 40 um staggered
+bump pitch, which the integration notes state as an assumption.
