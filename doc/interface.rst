@@ -11,8 +11,10 @@ Ports
 
 Every functional port is registered at the boundary: inputs go first into a
 register clocked by the port's clock, and outputs come from registers. The
-one exception is ``mark_ready``, which also selects the hold path of the
-mark output register, so that a mark can leave every cycle.
+exceptions are the ready inputs of the three outputs that carry valid data
+(``mark_ready``, ``axi_bready`` and ``axi_rready``). Each also selects the
+hold path of its output register directly, so that a transfer ends at the
+edge where it happens and a mark can leave every cycle.
 
 ========================= ===== ====== ========= ===================================================================
 port                      dir   width  clock     meaning
@@ -30,7 +32,7 @@ replay_first              in    1      clk_rd    the beat is the first of its se
 replay_credit             out   1      clk_rd    one pulse for each readout entry freed
 replay_active             out   1      clk_rd    the write side is open; credits are valid
 mark_valid                out   1      clk_core  a mark is presented
-mark_time                 out   48     clk_core  sample index of the frame's first bit in its segment
+mark_time                 out   48     clk_core  sample at which the frame's start symbol begins, in its segment
 mark_segment              out   6      clk_core  segment tag of the frame
 mark_lane                 out   2      clk_core  lane that decoded the frame
 mark_pattern              out   2      clk_core  pattern that matched
@@ -83,8 +85,10 @@ that complete in the same cycle enter in round-robin lane order. Marks are
 never dropped. When ``mark_ready`` is held low, the queue fills and the issue
 unit stops issuing beats, which holds back credits.
 
-``mark_time`` is the sample index of the first bit of the frame's start
-symbol, counted from sample 0 of the segment's ``replay_first`` beat.
+``mark_time`` is the sample at which the first bit of the frame's start
+symbol begins, as the recovered clock places it (half a bit period before the
+bit's sampling point), counted from sample 0 of the segment's
+``replay_first`` beat.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -93,9 +97,13 @@ The slave handles one write and one read at a time, on independent
 channels. It raises ``axi_awready`` for one cycle while it holds no write
 address, and ``axi_wready`` for one cycle while it holds no write data, so
 address and data may come in either order or together. Once it holds both it
-performs the write and raises ``axi_bvalid`` until ``axi_bready``. A read
-raises ``axi_arready`` for one cycle and answers with ``axi_rvalid`` two or
-more cycles after the address is taken, held until ``axi_rready``. A ready
+performs the write at the next edge and raises ``axi_bvalid`` two cycles
+later, held until ``axi_bready``; a SEGMENT_CLEAR has then taken effect. A
+read raises ``axi_arready`` for one cycle and answers with ``axi_rvalid`` two
+cycles after the address is taken for a register, and later for a history
+word, held until ``axi_rready``. A new address is taken only after the
+previous response on its channel has been transferred. Counters and status
+are sampled in the first cycle of the read. A ready
 output is never high in two consecutive cycles, because the inputs are
 registered before the slave decides. Both responses are OKAY. A read and a
 write that are taken in the same cycle are independent: a read of a register
@@ -142,11 +150,12 @@ offset name           access reset       fields
 Bits not listed read 0 and ignore writes. Writes take the byte strobes.
 
 The counters (FRAMES to SKIPPED) and VALID_LOW and VALID_HIGH count in
-``clk_core`` and are cleared by ``rst_core_n`` only. STATUS[1] is the lock of
+``clk_core`` and are cleared by ``rst_core_n`` only. A disabled lane counts no
+skipped beats, writes no history and keeps its counters. STATUS[1] is the lock of
 the segment whose beats last left A5.
 
-Enable and configuration. The lane copies the protocol and the period from
-CONTROL and PERIOD when enable rises, and keeps them while enabled. A write to
+Enable and configuration. The lane copies the protocol from the CONTROL write
+that sets enable and the period from PERIOD as it stands then, and keeps them while enabled. A write to
 them while the lane is enabled is stored and takes effect at the next enable.
 THRESHOLD, the pattern enables and PATTERN act on the next beat that enters
 C1 or the next symbol that M7 compares after the write. A frame in progress

@@ -161,8 +161,11 @@ The next phase is ``t - 256`` for the first point ``t`` of the last series
 (new points if there is an edge, else old points) that is 256 or more. At most
 seven points fall in one beat, since ``P`` is at least 40 and the gap at an
 edge is more than ``P/2``. A point at position ``t`` samples
-``level[floor(t/16)]`` and has sample offset ``floor(t/16)``. The reset state
-is phase 0 and beat count 0. R3 also increments the beat count; the beat's
+``level[floor(t/16)]``. The bit it takes begins half a period earlier, so
+the bit's time is the sample ``floor((t - floor(P/2))/16)`` of the beat, an
+offset from -32 to 15 that is negative for a bit that began in an earlier
+beat. For a point placed at an edge this is exactly the edge's sample. The
+reset state is phase 0 and beat count 0. R3 also increments the beat count; the beat's
 count travels with it to M7.
 
 G4 gather
@@ -201,13 +204,14 @@ second bit of a candidate arrives, the header formed by the first two bits is
 valid if they differ.
 
 * Unlocked: a valid header increments the good count and the candidate is
-  assembled; the eighth good header in a row sets lock, and that block is the
-  first passed on. An invalid header clears the good count and slips by one
+  assembled; the eighth good header in a row sets lock and clears the good
+  count, and that block is the first passed on. An invalid header clears the good count and slips by one
   bit: the second bit becomes the first bit of the next candidate, with its
   own time.
 * Locked: an invalid header increments the bad count, a valid one clears it.
-  The fourth bad header in a row clears lock and the good count; that block
-  is not passed on, and the search goes on without a slip from the next
+  The fourth bad header in a row clears lock, the good count and the bad
+  count; that block is not passed on, but its invalid header is counted as a
+  code error like the three before it, and the search goes on without a slip from the next
   block.
 
 When the 66th bit of a block arrives while locked, the block, its header
@@ -222,8 +226,10 @@ IEEE 802.3 clause 36, taking ``abcdei`` as the 6b sub-block and ``fghj`` as
 the 4b sub-block. A symbol is the 9-bit value ``{K, HGFEDCBA}``. A symbol has
 a code error if either sub-block is not in the column of the current running
 disparity, or if the symbol is not a valid data or control code. The running
-disparity then follows the sub-blocks as transmitted (a sub-block with
-unequal numbers of ones and zeros flips it). A symbol with a code error
+disparity then follows each received sub-block as IEEE 802.3 clause 36 defines
+it: positive after a sub-block with more ones than zeros and after ``000111``
+or ``0011``, negative after one with more zeros and after ``111000`` or
+``1100``, and unchanged otherwise. A symbol with a code error
 decodes as 0x000 with its error flag set.
 
 64b/66b. The payload is descrambled by the self-synchronizing scrambler
@@ -231,8 +237,9 @@ decodes as 0x000 with its error flag set.
 stream of scrambled payload bits, headers excluded. The stored state is the
 last 58 scrambled bits. A block's symbols are its eight payload octets,
 octet ``j`` being bits ``8j`` to ``8j+7``, each with ``K`` equal to 1 for a
-control block (header ``10`` in time order, that is bit ``c`` = 0 is 1) and 0
-for a data block (header ``01``).
+block whose first header bit is 1 and 0 otherwise, also when the header is
+invalid. A valid control block has the header ``10`` in time order and a data
+block ``01``.
 
 The scrambler state advances over every payload bit while locked, including
 blocks with an invalid header. Blocks assembled while unlocked do not pass
@@ -245,9 +252,10 @@ A frame starts with a start symbol: ``K27.7`` (``{1, 0xFB}``) in 8b/10b, or a
 control block whose first octet is 0x78 in 64b/66b. The frame's time is the
 time of the start symbol's first bit (for 64b/66b, the first header bit of
 the start block). The next eight symbols after the start symbol are compared
-with the four patterns, one symbol at a time, as they arrive: pattern ``p``
-matches if, for every one of the eight symbols ``j``,
-``(symbol[j] xor value[p][j]) and mask[p][j]`` is zero. M7 keeps one match
+with the four patterns, one symbol at a time, as they arrive. A start symbol
+is never compared; it starts a new frame at its own time whether or not a
+frame is in progress. Loss of lock ends the frame in progress. Pattern ``p``
+matches if, for every one of the eight symbols ``j``, ``(symbol[j] xor value[p][j]) and mask[p][j]`` is zero. M7 keeps one match
 flag for each pattern and the number of symbols compared so far. A start
 symbol seen before the eighth symbol restarts the frame. A symbol with a code
 error is compared like any other. When the eighth symbol is compared, the
@@ -298,9 +306,11 @@ reset state instead and sets the segment's valid bit.
 
 Each stateful stage takes its state through a two-input multiplexer: its own
 registers, or, for the first beat of a new segment, its slice of the swap
-register, delayed by one register for each stage after H2. H2 takes the new
-slice in cycle ``i+2``, R3 in ``i+3``, A5 in ``i+5``, D6 in ``i+6`` and M7 in
-``i+7``. The old segment's final state stays in each stage's registers for the
+register. H2 takes the new slice in cycle ``i+2``, R3 in ``i+3``, A5 in
+``i+5``, D6 in ``i+6`` and M7 in ``i+7``. The plan delayed the slices by one
+register for each stage after H2. That is not needed, because the swap
+register holds its value until the next swap, at least nine cycles later, so
+each stage reads its slice from it directly. The old segment's final state stays in each stage's registers for the
 cycle after its last beat, and the write-back register copies each slice from
 the stage's outputs in that cycle: H2's at the end of ``i+2``, M7's at the end
 of ``i+7``. The write-back is written to the old segment's carry-state entry
@@ -322,7 +332,9 @@ readout buffer, whichever side requested it.
 Carry-state fields
 ~~~~~~~~~~~~~~~~~~
 
-A lane's carry state is one 256-bit entry for each segment. The fields of
+A lane's carry state is one 256-bit entry for each segment. The reset state
+of every field is 0: level low, phase 0, unlocked, the last nine bits 0,
+running disparity negative (bit 150 at 0) and the scrambler state 0. The fields of
 H2, R3 and M7 are common to both protocols; A5 and D6 overlay their fields by
 protocol. Unused bits are written as 0.
 
@@ -352,7 +364,7 @@ offset 8b/10b                             64b/66b
 ====== ================================== ==========================================
 
 An age is at most the span of a 64b/66b start block and the next block at 64
-samples per bit plus one beat, 132 x 64 + 16 = 8,464 samples, which needs 14
+samples per bit plus one beat, 132 x 64 + 48 = 8,496 samples, which needs 14
 bits. The 44-bit beat count with four bits of sample offset gives the 48-bit
 mark time. The fields add up to 231 bits in 64b/66b and fewer in 8b/10b,
 within the macro's 256.
@@ -370,8 +382,9 @@ frame result (48 + 6 + 2 + 4 = 60 bits) fits the 64-bit queue macro.
 The issue unit issues a beat only if the free space is at least
 ``LANES * k`` entries. ``k`` is 2 if the candidate beat starts a swap or a swap
 was issued in the last eight cycles, and 1 otherwise. The free space is
-``QUEUE`` less the frame results in the frame FIFOs, the arbiter, the queue
-macro and the output stage. At 2.5 samples per bit or more a frame takes at
+``QUEUE`` less the frame results in the frame FIFOs, the arbiter register and
+the queue macro, counting the result whose marks the output stage is handing
+out until its last mark has entered the output register. At 2.5 samples per bit or more a frame takes at
 least nine symbols, so one lane completes at most one frame of a run in any
 ten beats, and the eight beats in flight hold at most ``k`` completions in
 each lane. Each frame FIFO has two entries, which the round-robin arbiter
@@ -417,8 +430,11 @@ resets overlap and end at different times: each side then takes the other's
 level as its acknowledge and waits for it to fall. Each side has a requester
 and an acknowledger:
 
-* While its unit reset is asserted the side is closed, its pointer is 0, its
-  request is raised and its acknowledge is low.
+* While its unit reset is asserted the side is closed, its request is raised
+  and its acknowledge is low. Its pointer keeps its value, because the peer
+  may not yet have seen the request, and a pointer that jumped to 0 would let
+  an open peer read entries that were never written or return a credit
+  without a free entry.
 * Requester: once out of reset and acknowledged, it clears its pointer,
   waits eight cycles of its own clock (longer than the synchronizer's
   latency of three peer cycles) and drops its request. Its exchange ends when
@@ -426,6 +442,9 @@ and an acknowledger:
 * Acknowledger: on a request it stops, clears its pointer, ignores the
   synchronized peer pointer and raises its acknowledge, also while its own
   request is pending. It drops the acknowledge when the request falls.
+* The pointers (write, read and credit) are cleared only by this exchange,
+  so they need no reset of their own. At power-up both sides are in reset,
+  each requests, and each clears its pointer before it reopens.
 * A side reopens only when both exchanges have ended and the peer's request
   is low. Reopening never depends on a pointer value.
 
