@@ -151,7 +151,8 @@ Bits not listed read 0 and ignore writes. Writes take the byte strobes.
 
 The counters (FRAMES to SKIPPED) and VALID_LOW and VALID_HIGH count in
 ``clk_core`` and are cleared by ``rst_core_n`` only. A disabled lane counts no
-skipped beats, writes no history and keeps its counters. STATUS[1] is the lock of
+skipped beats, starts no new history entry and keeps its counters; entries
+already in its four-entry holding FIFO are written within four cycles. STATUS[1] is the lock of
 the segment whose beats last left A5.
 
 Enable and configuration. The lane copies the protocol from the CONTROL write

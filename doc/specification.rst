@@ -171,9 +171,14 @@ count travels with it to M7.
 G4 gather
 ~~~~~~~~~
 
-G4 takes the points of the beat from R3's pipeline registers (``phi``,
-``e``, edge present, ``P``) and forms up to seven bits in time order, each
-with its 4-bit sample offset, and their number (0 to 7).
+G4 takes the beat's phase, first edge and levels from R3's pipeline
+registers, and the multiples of ``P`` from registers that the lane computes
+once when it is enabled (the period is fixed while the lane is enabled). It
+forms up to seven bits in time order, each with its signed 6-bit start
+offset, and their number (0 to 7).
+
+When a beat has no edge, the next phase is ``(phi - 256) mod P``, one
+conditional subtraction, because the phase always stays below ``P``.
 
 A5 align
 ~~~~~~~~

@@ -11,9 +11,24 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import sde_model
 import signals
-from sde_model import LANES, PROTOCOL_8B10B, PROTOCOL_64B66B, SAMPLES
+from sde_model import PROTOCOL_8B10B, PROTOCOL_64B66B, SAMPLES
 
-CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+SLOTS = 4
+
+
+def design_lanes():
+    """LANES as the top's parameter default sets it; the cases must be
+    made for the lanes that the design has."""
+    for line in (ROOT / "rtl" / "seychelles_sde.sv").read_text().splitlines():
+        words = line.replace("=", " = ").split()
+        if words[:4] == ["parameter", "int", "LANES", "="]:
+            return int(words[4].rstrip(",;"))
+    raise RuntimeError("no LANES parameter in rtl/seychelles_sde.sv")
+
+
+LANES = design_lanes()
 
 # pattern p as (symbol, value, mask) triples; other symbols are masked out
 PATTERNS = (
@@ -164,7 +179,7 @@ def locked_record(case, beats, seed, limit):
     """A record whose 64b/66b lanes all lock within limit beats. Seeds are
     tried in a fixed order, because a record that starts off a block
     boundary can hunt for several hundred beats."""
-    lanes = [lane for lane, setup in enumerate(case.setups) if setup and setup.protocol == PROTOCOL_64B66B]
+    lanes = [lane for lane, setup in enumerate(case.setups[:LANES]) if setup and setup.protocol == PROTOCOL_64B66B]
     for attempt in range(20):
         words = record(case.setups, beats, seed + 1000 * attempt)
         if all(segment_lock(case, words[:limit], lane) for lane in lanes):
@@ -224,14 +239,16 @@ class Case:
             "config.hex": ["%04x%08x" % (address, data) for address, data in self.writes],
             "beats.hex": ["%02x%0128x" % ((int(first) << 6) | tag, word) for tag, first, word in self.beats],
             "marks.hex": ["%016x" % mark.word() for mark in model.marks],
-            "history.hex": ["%016x" % entry for lane in model.lanes for entry in lane.history_image()],
+            "history.hex": ["%016x" % entry for lane in model.lanes for entry in lane.history_image()]
+            + ["%016x" % 0] * (128 * (SLOTS - LANES)),
         }
+        padding = [0] * (SLOTS - LANES)
         meta = [len(self.writes), len(self.beats), len(model.marks)]
-        meta += [len(lane.history) for lane in model.lanes]
-        meta += [lane.frames for lane in model.lanes]
-        meta += [lane.matches for lane in model.lanes]
-        meta += [lane.code_errors for lane in model.lanes]
-        meta += [lane.skipped for lane in model.lanes]
+        meta += [len(lane.history) for lane in model.lanes] + padding
+        meta += [lane.frames for lane in model.lanes] + padding
+        meta += [lane.matches for lane in model.lanes] + padding
+        meta += [lane.code_errors for lane in model.lanes] + padding
+        meta += [lane.skipped for lane in model.lanes] + padding
         meta += [LANES]
         lines["meta.hex"] = ["%08x" % value for value in meta]
         for name, content in lines.items():
@@ -258,17 +275,27 @@ def segment_model(case, words, lane):
 
 # cases
 
+FAST_8B10B = LaneSetup(PROTOCOL_8B10B, 40, symbol_errors=0.01)
+SLOW_8B10B = LaneSetup(PROTOCOL_8B10B, 68, high=0xB0, low=0x50, enables=0xB, symbol_errors=0.01)
+FAST_64B66B = LaneSetup(PROTOCOL_64B66B, 40, bit_errors=0.0002, header_errors=0.08)
+SLOW_64B66B = LaneSetup(PROTOCOL_64B66B, 56, high=0x90, low=0x70, bit_errors=0.0002, header_errors=0.08)
+
+
 def workload():
-    setups = [
-        LaneSetup(PROTOCOL_8B10B, 40, symbol_errors=0.01),
-        LaneSetup(PROTOCOL_8B10B, 68, high=0xB0, low=0x50, enables=0xB, symbol_errors=0.01),
-        LaneSetup(PROTOCOL_64B66B, 40, bit_errors=0.0002, header_errors=0.08),
-        LaneSetup(PROTOCOL_64B66B, 56, high=0x90, low=0x70, bit_errors=0.0002, header_errors=0.08),
-    ]
-    case = Case("workload", setups)
-    rng = random.Random(1001)
+    # with two lanes this case runs both protocols at 2.5 samples per bit,
+    # and workload_slow runs them at the slower rates
+    return interleaved("workload", [FAST_8B10B, FAST_64B66B, SLOW_8B10B, SLOW_64B66B], 1001, 2000)
+
+
+def workload_slow():
+    return interleaved("workload_slow", [SLOW_64B66B, SLOW_8B10B, FAST_64B66B, FAST_8B10B], 1501, 2500)
+
+
+def interleaved(name, setups, seed, record_seed):
+    case = Case(name, setups)
+    rng = random.Random(seed)
     tags = (3, 17, 42, 0, 63, 9)
-    records = {tag: locked_record(case, 650, 2000 + tag, 200) for tag in tags}
+    records = {tag: locked_record(case, 650, record_seed + tag, 200) for tag in tags}
     position = {tag: 0 for tag in tags}
     current = None
     while any(position[tag] < len(records[tag]) for tag in tags):
@@ -288,8 +315,8 @@ def workload():
 def short_runs():
     setups = [
         LaneSetup(PROTOCOL_8B10B, 40, idle=(2, 4)),
-        LaneSetup(PROTOCOL_8B10B, 48, idle=(2, 4)),
         LaneSetup(PROTOCOL_64B66B, 40, idle=(0, 1)),
+        LaneSetup(PROTOCOL_8B10B, 48, idle=(2, 4)),
         LaneSetup(PROTOCOL_64B66B, 44, idle=(0, 1)),
     ]
     case = Case("short_runs", setups)
@@ -475,7 +502,7 @@ def skip():
     return case
 
 
-BUILDERS = (workload, short_runs, swap_blocks, swap_worst, skip)
+BUILDERS = (workload, workload_slow, short_runs, swap_blocks, swap_worst, skip)
 
 
 def main():

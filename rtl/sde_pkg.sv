@@ -53,4 +53,16 @@ package sde_pkg;
   localparam logic [15:0] ID_CODE = 16'h5DE5;
   localparam logic [7:0] ID_VERSION = 8'h01;
 
+  // sampling points precomputed from the period: k*P - 256 for k below MULTIPLES, and
+  // for k below POINTS the offsets k*P - 256 modulo 256 and P/2 + k*P - 256 modulo 1024,
+  // the phase limit 256 - k*P and the edge index limit -floor((P/2 + k*P - 256) / 16),
+  // both clamped at 0, and the bit starts k*P - P/2 modulo 2048 and floor(k*P / 16)
+  // modulo 64; a beat holds at most POINTS sampling points
+  localparam int MULTIPLES = 8;
+  localparam int POINTS = 7;
+  localparam int STEP_LIMIT_BITS = 9;
+  localparam int EDGE_LIMIT_BITS = 4;
+  localparam int STEP_START_BITS = 11;
+  localparam int EDGE_START_BITS = 6;
+
 endpackage
