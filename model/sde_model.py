@@ -195,6 +195,7 @@ class SegmentState:
     positive_disparity: bool = False
     scrambler: int = 0
     frame_active: bool = False
+    lock_lost: bool = False
     compared: int = 0
     flags: int = 0
     frame_time: int = 0
@@ -421,9 +422,13 @@ class Lane:
             for pair in pairs:
                 self.decode_8b10b(state, pair, segment)
         else:
+            state.lock_lost = False
             blocks = self.align_64b66b(state, bits)
             for block in blocks:
                 self.decode_64b66b(state, block, segment)
+            # loss of lock ends the frame after the beat's own block is compared
+            if state.lock_lost:
+                state.frame_active = False
 
         # the pipeline keeps pending times as ages of the record's width, so
         # a stimulus that overflows them has no defined result
@@ -469,7 +474,7 @@ class Lane:
                         self.code_errors = (self.code_errors + 1) & COUNTER_MASK
                         if state.bad == 4:
                             state.locked = False
-                            state.frame_active = False
+                            state.lock_lost = True
                             state.good = 0
                             state.bad = 0
                 elif valid:
