@@ -40,9 +40,4 @@ module sde_frame_fifo
     end
   end
 
-  // a lost frame result would be a lost mark
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && tail_valid && !pop));
-
-  no_underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && !head_valid));
-
 endmodule

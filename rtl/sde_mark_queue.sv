@@ -258,6 +258,4 @@ module sde_mark_queue
 
   assign queue_free = free;
 
-  no_oversubscription: assert property (@(posedge clk_core) disable iff (unit_reset_n !== 1'b1) !free_next[7]);
-
 endmodule

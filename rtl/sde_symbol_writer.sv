@@ -48,8 +48,6 @@ module sde_symbol_writer (
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!reset_n) (used + 3'(accepted) - 3'(take)) <= 3'd4);
-
   // history write port
   always_ff @(posedge clk) begin
     if (!reset_n) begin

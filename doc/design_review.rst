@@ -1,0 +1,194 @@
+Seychelles-SDE design review
+============================
+
+The plan was reviewed before design work, and again later by reading the
+plan against the requirements. Each finding below was worked through a
+concrete case, and the specification now holds the fix. Cycle ``i`` is the
+cycle in which a swap's carry-state read is presented. A bench run is named by
+its plusargs (``test=NAME``), a model by its file, and a layout run by its
+record in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - ``rst_core_n`` alone while the read pointer reads zero. The write side
+       acknowledged, saw the synchronized read pointer at zero, reopened at
+       once and returned 128 credits while the core was still in reset; the
+       core then waited for a write pointer of zero that never came.
+     - serious
+     - A four-phase flush handshake; the requester clears its pointer and
+       waits out the synchronizer before dropping its request, and reopening
+       never depends on a pointer value.
+     - model/flush.m; ``test=reset_core`` and ``test=reset_rd`` with the
+       pointers at zero and at wrap
+   * - DR2
+     - Segment A, then B for one to eight beats, then C. B's slices
+       overwrote A's in the single write-back register, and A was stored
+       with B's phase and time.
+     - serious
+     - The issue unit holds a swap until the previous write-back has been
+       written (nine cycles between swaps).
+     - model/swap.m; ``test=short_runs`` (A-B-C and A-B-A, runs of one to
+       nine beats)
+   * - DR3
+     - At a swap a stage's registers took the new state while the next
+       stage still read the old segment's last beat from them, so a bit was
+       lost at every swap at 2.5 samples per bit.
+     - serious
+     - Each stateful stage takes its state through a multiplexer from its
+       own registers or from the swap register; per-beat values travel in
+       pipeline registers.
+     - model/swap.m; ``test=workload`` (every mark time across swaps)
+   * - DR4
+     - The write-back register captured the loop's next state, so the loop
+       registers' offset bought nothing (970 ps).
+     - serious
+     - The write-back register copies each stage's state from its outputs in
+       the cycle after the old segment's last beat.
+     - placed timing report of the write-back and loop paths (runs/)
+   * - DR5
+     - The path into the recovery loop gained about 25 ps, not 90, from a
+       +90 ps offset when its launching flops spread over the skew window.
+     - serious
+     - Hysteresis and edge detection form their own stage, H2, so R3's cone
+       starts from registered edges; the launching registers are held as a
+       tight group and the schedule is set from placed and routed figures.
+     - placed timing of the loop paths (runs/)
+   * - DR6
+     - Lane 1's flags ran 143 um from its readout pair to its carry-state
+       macro, through the keep-out, which takes no repeaters.
+     - serious
+     - The west column mirrors the east: lane 0's carry-state macro upper,
+       lane 1's lower.
+     - placement run, with each lane's C1-to-H2 route length (runs/)
+   * - DR7
+     - A lane disabled two cycles after a swap never completed its
+       write-back, so a later swap to that segment was held for ever.
+     - serious
+     - A disabled lane stops at once, discards its beats in flight and its
+       write-back, clears its segment valid bits and leaves the hold rule.
+     - ``test=disable``; ``test=reset_cfg``
+   * - DR8
+     - ``rst_cfg_n`` alone reset a toggle at 1 to 0, and the core saw an
+       event and cleared every segment valid bit in mid-record.
+     - serious
+     - Each toggle receiver also takes the sender's unit reset and copies
+       the toggle without firing while it is asserted.
+     - ``test=toggles``
+   * - DR9
+     - A one-segment record replayed twice: the second pass kept the first
+       pass's time base, so every mark was late.
+     - serious
+     - A ``replay_first`` beat starts a swap to the reset state even with an
+       unchanged tag.
+     - ``test=short_runs`` (one segment replayed twice)
+   * - DR10
+     - The 64b/66b worst case at a swap needed about 262 bits of carry state
+       before the aligner's counters.
+     - serious
+     - Times in the carry state are 14-bit ages; the field table fits in
+       231 bits.
+     - specification, section Carry-state fields; ``test=short_runs``
+       (swap at the worst point)
+   * - DR11
+     - Reserving four marks per lane for every beat in flight throttled issue
+       to about 9 samples per lane per cycle.
+     - serious
+     - Space is reserved for the frames that can complete, one queue entry
+       (a frame result of up to four marks) for each lane and run in flight.
+     - ``test=workload`` (16.0 samples per cycle); ``test=backpressure``
+   * - DR12
+     - An outline sized before scan mapping reads 55 to 56% once scan flops
+       are in.
+     - minor
+     - The outline is sized from the scan-mapped netlist.
+     - scripts/check_floorplan.py on the placed design
+   * - DR13
+     - A -60 ps offset on the carry-state macros' clock had no setup need and
+       took the swap path's FF hold to about -12 ps.
+     - minor
+     - SRAM clock pins stay at offset 0 until a timing report shows a need.
+     - schedule report of the first routed run (not yet run)
+   * - DR14
+     - The north band overlapped the upper carry-state macros' pin edges,
+       where their lanes' loop stages sit.
+     - minor
+     - A strip of about 15 um along each upper carry-state macro's pin edge
+       stays out of the north band.
+     - placement congestion map (runs/)
+   * - DR15
+     - With loop registers at +90 ps, a 350 ps insertion limit leaves a mean
+       of 260 ps.
+     - minor
+     - The tree aims at a mean insertion of at most 260 ps at SS.
+     - insertion and skew script after the tree (not yet run)
+   * - DR16
+     - A 64b/66b block with its header exceeds one 64-bit history word.
+     - minor
+     - A block takes two history entries.
+     - ``test=workload`` and ``test=axi`` (history read against the
+       reference model)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR17
+     - ``rst_rd_n`` alone discarded a segment's buffered beats but left its
+       valid bit set, so the lane resumed the segment from its old state and
+       every later mark came early, with no error shown.
+     - serious
+     - Every flush, whichever side requested it, makes the read side discard
+       beats in flight and clear every lane's segment valid bits.
+     - ``test=reset_rd``
+   * - DR18
+     - With two flush levels each side's level meant request or
+       acknowledge. Resets that overlapped and ended at different times left
+       each side waiting for the other.
+     - serious
+     - Four levels: a request and an acknowledge in each direction. Each
+       side answers the other's request while its own is pending and reopens
+       only when both exchanges have ended.
+     - model/flush.m (the two-level form shown to deadlock);
+       ``test=reset_min``
+   * - DR19
+     - At a swap two 64b/66b blocks completed in consecutive cycles, one
+       from each segment, and asked for four history writes in two cycles
+       on a single write port.
+     - serious
+     - A four-entry holding FIFO before the symbol write port.
+     - ``test=short_runs`` (the swap_blocks case)
+   * - DR20
+     - The lane clock gate followed lane enable, so neither a disable's
+       clean-up nor ``rst_core_n`` reached the gated flops, and a lane first
+       enabled after power-up started from random state.
+     - serious
+     - The gate stays open while the unit reset is asserted and for sixteen
+       cycles after a disable or a flush.
+     - ``test=disable``; ``test=reset_min`` (from a random start state)
+   * - DR21
+     - A running lane overwrote its whole history in about 660 ns, while
+       software needed about 2 us to read it, so the display mixed entries.
+     - serious
+     - A per-lane freeze bit stops symbol writes at a group boundary, with a
+       readable frozen status and write pointer; history reads are
+       consistent only while frozen.
+     - ``test=axi``
