@@ -221,7 +221,21 @@ valid if they differ.
 
 When the 66th bit of a block arrives while locked, the block, its header
 validity and the time of its first bit are passed to D6. At most one block
-completes in a beat.
+completes in a beat. The fourth bad header is counted in the beat in which
+its second bit arrives, and M7 ends a frame in progress after that beat's
+own symbols have been compared.
+
+Eight good headers set lock, far fewer than the 64 of IEEE 802.3, so that a
+segment locks within about sixty beats at 2.5 samples per bit. On scrambled
+payload a wrong offset can pass eight headers by chance (about one try in
+256), and such a false lock ends after four bad headers in a row.
+
+In both protocols the comma and header tests treat the zero bits of the
+reset state as received bits, and a comma is at the current alignment when
+the lane is locked and its last bit is the tenth or twentieth bit of the
+pair. The assembly fields hold the most recent bits received, the newest in
+the highest bit. Stored ages grow by 16 with every valid beat, whether or not
+they are in use.
 
 D6 decode
 ~~~~~~~~~
@@ -253,8 +267,9 @@ through D6.
 M7 match
 ~~~~~~~~
 
-A frame starts with a start symbol: ``K27.7`` (``{1, 0xFB}``) in 8b/10b, or a
-control block whose first octet is 0x78 in 64b/66b. The frame's time is the
+A frame starts with a start symbol: ``K27.7`` (``{1, 0xFB}``) in 8b/10b, or in
+64b/66b a block whose first header bit is 1 and whose first octet is 0x78,
+also when its header is invalid (``11``). The frame's time is the
 time of the start symbol's first bit (for 64b/66b, the first header bit of
 the start block). The next eight symbols after the start symbol are compared
 with the four patterns, one symbol at a time, as they arrive. A start symbol
@@ -292,8 +307,11 @@ header  [63:62] 01, [61:56] segment, [2] header invalid, [1:0] header bits (bit 
 payload [63:0] descrambled payload, bit 0 first in time
 ======= ===================================================================
 
-When the lane's freeze bit is set, the writer stops at the next entry that
-starts a group (an 8b/10b entry or a header entry). Later entries are dropped,
+The writer accepts or drops the entries of one cycle whole. When the lane's
+freeze bit is set, the writer stops at the next entry that starts a group
+(an 8b/10b entry or a header entry); entries accepted before are written,
+and the status shows frozen from the second cycle after the FIFO has
+emptied. Later entries are dropped,
 the write pointer holds, and the status shows frozen. History reads return
 consistent entries only while the lane is frozen. Clearing freeze resumes
 writing at the held pointer.
