@@ -472,6 +472,34 @@ def swap_worst():
     return case
 
 
+def twin():
+    """Both lanes decode the same 8b/10b channel at 3.25 samples per bit, so
+    their frames complete in the same beats and the mark queue's arbiter
+    must hold one lane's result while it takes the other's."""
+    setups = [LaneSetup(PROTOCOL_8B10B, 52, idle=(2, 4)), LaneSetup(PROTOCOL_8B10B, 52, idle=(2, 4)), None, None]
+    case = Case("twin", setups)
+    rng = random.Random(7000)
+    records = {}
+    for tag in (21, 22):
+        channel = lane_samples(setups[0], SAMPLES * 300, random.Random(7000 + tag))
+        filler = lane_samples(None, SAMPLES * 300, rng)
+        records[tag] = [
+            sde_model.join_beat([channel[SAMPLES * index:SAMPLES * (index + 1)]] * 2
+                                + [filler[SAMPLES * index:SAMPLES * (index + 1)]] * 2)
+            for index in range(300)
+        ]
+    position = {tag: 0 for tag in records}
+    tag = 21
+    while any(position[other] < 300 for other in records):
+        if position[tag] >= 300:
+            tag = 43 - tag
+        length = min(rng.randint(16, 64), 300 - position[tag])
+        case.add(tag, position[tag] == 0, records[tag][position[tag]:position[tag] + length])
+        position[tag] += length
+        tag = 43 - tag
+    return case
+
+
 def skip():
     setups = [
         LaneSetup(PROTOCOL_8B10B, 40),
@@ -502,7 +530,7 @@ def skip():
     return case
 
 
-BUILDERS = (workload, workload_slow, short_runs, swap_blocks, swap_worst, skip)
+BUILDERS = (workload, workload_slow, short_runs, swap_blocks, swap_worst, skip, twin)
 
 
 def main():

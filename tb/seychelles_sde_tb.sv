@@ -1663,6 +1663,8 @@ module seychelles_sde_tb;
     whole_case("swap_worst");
     reset_all();
     whole_case("skip");
+    reset_all();
+    whole_case("twin");
   endtask
 
   // run 8: a lane disabled during a swap and mid-run
