@@ -4,14 +4,16 @@ Seychelles-SDE specification
 Seychelles-SDE searches replayed oscilloscope records for serial-protocol
 events. The memory controller replays a record as 512-bit beats on
 ``clk_rd``. Each beat carries sixteen 8-bit samples for each of four channels
-and a segment tag. A decode lane for each channel slices the samples,
+and a segment tag. A decode lane for each of the first ``LANES`` channels
+slices the samples,
 recovers the bit clock, aligns and decodes 8b/10b or 64b/66b, and compares the
 first eight symbols of every frame with four masked patterns. Each match
 becomes a mark on a valid/ready output. Software configures the lanes and
 reads the decoded symbol history over AXI4-Lite.
 
-The block is one flat level, ``seychelles_sde``, in ASAP7. It holds about
-50,000 placed standard cells and 17 SRAM macros at ``LANES`` = 4. The ports
+The block is one flat level, ``seychelles_sde``, in ASAP7. With two lanes it
+holds about 40,000 standard cells before placement and nine SRAM macros; four
+lanes would hold 17 macros. The ports
 and registers are specified in the interface manual. This document gives the
 structure, the algorithms that the reference model and the RTL both
 implement, the floorplan and clocking, and the main sizes and margins.
@@ -22,12 +24,21 @@ Parameters
 ========== ======= =====================================================
 name       value   meaning
 ========== ======= =====================================================
-LANES      4       decode lanes, 2 to 4; lane k decodes channel k
+LANES      2       decode lanes, 2 to 4; lane k decodes channel k
 SEGMENTS   64      segment tags (6 bits)
 DEPTH      128     readout buffer entries for each lane
 QUEUE      64      mark queue entries
 HISTORY    128     symbol history entries for each lane
 ========== ======= =====================================================
+
+The plan allows 2 to 4 lanes after trial synthesis. A lane with its share of
+the register file took about 15,900 cells and the rest of the block about
+8,900, so two lanes (about 40,700 cells before placement) come nearest the
+planned 50,000 placed cells, against about 56,600 for three and 72,500 for
+four (runs/, records 005 and 006). With two lanes the block has nine macros:
+four readout, two symbol, two carry-state and the mark queue. Channels 2 and
+3 of ``replay_data`` are then read by no lane. The RTL and the scripts keep
+every size from 2 to 4 lanes.
 
 Clocks and modes
 ----------------
@@ -523,6 +534,25 @@ banks. Scan replaces every flip-flop after the floorplan and stitches 32
 chains by location after global placement, balanced within each clock domain
 and never ending on a synchronizer's first stage. The scan ports stand in
 the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Sizes and margins
+-----------------
+
+============================== ============================================================================
+size                           derivation
+============================== ============================================================================
+readout depth 128 beats        the credit loop (read pointer synchronizer, credit register, the controller's turn-around) takes a few tens of ns, far less than 128 beats at 1.2 beats per ns, so the buffer stays full under a sustained replay
+beat count 44 bits             2^44 beats of 16 samples give the 48-bit mark time
+at most 7 bits a beat          P is at least 40 (2.5 samples per bit) and the gap at an edge exceeds P/2, so 256 positions hold at most seven points
+swap spacing 9 cycles          the write-back is written in cycle i+8, one cycle after M7 (i+7) has handed over, so the next read is at i+9 or later
+ages 14 bits                   the longest pending time is a 64b/66b start block and the next block at 64 samples per bit: 132 x 64 + 48 = 8,496 samples < 16,384
+carry state 231 of 256 bits    the field table below; 25 bits spare
+mark queue 64 results          each holds up to four marks; the issue unit keeps LANES x k entries free (k at most 2), so the queue never overflows
+frame FIFO 2 entries           each lane completes at most one frame in ten beats; the round-robin arbiter serves every lane within LANES cycles
+symbol writer FIFO 4 entries   two blocks in consecutive cycles at a swap ask for four writes in two cycles; entries otherwise arrive at most two in nine cycles
+flush wait 8 cycles            longer than the two-flop synchronizer and one cycle of sampling uncertainty, three peer cycles, for either clock pair
+clk_core insertion 260 ps      the limit of 350 ps at every sink less the largest schedule offset of +90 ps
+============================== ============================================================================
 
 Floorplan
 ---------
