@@ -353,8 +353,12 @@ cone.
 
 The carry-state macro has one port. The issue unit holds a swap until the
 previous write-back has been written, so swap reads are at least nine cycles
-apart and a read never meets a write or returns stale state. Runs of nine
-beats or more never stall.
+apart and a read never meets a write or returns stale state. A run of n
+beats, for n from 1 to 8, holds the next swap for 9 - n cycles, so runs of
+nine beats or more never stall. The hold counts from the last swap issued,
+whatever the lanes' valid bits, so a disabled lane cannot block it. The swap
+model (Murphi) checks the port, the ownership of every stage's state, the
+state read back for each segment and the hold, with three tags and two lanes.
 
 A lane decodes a segment only from its ``replay_first`` beat. Each lane keeps
 a valid bit for each segment. A ``replay_first`` beat sets it. The beats of a
@@ -464,23 +468,40 @@ resets overlap and end at different times: each side then takes the other's
 level as its acknowledge and waits for it to fall. Each side has a requester
 and an acknowledger:
 
-* While its unit reset is asserted the side is closed, its request is raised
-  and its acknowledge is low. Its pointer keeps its value, because the peer
-  may not yet have seen the request, and a pointer that jumped to 0 would let
-  an open peer read entries that were never written or return a credit
-  without a free entry.
-* Requester: once out of reset and acknowledged, it clears its pointer,
-  waits eight cycles of its own clock (longer than the synchronizer's
-  latency of three peer cycles) and drops its request. Its exchange ends when
-  the acknowledge falls.
-* Acknowledger: on a request it stops, clears its pointer, ignores the
-  synchronized peer pointer and raises its acknowledge, also while its own
-  request is pending. It drops the acknowledge when the request falls.
-* The pointers (write, read and credit) are cleared only by this exchange,
-  so they need no reset of their own. At power-up both sides are in reset,
-  each requests, and each clears its pointer before it reopens.
-* A side reopens only when both exchanges have ended and the peer's request
-  is low. Reopening never depends on a pointer value.
+* While its unit reset is asserted the side is closed and its request is
+  raised. A reset that comes while the request is down after an exchange
+  (DROP, below) first waits, with the request still down, until the old
+  acknowledge has been seen low (PEND), so that the old acknowledge is not
+  taken for an answer to the new request.
+* The side's pointer keeps its value in reset, because the peer may not yet
+  have seen the request, and a pointer that jumped to 0 would let an open
+  peer read entries that were never written or return a credit without a
+  free entry. The pointers (write, read and credit) are cleared only by the
+  exchange, so they need no reset of their own.
+* Requester (IDLE, PEND, REQ, WAIT, DROP): once out of reset and
+  acknowledged, it clears its pointer, waits eight cycles of its own clock
+  (WAIT) and drops its request (DROP). Its exchange ends when the
+  acknowledge falls.
+* Acknowledger: the synchronized peer request registered once, also while
+  the side is in reset, so that a reset never drops an acknowledge that the
+  peer is counting on. On a request the side stops, clears its pointer and
+  ignores the synchronized peer pointer. The synchronizers of the levels and
+  pointers therefore have no reset.
+* A side reopens only when its requester is IDLE, its acknowledge is low and
+  the peer's request is low. Reopening never depends on a pointer value.
+
+The replay and flush model (Murphi) checks this at a buffer of two and of
+four entries, with every reset alone or overlapping, of any length, and with
+each synchronizer taking one destination cycle more or less. It showed the
+plan's two-level form deadlocking, and each of the three rules above on
+resets (pointer, acknowledge, PEND) failing when left out. The eight-cycle
+wait is margin: the model passes with no wait, because the pointer clears at
+least one edge before the request drops. At power-up both resets must be
+asserted together for at least three edges of each clock. The controller is
+assumed to drop its credits and stop sending within one ``clk_rd`` cycle of
+``replay_active`` falling. After a write-side reset, the read side may still
+issue beats written before it until the request arrives; they are whole and
+in order, and the flush then discards them in the lanes.
 
 ``replay_active`` is low from the start of a flush until the write side
 reopens. The beats in the buffer are discarded. While the read side is
@@ -514,7 +535,8 @@ A reset must be held long enough for the pin register, the unit register and
 one clock with every flop in reset, and for a ``clk_cfg`` receiver to sample
 a ``clk_core`` unit reset at least once. The flush needs no length of its
 own, because the request stays raised after the reset until the exchange
-ends.
+ends. At power-up the three resets must overlap for at least three edges of
+each clock.
 
 ========== ===================== =========================================================
 reset      minimum               derivation

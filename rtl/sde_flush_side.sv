@@ -11,13 +11,14 @@ module sde_flush_side
   output logic clear_pointer
 );
 
-  // bit 1 of the requester state is the request level itself, so the level
+  // bit 2 of the requester state is the request level itself, so the level
   // that crosses comes straight from a flop
-  typedef enum logic [1:0] {
-    REQUESTER_IDLE = 2'b00,
-    REQUESTER_DROP = 2'b01,
-    REQUESTER_REQ  = 2'b10,
-    REQUESTER_WAIT = 2'b11
+  typedef enum logic [2:0] {
+    REQUESTER_IDLE = 3'b000,
+    REQUESTER_DROP = 3'b001,
+    REQUESTER_PEND = 3'b010,
+    REQUESTER_REQ  = 3'b100,
+    REQUESTER_WAIT = 3'b101
   } requester_t;
 
   localparam int WAIT_BITS = $clog2(FLUSH_WAIT);
@@ -26,13 +27,25 @@ module sde_flush_side
   logic [WAIT_BITS-1:0] wait_count_q;
   logic acknowledge_q;
 
-  // requester
+  // requester; a reset while the request is down and the old acknowledge may
+  // still be high waits in PEND, so that the old acknowledge is not taken for
+  // an answer to the new request
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      requester_q <= REQUESTER_REQ;
+      if (requester_q == REQUESTER_DROP || requester_q == REQUESTER_PEND) begin
+        requester_q <= REQUESTER_PEND;
+      end else begin
+        requester_q <= REQUESTER_REQ;
+      end
       wait_count_q <= '0;
     end else begin
       case (requester_q)
+        REQUESTER_PEND: begin
+          wait_count_q <= '0;
+          if (!peer_acknowledge) begin
+            requester_q <= REQUESTER_REQ;
+          end
+        end
         REQUESTER_REQ: begin
           wait_count_q <= '0;
           if (peer_acknowledge) begin
@@ -51,28 +64,30 @@ module sde_flush_side
             requester_q <= REQUESTER_IDLE;
           end
         end
+        REQUESTER_IDLE: begin
+          wait_count_q <= '0;
+        end
         default: begin
+          requester_q <= REQUESTER_REQ;
           wait_count_q <= '0;
         end
       endcase
     end
   end
 
-  // acknowledger, which answers also while its own request is pending
+  // acknowledger: the synchronized request registered once, also in reset, so
+  // that a reset never drops an acknowledge that the peer is counting on
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      acknowledge_q <= 1'b0;
-    end else begin
-      acknowledge_q <= peer_request;
-    end
+    acknowledge_q <= peer_request;
   end
 
-  assign request = requester_q[1];
+  assign request = requester_q[2];
   assign acknowledge = acknowledge_q;
 
   assign is_open = reset_n && requester_q == REQUESTER_IDLE && !acknowledge_q && !peer_request;
+
   // the pointer holds through reset, so a peer that has not yet seen the
   // request never sees it jump; it clears once the exchange has stopped the peer
-  assign clear_pointer = reset_n && (acknowledge_q || peer_request || requester_q == REQUESTER_WAIT || requester_q == REQUESTER_DROP);
+  assign clear_pointer = acknowledge_q || peer_request || requester_q == REQUESTER_WAIT || requester_q == REQUESTER_DROP;
 
 endmodule

@@ -62,7 +62,6 @@ module sde_ingress
     .WIDTH(8)
   ) u_read_pointer_sync (
     .clk(clk_rd),
-    .reset_n(unit_reset_n),
     .async_in(read_pointer_gray),
     .sync_out(read_pointer_gray_sync)
   );
@@ -71,7 +70,6 @@ module sde_ingress
     .WIDTH(2)
   ) u_flush_sync (
     .clk(clk_rd),
-    .reset_n(unit_reset_n),
     .async_in({read_request, read_acknowledge}),
     .sync_out({read_request_sync, read_acknowledge_sync})
   );

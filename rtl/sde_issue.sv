@@ -81,7 +81,6 @@ module sde_issue
     .WIDTH(8)
   ) u_write_pointer_sync (
     .clk(clk_core),
-    .reset_n(unit_reset_n),
     .async_in(write_pointer_gray),
     .sync_out(write_pointer_gray_sync)
   );
@@ -90,7 +89,6 @@ module sde_issue
     .WIDTH(2)
   ) u_flush_sync (
     .clk(clk_core),
-    .reset_n(unit_reset_n),
     .async_in({write_request, write_acknowledge}),
     .sync_out({write_request_sync, write_acknowledge_sync})
   );
