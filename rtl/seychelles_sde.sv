@@ -1,5 +1,5 @@
 module seychelles_sde #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,

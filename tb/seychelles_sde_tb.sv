@@ -2007,13 +2007,16 @@ module seychelles_sde_tb;
     end
     for (int k = 0; k < lanes; k++) if (lane_enabled(k)) write_lane(k, CONTROL, shadow_control[k] & ~32'h4);
     for (int k = 0; k < lanes; k++) if (lane_enabled(k)) wait_frozen(k, 0, status);
+    // a few hundred cycles write far fewer than 128 entries, so the pointer
+    // cannot wrap back onto its frozen value
     feed_on = 1;
-    end_plan(1);
+    core_cycles(300);
     for (int k = 0; k < lanes; k++) begin
       if (!lane_enabled(k)) continue;
       read_lane(k, STATUS, status);
-      if (status[14:8] === pointer[k][6:0]) check_failed($sformatf("lane %0d history did not resume after freeze", k));
+      if (status[14:8] === pointer[k][6:0]) check_failed($sformatf("lane %0d history did not resume after freeze: STATUS 0x%0h", k, status));
     end
+    end_plan(1);
   endtask
 
   // test selection and watchdog
