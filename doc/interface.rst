@@ -16,43 +16,43 @@ exceptions are the ready inputs of the three outputs that carry valid data
 hold path of its output register directly, so that a transfer ends at the
 edge where it happens and a mark can leave every cycle.
 
-========================= ===== ====== ========= ===================================================================
-port                      dir   width  clock     meaning
-========================= ===== ====== ========= ===================================================================
-clk_core                  in    1                1 GHz main clock
-clk_cfg                   in    1                500 MHz, clk_core divided by two and phase-aligned
-clk_rd                    in    1                1.2 GHz replay clock, asynchronous
-rst_core_n                in    1      clk_core  synchronous reset, active low
-rst_cfg_n                 in    1      clk_cfg   synchronous reset, active low
-rst_rd_n                  in    1      clk_rd    synchronous reset, active low
-replay_valid              in    1      clk_rd    a beat is presented
-replay_data               in    512    clk_rd    channel c, sample s at [c*128 + s*8 +: 8], sample 0 first in time
-replay_tag                in    6      clk_rd    segment tag of the beat
-replay_first              in    1      clk_rd    the beat is the first of its segment
-replay_credit             out   1      clk_rd    one pulse for each readout entry freed
-replay_active             out   1      clk_rd    the write side is open; credits are valid
-mark_valid                out   1      clk_core  a mark is presented
-mark_time                 out   48     clk_core  sample at which the frame's start symbol begins, in its segment
-mark_segment              out   6      clk_core  segment tag of the frame
-mark_lane                 out   2      clk_core  lane that decoded the frame
-mark_pattern              out   2      clk_core  pattern that matched
-mark_ready                in    1      clk_core  the receiver takes the mark
-axi_awvalid, axi_awready  in/out 1     clk_cfg   write address handshake
-axi_awaddr                in    14     clk_cfg   byte address; bits 1:0 are ignored
-axi_wvalid, axi_wready    in/out 1     clk_cfg   write data handshake
-axi_wdata                 in    32     clk_cfg   write data
-axi_wstrb                 in    4      clk_cfg   byte strobes
-axi_bvalid, axi_bready    out/in 1     clk_cfg   write response handshake
-axi_bresp                 out   2      clk_cfg   always OKAY (00)
-axi_arvalid, axi_arready  in/out 1     clk_cfg   read address handshake
-axi_araddr                in    14     clk_cfg   byte address; bits 1:0 are ignored
-axi_rvalid, axi_rready    out/in 1     clk_cfg   read data handshake
-axi_rdata                 out   32     clk_cfg   read data
-axi_rresp                 out   2      clk_cfg   always OKAY (00)
-scan_en                   in    1                scan shift enable; 0 in functional mode
-scan_in                   in    32               scan chain inputs
-scan_out                  out   32               scan chain outputs; 0 until the chains are stitched
-========================= ===== ====== ========= ===================================================================
+======================== ====== ===== ======== =================================================================
+port                     dir    width clock    meaning
+======================== ====== ===== ======== =================================================================
+clk_core                 in     1              1 GHz main clock
+clk_cfg                  in     1              500 MHz, clk_core divided by two and phase-aligned
+clk_rd                   in     1              1.2 GHz replay clock, asynchronous
+rst_core_n               in     1     clk_core synchronous reset, active low
+rst_cfg_n                in     1     clk_cfg  synchronous reset, active low
+rst_rd_n                 in     1     clk_rd   synchronous reset, active low
+replay_valid             in     1     clk_rd   a beat is presented
+replay_data              in     512   clk_rd   channel c, sample s at [c*128 + s*8 +: 8], sample 0 first in time
+replay_tag               in     6     clk_rd   segment tag of the beat
+replay_first             in     1     clk_rd   the beat is the first of its segment
+replay_credit            out    1     clk_rd   one pulse for each readout entry freed
+replay_active            out    1     clk_rd   the write side is open; credits are valid
+mark_valid               out    1     clk_core a mark is presented
+mark_time                out    48    clk_core sample at which the frame's start symbol begins, in its segment
+mark_segment             out    6     clk_core segment tag of the frame
+mark_lane                out    2     clk_core lane that decoded the frame
+mark_pattern             out    2     clk_core pattern that matched
+mark_ready               in     1     clk_core the receiver takes the mark
+axi_awvalid, axi_awready in/out 1     clk_cfg  write address handshake
+axi_awaddr               in     14    clk_cfg  byte address; bits 1:0 are ignored
+axi_wvalid, axi_wready   in/out 1     clk_cfg  write data handshake
+axi_wdata                in     32    clk_cfg  write data
+axi_wstrb                in     4     clk_cfg  byte strobes
+axi_bvalid, axi_bready   out/in 1     clk_cfg  write response handshake
+axi_bresp                out    2     clk_cfg  always OKAY (00)
+axi_arvalid, axi_arready in/out 1     clk_cfg  read address handshake
+axi_araddr               in     14    clk_cfg  byte address; bits 1:0 are ignored
+axi_rvalid, axi_rready   out/in 1     clk_cfg  read data handshake
+axi_rdata                out    32    clk_cfg  read data
+axi_rresp                out    2     clk_cfg  always OKAY (00)
+scan_en                  in     1              scan shift enable; 0 in functional mode
+scan_in                  in     32             scan chain inputs
+scan_out                 out    32             scan chain outputs; 0 until the chains are stitched
+======================== ====== ===== ======== =================================================================
 
 Replay
 ~~~~~~

@@ -97,18 +97,18 @@ The lane pipeline accepts one beat every ``clk_core`` cycle and never stalls.
 Cycle ``i`` is the cycle in which the lane's readout and carry-state
 addresses are presented (stage I0). The macros return data in cycle ``i+1``.
 
-===== ======= ================================================================== ==========================
-stage cycle   work                                                               state kept between beats
-===== ======= ================================================================== ==========================
-I0    i       readout read address; carry-state read address at a swap          none
-C1    i+1     32 flags, each sample against the high and the low threshold       none
-H2    i+2     16 levels with hysteresis, edge vector                             last level
-R3    i+3     first-edge priority encode, sampling points, next phase            phase, beat count
-G4    i+4     selects up to seven bits at the sampling points                    none
-A5    i+5     comma or sync-header search, lock, slip, symbol assembly           lock, counters, assembly
-D6    i+6     two 8b/10b symbols or one descrambled 66-bit block                 running disparity or scrambler
-M7    i+7     frame start, incremental match against four patterns              frame progress, match flags
-===== ======= ================================================================== ==========================
+===== ===== ============================================================ ==============================
+stage cycle work                                                         state kept between beats
+===== ===== ============================================================ ==============================
+I0    i     readout read address; carry-state read address at a swap     none
+C1    i+1   32 flags, each sample against the high and the low threshold none
+H2    i+2   16 levels with hysteresis, edge vector                       last level
+R3    i+3   first-edge priority encode, sampling points, next phase      phase, beat count
+G4    i+4   selects up to seven bits at the sampling points              none
+A5    i+5   comma or sync-header search, lock, slip, symbol assembly     lock, counters, assembly
+D6    i+6   two 8b/10b symbols or one descrambled 66-bit block           running disparity or scrambler
+M7    i+7   frame start, incremental match against four patterns         frame progress, match flags
+===== ===== ============================================================ ==============================
 
 Control from the issue unit is registered once inside each lane, so no
 single-cycle path crosses the die. What a later stage needs of a beat

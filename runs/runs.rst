@@ -1,0 +1,27 @@
+Runs
+====
+
+Figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
+placement estimates of the wires. WNS and TNS are the setup slack of
+``clk_core``, the clock with the least margin; ``clk_rd`` and ``clk_cfg`` meet
+in every run, with the margins given in the records. A positive WNS is the
+worst slack. Hold is read before the clock tree, so it only shows the
+exposure. Overflow is that of global routing, where it was run. The DRC
+count is that of a trial detailed route of the placed design, without a
+clock tree, where one was run. Area is standard-cell area, macros aside.
+Runs 001 to 005 have four lanes, and runs from 006 on have two.
+
+===================================== =============== ========== ========== ================ ======== ===== ===============
+run                                   stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
+===================================== =============== ========== ========== ================ ======== ===== ===============
+:doc:`001-first-synthesis`            synthesis       -201 (est) n/a        n/a              n/a      n/a   11,373 after scan mapping
+:doc:`002-first-placement`            placement       -34.0      -252.0     n/a              n/a      n/a   13,080
+:doc:`003-placement`                  placement       -28.8      -126.0     -5.6 (366 ends)  n/a      n/a   13,050
+:doc:`004-met-at-placement`           global route    +18.0      0          -4.7 (362 ends)  0        n/a   12,378
+:doc:`005-ci`                         placement       +50.4      0          -4.7 (341 ends)  n/a      n/a   12,933
+:doc:`006-two-lanes`                  trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122
+:doc:`007-scan-placeholders`          placement       +39.6      0          -6.7 (215 ends)  n/a      n/a   6,811 with tied placeholders
+:doc:`008-macro-pins-on-tracks`       trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122; 3 and 4 lanes also route with 0 DRC
+:doc:`009-ci-two-lanes`               placement       +58.7      0          -6.7 (298 ends)  n/a      n/a   6,122
+:doc:`010-three-lanes`                placement       +49.8      0          -6.7 (298 ends)  n/a      n/a   8,799
+===================================== =============== ========== ========== ================ ======== ===== ===============
