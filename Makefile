@@ -34,7 +34,7 @@ FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
 PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
 EQUIVALENCE_DONE := $(EQUIVALENCE_DIR)/done.$(EQUIVALENCE_KEY)
 
-.PHONY: synth floorplan place equivalence early check-floorplan bench units picture congestion route-check ci
+.PHONY: synth floorplan place equivalence early check-floorplan bench check units picture congestion route-check ci
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -76,7 +76,10 @@ check-floorplan: place
 	  --placed $(PLACE_DIR)/placed.def --config flow/config.mk --pending chains
 
 bench:
-	signoff run signoff/seychelles_sde.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/seychelles_sde.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+
+check:
+	bash scripts/check.sh
 
 units:
 	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
