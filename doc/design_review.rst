@@ -55,7 +55,7 @@ First review
      - serious
      - The write-back register copies each stage's state from its outputs in
        the cycle after the old segment's last beat.
-     - placed timing report of the write-back and loop paths (runs/)
+     - placed timing of the write-back and loop paths, runs/ record 010
    * - DR5
      - The path into the recovery loop gained about 25 ps, not 90, from a
        +90 ps offset when its launching flops spread over the skew window.
@@ -63,14 +63,15 @@ First review
      - Hysteresis and edge detection form their own stage, H2, so R3's cone
        starts from registered edges; the launching registers are held as a
        tight group and the schedule is set from placed and routed figures.
-     - placed timing of the loop paths (runs/)
+     - placed timing of the loop paths, runs/ record 010
    * - DR6
      - Lane 1's flags ran 143 um from its readout pair to its carry-state
        macro, through the keep-out, which takes no repeaters.
      - serious
      - The west column mirrors the east: lane 0's carry-state macro upper,
        lane 1's lower.
-     - placement run, with each lane's C1-to-H2 route length (runs/)
+     - placement run with each lane's C1-to-H2 route lengths, runs/ record
+       010
    * - DR7
      - A lane disabled two cycles after a swap never completed its
        write-back, so a later swap to that segment was held for ever.
@@ -125,7 +126,8 @@ First review
      - minor
      - A strip of about 15 um along each upper carry-state macro's pin edge
        stays out of the north band.
-     - placement congestion map (runs/)
+     - congestion along the carry-state macros' pin edges at global route,
+       runs/ record 006 (two lanes)
    * - DR15
      - With loop registers at +90 ps, a 350 ps insertion limit leaves a mean
        of 260 ps.

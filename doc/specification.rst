@@ -555,7 +555,9 @@ is enabled, in reset or clearing. Synthesis infers gates on wide register
 banks. Scan replaces every flip-flop after the floorplan and stitches 32
 chains by location after global placement, balanced within each clock domain
 and never ending on a synchronizer's first stage. The scan ports stand in
-the RTL, with ``scan_out`` tied low until the chains are stitched.
+the RTL, with ``scan_out`` tied low until the chains are stitched. Until then
+each scan flop's enable is on ``scan_en`` and its scan input takes its own
+output, which loads each output as a chain will and costs no tie cells.
 
 Sizes and margins
 -----------------
@@ -586,15 +588,26 @@ rectangle with the long edges south and north. The monitor keep-out is
 mid-height, and is closed to cells, macros and M1 to M4. Signals route on M1
 to M7, and M8 and M9 carry power only.
 
-============================ ==================================================================================
+============================ ===========================================================================================
 region                       contents
-============================ ==================================================================================
-south band                   readout macros in four mirrored pairs under each lane's quarter of the south edge, with the input registers and C1 in the channel between each pair; ingress control at the centre
+============================ ===========================================================================================
+south band                   a mirrored readout pair under each lane's share of the south edge, with the input registers and C1 in the channel between the pair; ingress control at the centre
 west column                  carry-state macros of lane 1 (lower) and lane 0 (upper), pins facing east
 east column                  carry-state macros of lane 2 (lower) and lane 3 (upper), pins facing west
 west and east centre         lanes 0 and 1, and lanes 2 and 3, with H2 and R3 at their carry-state macro's pin edge
 north band                   symbol macros in two mirrored pairs, mark queue macro east of centre, register file west of centre
-============================ ==================================================================================
+============================ ===========================================================================================
+
+At three lanes lane 3's places stay free: the east column holds lane 2's
+carry-state macro in its lower half, and the north band three symbol macros.
+At two lanes each column holds one carry-state macro, standing on the south
+band, and each symbol macro stands above its lane. With three lanes the core
+is 219.8 x 137.4 um, from 8,561 um2 of scan-mapped cells and 7,430 um2 of
+macros at 54% of the core less the keep-out (runs/, record 010). The 512
+``replay_data`` pins lie on the south edge on M5 and M7, since one layer at
+the minimum spacing holds too few for a quarter of the edge. Macros are
+placed so that their pins lie on the routing tracks, which the router needs
+to reach them.
 
 Macros stand in R0 or MY, since their pins lie on one vertical edge on M4.
 The outline, the macro positions and the halos are derived in the floorplan

@@ -473,19 +473,17 @@ def swap_worst():
 
 
 def twin():
-    """Both lanes decode the same 8b/10b channel at 3.25 samples per bit, so
-    their frames complete in the same beats and the mark queue's arbiter
-    must hold one lane's result while it takes the other's."""
-    setups = [LaneSetup(PROTOCOL_8B10B, 52, idle=(2, 4)), LaneSetup(PROTOCOL_8B10B, 52, idle=(2, 4)), None, None]
+    """Every lane decodes the same 8b/10b channel at 3.25 samples per bit,
+    so their frames complete in the same beats and the mark queue's arbiter
+    must hold the other lanes' results while it takes one."""
+    setups = [LaneSetup(PROTOCOL_8B10B, 52, idle=(2, 4)) for _ in range(SLOTS)]
     case = Case("twin", setups)
     rng = random.Random(7000)
     records = {}
     for tag in (21, 22):
         channel = lane_samples(setups[0], SAMPLES * 300, random.Random(7000 + tag))
-        filler = lane_samples(None, SAMPLES * 300, rng)
         records[tag] = [
-            sde_model.join_beat([channel[SAMPLES * index:SAMPLES * (index + 1)]] * 2
-                                + [filler[SAMPLES * index:SAMPLES * (index + 1)]] * 2)
+            sde_model.join_beat([channel[SAMPLES * index:SAMPLES * (index + 1)]] * SLOTS)
             for index in range(300)
         ]
     position = {tag: 0 for tag in records}

@@ -44,6 +44,28 @@ bit-serial steps of the 64b/66b header search:
   lanes[0].u_lane.swap_record[57] -> lanes[0].u_lane.u_a5.state[83]   arrival 896.6 ps, slack +49.8 ps
     seven AO32 / AO332 levels, one for each new bit of the beat
 
+Loop, write-back and swap paths
+-------------------------------
+
+``make place`` writes the worst path of each lane into and out of the loop
+registers, the write-back register and the swap register
+(``reports/loops.txt``), for review findings DR4 and DR5:
+
+==================================== =========== =========== ===========
+path, worst slack at SS (ps)         lane 0      lane 1      lane 2
+==================================== =========== =========== ===========
+into R3's phase loop                 +131.0      +107.8      +133.6
+into H2's level loop                 +403.0      +398.6      +427.4
+into the write-back register         +691.9      +710.8      +727.8
+write-back register to the macro     +608.5      +673.9      +719.7
+macro read data to the swap register +605.2      +594.9      +586.7
+==================================== =========== =========== ===========
+
+The loops close without any schedule offset at placement. No path into the
+write-back register comes near the period, because it copies the stages'
+state outputs and never a loop's next state. The loop paths start at H2's
+registered edges and C1's outputs, one register from the loop.
+
 Not checked
 -----------
 

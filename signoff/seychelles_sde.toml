@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/seychelles_sde.v"
+synth = "build/flow/synth/synth.v"
 def = "build/route/seychelles_sde.def"
 gds = "build/route/seychelles_sde.gds"
 
