@@ -76,7 +76,7 @@ check-floorplan: place
 	  --placed $(PLACE_DIR)/placed.def --config flow/config.mk --pending chains
 
 bench:
-	signoff run signoff/seychelles_sde.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/seychelles_sde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 check:
 	bash scripts/check.sh

@@ -119,7 +119,9 @@ First review
        took the swap path's FF hold to about -12 ps.
      - minor
      - SRAM clock pins stay at offset 0 until a timing report shows a need.
-     - schedule report of the first routed run (not yet run)
+     - placed timing of the carry-state macro paths, runs/ record 010 (no
+       path to or from a macro needs an offset); the routed schedule report
+       is not yet run
    * - DR14
      - The north band overlapped the upper carry-state macros' pin edges,
        where their lanes' loop stages sit.
@@ -133,7 +135,8 @@ First review
        of 260 ps.
      - minor
      - The tree aims at a mean insertion of at most 260 ps at SS.
-     - insertion and skew script after the tree (not yet run)
+     - insertion and skew script after the clock tree (not yet run: the
+       block has no clock tree yet)
    * - DR16
      - A 64b/66b block with its header exceeds one 64-bit history word.
      - minor

@@ -20,7 +20,7 @@ step() {
 }
 
 step "reference model" /usr/bin/python3 -m pytest -q model/test_model.py
-step "bench and mutants" make bench
+step "bench, coverage and mutants" make bench
 step "flow through global placement" make place
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off on the placed layout" make early
