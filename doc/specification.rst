@@ -11,10 +11,10 @@ first eight symbols of every frame with four masked patterns. Each match
 becomes a mark on a valid/ready output. Software configures the lanes and
 reads the decoded symbol history over AXI4-Lite.
 
-The block is one flat level, ``seychelles_sde``, in ASAP7. With two lanes it
-holds about 40,000 standard cells before placement and nine SRAM macros; four
-lanes would hold 17 macros. The ports
-and registers are specified in the interface manual. This document gives the
+The block is one flat level, ``seychelles_sde``, in ASAP7. With three lanes
+it holds about 58,000 placed standard cells and 13 SRAM macros; four lanes
+would hold 17 macros. The ports and registers are specified in the interface
+manual. This document gives the
 structure, the algorithms that the reference model and the RTL both
 implement, the floorplan and clocking, and the main sizes and margins.
 
@@ -24,21 +24,20 @@ Parameters
 ========== ======= =====================================================
 name       value   meaning
 ========== ======= =====================================================
-LANES      2       decode lanes, 2 to 4; lane k decodes channel k
+LANES      3       decode lanes, 2 to 4; lane k decodes channel k
 SEGMENTS   64      segment tags (6 bits)
 DEPTH      128     readout buffer entries for each lane
 QUEUE      64      mark queue entries
 HISTORY    128     symbol history entries for each lane
 ========== ======= =====================================================
 
-The plan allows 2 to 4 lanes after trial synthesis. A lane with its share of
-the register file took about 15,900 cells and the rest of the block about
-8,900, so two lanes (about 40,700 cells before placement) come nearest the
-planned 50,000 placed cells, against about 56,600 for three and 72,500 for
-four (runs/, records 005 and 006). With two lanes the block has nine macros:
-four readout, two symbol, two carry-state and the mark queue. Channels 2 and
-3 of ``replay_data`` are then read by no lane. The RTL and the scripts keep
-every size from 2 to 4 lanes.
+The plan allows 2 to 4 lanes after trial synthesis, and the count that comes
+nearest the planned 50,000 placed cells is taken. Once placed, two lanes
+gave 40,375 cells (19% under) and three 58,408 (17% over), so the block has
+three lanes (runs/, records 006 and 010). It then has 13 macros: six
+readout, three symbol, three carry-state and the mark queue. Channel 3 of
+``replay_data`` is read by no lane. The RTL and the scripts keep every size
+from 2 to 4 lanes.
 
 Clocks and modes
 ----------------

@@ -36,8 +36,18 @@ Figures are at SS with ideal clocks and placement estimates of the wires,
 in. The hold misses are all on input ports into their port registers, with a
 minimum input delay of 0, and are left to hold repair after the clock tree.
 
-The worst ``clk_core`` path runs from the swap register into A5's state, the
-bit-serial steps of the 64b/66b header search:
+The worst path of each clock:
+
+=========== ============ ===================================================================================
+clock       worst slack  path
+=========== ============ ===================================================================================
+clk_core    +49.8 ps     ``lanes[0].u_lane.swap_record[57]`` to ``lanes[0].u_lane.u_a5.state[83]``
+clk_rd      +252.9 ps    input port ``replay_valid`` to ``u_ingress.beat_valid_q``
+clk_cfg     +446.7 ps    ``lanes[2].u_lane.enabled`` to ``u_regfile.status_sample[2]``
+=========== ============ ===================================================================================
+
+The ``clk_core`` path runs from the swap register into A5's state, through
+the bit-serial steps of the 64b/66b header search:
 
 ::
 
