@@ -18,11 +18,21 @@ endef
 # (slack before the clock tree is reported, not judged); the congestion and
 # trial route steps on placement alone.
 checks_flow/place.tcl := placement power_grid
+checks_flow/cts.tcl := placement power_grid
+checks_flow/route.tcl := placement power_grid routed route_violations
 checks_flow/congestion.tcl := placement
 checks_flow/route_check.tcl := placement
 
+# The kit's fast RVT view of XOR2 and XNOR2 lacks the arcs that the cells'
+# other views name (STA-1122); the steps that load the fast corner let that
+# message pass. The kit's technology LEF has no antenna rules, so the
+# router's antenna step has nothing to check (ANT-9700), and its density
+# rules belong to metal fill (DRT-9890).
+allow_flow/cts.tcl := --allow STA-1122
+allow_flow/route.tcl := --allow STA-1122 --allow DRT-9890 --allow ANT-9700
+
 define run_layout
-	$(FLOW_ENV) $(3) STEP_SCRIPT=$(1) STEP_CHECKS="$(checks_$(1))" $(LAYOUT_TOOL) --no-guess -exit tools/step.tcl > $(2) 2>&1
+	$(FLOW_ENV) $(3) STEP_SCRIPT=$(1) STEP_CHECKS="$(checks_$(1))" $(LAYOUT_TOOL) --no-guess $(allow_$(1)) -exit tools/step.tcl > $(2) 2>&1
 endef
 
 # overflow, track use and the tightest area of global routing
@@ -45,4 +55,37 @@ define run_equivalence
 	python3 tools/equivalence_job.py $(1)/in > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# A report on a finished layout changes nothing, so it runs without a step's
+# end-of-run checks. The fast corner's STA-1122 passes as in the steps.
+define run_report
+	$(FLOW_ENV) $(3) $(LAYOUT_TOOL) --no-guess --allow STA-1122 -exit $(1) > $(2) 2>&1
+endef
+
+# Four-state check after reset: no two-state part and no register start value,
+# so every flop without a reset starts unknown. Gate level leaves out the cell
+# models' specify blocks and runs at zero delay.
+SIMULATION_TOOL := poppy
+
+define run_four_state
+	TIMEFORMAT='$(1): %R s'; time $(SIMULATION_TOOL) sim $(3) --threads 2 --build-threads 2 --top four_state_tb $(2) \
+	  > $(1)/four_state.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|four-state|FOUR-STATE)|: error' $(1)/four_state.log | head -n 40 || true; \
+	exit $${status:-0}
+endef
+
+define run_four_state_gates
+	$(call run_four_state,$(1),$(2),-nospecify)
+endef
+
+# Scan shift simulation of a netlist, at zero delay as above. The driver
+# traces the chains and writes the stimulus and the file list before the run,
+# and compares the recorded scan outputs after it.
+define run_shift
+	rm -rf $(3) && mkdir -p $(3)
+	python3 scripts/scan_shift.py prepare --netlist $(1) --chains $(2) --out $(3)
+	TIMEFORMAT='shift simulation: %R s'; time $(SIMULATION_TOOL) sim -nospecify --threads 2 --build-threads 2 \
+	  --top sde_shift_tb -f $(3)/files.f > $(3)/simulation.log 2>&1 || { tail -20 $(3)/simulation.log; exit 1; }
+	python3 scripts/scan_shift.py check --out $(3)
 endef
