@@ -25,12 +25,22 @@ set_input_delay {*}$outside -min 0 [get_ports mark_ready]
 set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
 
-# scan ports stay on clk_core until the chains are assigned to their domains
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $scan_delay $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan enable
+set_input_delay {*}$outside -max $scan_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Each chain's ports are timed on the chain's own clock, at half its period.
+# The ranges must equal SCAN_CHAINS in flow/config.mk, by which the chains
+# are stitched.
+foreach {clock period first last} [list clk_core $core_period 0 21 clk_rd $rd_period 22 25 clk_cfg $cfg_period 26 31] {
+  set outside [at_mean_arrival $clock]
+  for {set index $first} {$index <= $last} {incr index} {
+    set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$index\]"]
+  }
+}
 
 # register file
 set outside [at_mean_arrival clk_cfg]

@@ -15,7 +15,12 @@ if {[file size $reports/check_setup.txt] > 0} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*}
 
+global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+source flow/scan_stitch.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# every input pin behind a buffer of its own
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

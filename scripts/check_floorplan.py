@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+import scan_shift
+
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CLOSED_LAYERS = {"M1", "M2", "M3", "M4"}
 MACRO_ORIENTATIONS = {"N", "FN"}
@@ -79,8 +81,10 @@ def read_def(path):
         name = item.split()[0]
         layer = re.search(r"\+\s*LAYER\s+(\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", item)
         pins.append({
             "name": name,
+            "direction": direction.group(1) if direction else None,
             "supply": bool(re.search(r"\+\s*USE\s+(POWER|GROUND)", item)),
             "layer": layer.group(1) if layer else None,
             "shape": [int(value) for value in layer.groups()[1:]] if layer else None,
@@ -134,6 +138,10 @@ def wires(items, special):
     return found
 
 
+def unescape(name):
+    return name.replace("\\", "")
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -150,7 +158,6 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
-        self.waiting = 0
 
     def item(self, name, problems, detail):
         if problems:
@@ -168,18 +175,13 @@ class Report:
         self.failed += 1
         print(f"NOT CHECKED {name}: {reason}")
 
-    def pending(self, name, reason):
-        self.waiting += 1
-        print(f"PENDING {name}: {reason}")
-
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--pending", action="append", default=[],
-                        help="an item whose work has not landed yet; it is reported and not counted as failed")
+    parser.add_argument("--constraints", required=True, help="the SDC that times the scan ports")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -450,53 +452,109 @@ def main():
     share = 100.0 * len(slvt) / max(1, len(cells))
     report.item("slvt share", [] if share <= 32.0 else [f"{share:.1f}%"], f"{share:.1f}% of {len(cells)} cells, at most 32%")
 
-    # chains
-    scan_inputs = [pin["name"] for pin in placed["pins"] if pin["name"].startswith("scan_in")]
-    stitched = 0
+    # chains, traced from scan_in to scan_out through repeaters
+    problems = []
+    alias = {}
     for net, pins in connections.items():
-        if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in pins):
-            if any(pin == "SI" for instance, pin in pins if instance != "PIN"):
-                stitched += 1
-    if stitched == 0:
-        # before stitching, every SI takes its own flop's QN, through repeaters at most
-        loose = [c["name"] for c in scan
-                 if source_of(owner.get((c["name"], "SI"))) != (owner.get((c["name"], "QN")), False)]
-        if loose:
-            report.item("chains", [f"{len(loose)} scan flops neither stitched nor on their own QN, such as {loose[0]}"],
-                        "placeholders before stitching")
-        elif "chains" in arguments.pending:
-            report.pending("chains", f"not stitched yet: none of the {len(scan_inputs)} scan inputs reaches a scan flop, "
-                           f"and all {len(scan)} SI pins take their own flop's QN")
-        else:
-            report.not_checked("chains", f"none of the {len(scan_inputs)} scan inputs reaches a scan flop; the chains are not stitched yet")
-    else:
-        problems = []
-        by_si = {}
-        for net, pins in connections.items():
-            for instance, pin in pins:
-                if pin == "SI":
-                    by_si.setdefault(net, []).append(instance)
-        lengths = []
-        ends = []
-        for name in scan_inputs:
-            net = next((n for n, pins in connections.items() if ("PIN", name) in pins), None)
-            length = 0
-            last = None
-            seen = set()
-            while net in by_si and len(by_si[net]) == 1 and by_si[net][0] not in seen:
-                last = by_si[net][0]
-                seen.add(last)
-                length += 1
-                net = owner.get((last, "QN"))
-            lengths.append(length)
-            ends.append(last)
-            if last and "stage1_q" in last:
-                problems.append(f"chain from {name} ends on the synchronizer stage {last}")
-        if sum(lengths) != len(scan):
-            problems.append(f"the chains hold {sum(lengths)} of {len(scan)} scan flops")
-        report.item("chains", problems, f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+        for instance, pin in pins:
+            if instance == "PIN":
+                alias[net] = pin
+    directions = {"input": set(), "output": set()}
+    for pin in placed["pins"]:
+        if pin["direction"] in ("INPUT", "OUTPUT"):
+            directions[pin["direction"].lower()].add(pin["name"])
+    instances = {unescape(name): (master, {}) for name, master in master_of.items()}
+    for net, pins in connections.items():
+        for instance, pin in pins:
+            if instance != "PIN":
+                instances[unescape(instance)][1][pin] = unescape(alias.get(net, net))
+    netlist = scan_shift.Netlist(directions, instances)
 
-    print(f"floorplan check: {report.passed} passed, {report.failed} failed, {report.waiting} pending")
+    committed = {}
+    words = settings.get("SCAN_CHAINS", "").split()
+    for clock, span in zip(words[0::2], words[1::2]):
+        first, _, last = span.partition("-")
+        committed[clock] = (int(first), int(last or first))
+    timed = {clock: (int(first), int(last)) for clock, first, last in
+             re.findall(r"\b(clk_\w+)\s+\$\w+_period\s+(\d+)\s+(\d+)", open(arguments.constraints).read())}
+    if timed != committed:
+        problems.append(f"the constraints time the chains as {timed}, SCAN_CHAINS stitches them as {committed}")
+    domain_of = {index: clock for clock, (first, last) in committed.items() for index in range(first, last + 1)}
+    scan_inputs = sorted(int(name[8:-1]) for name in directions["input"] if name.startswith("scan_in["))
+    if sorted(domain_of) != scan_inputs:
+        problems.append(f"SCAN_CHAINS covers chains {sorted(domain_of)}, not the {len(scan_inputs)} scan inputs")
+
+    lengths = {}
+    on_chains = set()
+    for index in scan_inputs:
+        flops, _parity, fault = scan_shift.trace(netlist, index)
+        on_chains.update(flops)
+        if fault:
+            problems.append(f"chain {index}: {fault}")
+            continue
+        clocks = sorted({str(netlist.clock_of(flop)) for flop in flops})
+        if clocks != [domain_of.get(index)]:
+            problems.append(f"chain {index} is clocked by {', '.join(clocks)}, not by {domain_of.get(index)} alone")
+        for end in (flops[0], flops[-1]):
+            if re.search(r"\.stage1_q\b", end) or re.match(r"u_rst_\w+_pin\.", end):
+                problems.append(f"chain {index} starts or ends on {end}, which may only stand inside a chain")
+        lengths.setdefault(domain_of.get(index), []).append(len(flops))
+    scan_names = {unescape(flop["name"]) for flop in scan}
+    if scan_names - on_chains:
+        problems.append(f"{len(scan_names - on_chains)} of {len(scan_names)} scan flops lie on no chain")
+
+    # chains in proportion to each domain's flops, by largest remainder, at least one each
+    flops_of = {}
+    for name in scan_names:
+        clock = netlist.clock_of(name)
+        flops_of[clock] = flops_of.get(clock, 0) + 1
+    if set(flops_of) - set(committed):
+        problems.append(f"scan flops on {sorted(map(str, set(flops_of) - set(committed)))}, which SCAN_CHAINS does not name")
+    quotas = {clock: len(scan_inputs) * flops_of.get(clock, 0) / max(1, len(scan_names)) for clock in committed}
+    shares = {clock: max(1, int(quota)) for clock, quota in quotas.items()}
+    while shares and sum(shares.values()) < len(scan_inputs):
+        clock = max(shares, key=lambda name: quotas[name] - shares[name])
+        shares[clock] += 1
+    while len(shares) > 1 and sum(shares.values()) > len(scan_inputs) > len(shares):
+        clock = min((name for name in shares if shares[name] > 1), key=lambda name: quotas[name] - shares[name])
+        shares[clock] -= 1
+    summary = []
+    for clock, (first, last) in committed.items():
+        counts = lengths.get(clock, [])
+        if last - first + 1 != shares[clock]:
+            problems.append(f"{clock} has {last - first + 1} chains for {flops_of.get(clock, 0)} flops, not {shares[clock]}")
+        if counts and max(counts) - min(counts) > 1:
+            problems.append(f"{clock} chains hold {min(counts)} to {max(counts)} flops")
+        if counts:
+            summary.append(f"{clock} {len(counts)} of {min(counts)}-{max(counts)}")
+    report.item("chains", problems, f"{len(scan_inputs)} chains by domain ({', '.join(summary)} flops), "
+                "balanced, none starting or ending on a synchronizer's first stage or a pin reset register")
+
+    # scan enable tree: depth, repeaters and the largest fanout of any driver in it
+    problems = []
+    limit = int(settings["SCAN_ENABLE_FANOUT"])
+    repeaters = 0
+    depth = 0
+    widest = (0, None)
+    enables = 0
+    frontier = [(port_net.get("scan_en"), 0)]
+    while frontier:
+        net, level = frontier.pop()
+        loads = [(instance, pin) for instance, pin in connections.get(net, []) if instance != "PIN"]
+        widest = max(widest, (len(loads), unescape(net)))
+        for instance, pin in loads:
+            if pin == "A" and scan_shift.REPEATER.match(master_of[instance]):
+                repeaters += 1
+                frontier.append((owner[(instance, "Y")], level + 1))
+            elif pin == "SE":
+                enables += 1
+                depth = max(depth, level)
+    if widest[0] > limit:
+        problems.append(f"{widest[1]} drives {widest[0]} pins, more than {limit}")
+    report.item("scan enable tree", problems, f"{enables} SE pins behind {repeaters} repeaters in {depth} levels, "
+                f"at most {widest[0]} loads a driver (limit {limit})")
+
+    print(f"floorplan check: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
 
