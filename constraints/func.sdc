@@ -4,8 +4,12 @@ set rd_period 833.33
 
 source constraints/clocks.sdc
 
-# scan shift stays off in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# The layout steps after placement leave scan_en free, so that hold repair
+# also sees the shift paths.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  # scan shift stays off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # budgets outside the block, in ps
 set replay_input_delay 380

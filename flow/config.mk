@@ -18,3 +18,27 @@ export PIN_SPACING = 0.36
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
 export PLACED_SLACK_SHARE = 0.05
+
+# clock tree
+export CLOCK_LAYER = M5
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CLOCK_MAX_SKEW = 40
+export CLOCK_BALANCE = 10
+export SCHEDULE_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# timing repair, in ps
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# scan: the chains of each clock domain, as ranges of scan_in and scan_out
+# bits in proportion to the domain's flops (the SDC times the same ranges),
+# and the most loads that one driver of the scan_en tree may take
+export SCAN_CHAINS = clk_core 0-21 clk_rd 22-25 clk_cfg 26-31
+export SCAN_ENABLE_FANOUT = 64
+
+# routing and fill
+export ROUTE_SEED = 1
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 5
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
