@@ -142,8 +142,9 @@ foreach {pattern offset} $schedule {
 report_tree $reports/tree.txt
 
 # Each scheduled group gets a delay cell ahead of its clock pins on every
-# leaf net that it shares, sized to the offset at the slow corner. Groups at
-# 0 stay on the tree.
+# leaf net that it shares, sized to the offset at the slow corner. A buffer
+# after the delay cell keeps the edge at the registers sharp. Groups at 0
+# stay on the tree.
 set made 0
 foreach {pattern offset} $schedule {
   if {$offset == 0} continue
@@ -156,8 +157,9 @@ foreach {pattern offset} $schedule {
     set target [expr {[mean [unscheduled_arrivals $clock]] + $offset}]
     insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $loads \
       -buffer_name schedule_$made -net_name schedule_net_$made
-    incr made
     set cell [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
+    insert_buffer -buffer_cell $::env(SCHEDULE_DRIVER) -load_pins $loads \
+      -buffer_name schedule_driver_$made -net_name schedule_drive_net_$made]
     set best ""
     foreach master $delay_cells {
       replace_cell $cell $master
@@ -169,6 +171,8 @@ foreach {pattern offset} $schedule {
     }
     replace_cell $cell [lindex $best 0]
     set_dont_touch $cell
+    set_dont_touch [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
+    incr made
     puts [format "schedule: %s on %d clock pins of %s, %.1f ps from its offset" [lindex $best 0] [llength $loads] $net [lindex $best 1]]
   }
 }
@@ -193,19 +197,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_tree $reports/repaired_tree.txt
 
-# slack at each corner
-set summary [open $reports/slack.txt w]
-foreach corner {ss ff} {
-  foreach clock {clk_core clk_rd clk_cfg} {
-    set setup [lindex [find_timing_paths -path_group $clock -scene $corner -group_path_count 1] 0]
-    set hold [lindex [find_timing_paths -path_delay min -path_group $clock -scene $corner -group_path_count 1] 0]
-    puts $summary [format "%s %-9s setup %7.1f ps  hold %7.1f ps" $corner $clock \
-      [get_property $setup slack] [get_property $hold slack]]
-  }
-}
-close $summary
-report_checks -path_group clk_core -scene ss -group_path_count 5 -digits 1 > $reports/paths_clk_core.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical.txt
+source flow/report_slack.tcl
 
 write_db $::env(RESULTS)/cts.odb
 write_def $::env(RESULTS)/cts.def

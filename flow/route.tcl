@@ -76,16 +76,5 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER*} $::env(RESULTS)/seyche
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/seychelles_sde.spef
 read_spef $::env(RESULTS)/seychelles_sde.spef
-set summary [open $reports/slack.txt w]
-foreach corner {ss ff} {
-  foreach clock {clk_core clk_rd clk_cfg} {
-    set setup [lindex [find_timing_paths -path_group $clock -scene $corner -group_path_count 1] 0]
-    set hold [lindex [find_timing_paths -path_delay min -path_group $clock -scene $corner -group_path_count 1] 0]
-    puts $summary [format "%s %-9s setup %7.1f ps  hold %7.1f ps" $corner $clock \
-      [get_property $setup slack] [get_property $hold slack]]
-  }
-}
-close $summary
-report_checks -path_group clk_core -scene ss -group_path_count 5 -digits 1 > $reports/paths_clk_core.txt
-report_checks -path_delay min -scene ff -group_path_count 5 -digits 1 > $reports/hold_paths_ff.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical.txt
+source flow/report_slack.tcl
+source flow/report_loops.tcl

@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from report import Report
+
 HOLD_SHARE = 10.0
 SLVT_SHARE = 32.0
 LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -96,27 +98,6 @@ def read_names(path):
             raise InputError(f"{path} line {number}: expected one instance name, got {line.strip()!r}")
         names.append(name)
     return names
-
-
-class Report:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def item(self, name, problems, detail):
-        if problems:
-            self.failed += 1
-            print(f"FAIL {name}: {detail}")
-            for problem in problems[:10]:
-                print(f"     {problem}")
-            if len(problems) > 10:
-                print(f"     and {len(problems) - 10} more")
-        else:
-            self.passed += 1
-            print(f"PASS {name}: {detail}")
-
-    def info(self, name, detail):
-        print(f"INFO {name}: {detail}")
 
 
 def main():

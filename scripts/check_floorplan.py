@@ -7,6 +7,8 @@ import sys
 
 import scan_shift
 
+from report import Report
+
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CLOSED_LAYERS = {"M1", "M2", "M3", "M4"}
 MACRO_ORIENTATIONS = {"N", "FN"}
@@ -152,28 +154,6 @@ def footprint(component, masters, units):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
-
-
-class Report:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def item(self, name, problems, detail):
-        if problems:
-            self.failed += 1
-            print(f"FAIL {name}: {detail}")
-            for problem in problems[:10]:
-                print(f"     {problem}")
-            if len(problems) > 10:
-                print(f"     and {len(problems) - 10} more")
-        else:
-            self.passed += 1
-            print(f"PASS {name}: {detail}")
-
-    def not_checked(self, name, reason):
-        self.failed += 1
-        print(f"NOT CHECKED {name}: {reason}")
 
 
 def main():
