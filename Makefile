@@ -14,6 +14,8 @@ SIGNOFF_OUT ?= build/signoff
 SYNTH_DIR := $(FLOW)/synth
 FLOORPLAN_DIR := $(FLOW)/floorplan
 PLACE_DIR := $(FLOW)/place
+CTS_DIR := $(FLOW)/cts
+ROUTE_DIR := $(FLOW)/route
 EQUIVALENCE_DIR := $(FLOW)/equivalence
 PICTURE_DIR := $(FLOW)/picture
 UNITS_DIR := $(FLOW)/units
@@ -26,19 +28,25 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)) | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,flow/config.mk tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl flow/skew_schedule.csv flow/report_slack.tcl) | sha256sum | cut -c1-16)
+ROUTE_KEY := $(shell echo $(CTS_KEY) $(call key,flow/route.tcl flow/gds.py) | sha256sum | cut -c1-16)
 EQUIVALENCE_KEY := $(shell echo $(PLACE_KEY) $(call key,tools/equivalence_job.py) | sha256sum | cut -c1-16)
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
 PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
+CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
+ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 EQUIVALENCE_DONE := $(EQUIVALENCE_DIR)/done.$(EQUIVALENCE_KEY)
 
-.PHONY: synth floorplan place equivalence early check-floorplan bench check units picture congestion route-check ci
+.PHONY: synth floorplan place cts route equivalence early check-floorplan bench check units picture congestion route-check ci
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
+cts: $(CTS_DONE)
+route: $(ROUTE_DONE)
 equivalence: $(EQUIVALENCE_DONE)
 
 $(SYNTH_DONE):
@@ -61,6 +69,23 @@ $(PLACE_DONE): $(FLOORPLAN_DONE)
 	cat $(PLACE_DIR)/reports/slack.txt
 	touch $@
 
+$(CTS_DONE): $(PLACE_DONE)
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log,CORNERS="SS FF" PLACED=$(PLACE_DIR)/placed.odb RESULTS=$(CTS_DIR)) \
+	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	cat $(CTS_DIR)/reports/repaired_tree.txt $(CTS_DIR)/reports/slack.txt
+	touch $@
+
+$(ROUTE_DONE): $(CTS_DONE)
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(call run_layout,flow/route.tcl,$(ROUTE_DIR)/route.log,CORNERS="SS FF" CTS=$(CTS_DIR)/cts.odb CTS_REPORTS=$(CTS_DIR)/reports RESULTS=$(ROUTE_DIR)) \
+	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/gds.py -rd def_file=$(ROUTE_DIR)/seychelles_sde.def \
+	  -rd gds_file=$(ROUTE_DIR)/seychelles_sde.gds -rd top=seychelles_sde > $(ROUTE_DIR)/gds.log 2>&1 \
+	  || { tail -5 $(ROUTE_DIR)/gds.log; exit 1; }
+	cat $(ROUTE_DIR)/reports/slack.txt
+	touch $@
+
 $(EQUIVALENCE_DONE): $(PLACE_DONE)
 	$(call run_equivalence,$(EQUIVALENCE_DIR))
 	touch $@
@@ -68,18 +93,37 @@ $(EQUIVALENCE_DONE): $(PLACE_DONE)
 early: place
 	signoff run signoff/seychelles_sde.toml --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/early
 
-# The flow does not stitch the scan chains yet, so their item holds only the
-# placeholders and is reported as pending; it turns into a failure once any
-# chain is stitched wrong, or if this flag is dropped before they are stitched.
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-	  --placed $(PLACE_DIR)/placed.def --config flow/config.mk --pending chains
+	  --placed $(PLACE_DIR)/placed.def --config flow/config.mk --constraints constraints/interfaces.sdc
+
+# scan shift through every chain, on the placed netlist unless SHIFT_NETLIST
+# names a later one
+SHIFT_DIR := $(FLOW)/shift
+SHIFT_NETLIST ?= $(PLACE_DIR)/placed.v
+SHIFT_CHAINS ?= $(PLACE_DIR)/reports/chains.json
+
+.PHONY: shift shift-broken
+
+shift: $(PLACE_DONE)
+	$(call run_shift,$(SHIFT_NETLIST),$(SHIFT_CHAINS),$(SHIFT_DIR))
+
+# a copy of the placed netlist with one scan input moved, which must fail
+shift-broken: $(PLACE_DONE)
+	rm -rf $(SHIFT_DIR)-broken && mkdir -p $(SHIFT_DIR)-broken
+	python3 tests/cases/scan_broken_chain.py $(PLACE_DIR)/placed.v $(SHIFT_CHAINS) $(SHIFT_DIR)-broken/placed.v
+	$(call run_shift,$(SHIFT_DIR)-broken/placed.v,$(SHIFT_CHAINS),$(SHIFT_DIR)-broken/run)
 
 bench:
 	signoff run signoff/seychelles_sde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 check:
 	bash scripts/check.sh
+
+# the layout to GDS, the whole sign-off run and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 units:
 	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
@@ -106,3 +150,98 @@ route-check: place
 
 ci:
 	bash .ci/run
+
+# four-state check after reset
+XSTATE_DIR ?= build/xstate
+FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/synth.v
+FOUR_STATE_TB := tb/four_state_tb.sv +beats=tests/cases/short_runs/beats.hex +beat_count=300
+MACRO_MODELS := $(filter-out macros/ICGx1_ASAP7_75t_R.v,$(wildcard macros/*.v))
+
+.PHONY: four-state four-state-rtl four-state-netlist four-state-broken
+
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	rm -rf $(XSTATE_DIR)/rtl && mkdir -p $(XSTATE_DIR)/rtl
+	$(call run_four_state,$(XSTATE_DIR)/rtl,macros/*.v $(RTL_FILES) $(FOUR_STATE_TB))
+
+# the kit's cell models stand in for the standard cells, the project's own for the macros
+four-state-netlist: $(if $(filter $(SYNTH_DIR)/synth.v,$(FOUR_STATE_NETLIST)),$(SYNTH_DONE))
+	test -f $(FOUR_STATE_NETLIST)
+	rm -rf $(XSTATE_DIR)/netlist && mkdir -p $(XSTATE_DIR)/netlist
+	bash scripts/four_state_cells.sh $(FLOW_HOME) $(XSTATE_DIR)/netlist/cells
+	$(call run_four_state_gates,$(XSTATE_DIR)/netlist,$(XSTATE_DIR)/netlist/cells/*.v $(MACRO_MODELS) $(FOUR_STATE_NETLIST) $(FOUR_STATE_TB))
+
+# the RTL with one reset taken out must fail and name the output that went unknown
+four-state-broken:
+	rm -rf $(XSTATE_DIR)/broken && mkdir -p $(XSTATE_DIR)/broken
+	cp -r rtl $(XSTATE_DIR)/broken/
+	patch -s -p1 -d $(XSTATE_DIR)/broken < tests/cases/four_state_broken.patch
+	$(call run_four_state,$(XSTATE_DIR)/broken,macros/*.v $(addprefix $(XSTATE_DIR)/broken/,$(RTL_FILES)) $(FOUR_STATE_TB))
+
+# clock, schedule and cell checks on a finished layout
+CHECKS_DIR ?= $(FLOW)/checks
+CHECK_DEF ?= $(FLOW)/route/seychelles_sde.def
+CHECK_SPEF ?= $(FLOW)/route/seychelles_sde.spef
+CHECK_SPEF_FF ?= $(FLOW)/route/seychelles_sde.spef
+CHECK_CORNERS ?= SS
+CHECK_SCHEDULE ?= flow/skew_schedule.csv
+CHECK_HOLD_BUFFERS ?= $(FLOW)/route/reports/hold_buffers.txt
+
+.PHONY: check-clocks check-cells check-scripts-broken bump-sources
+
+# An empty CHECK_SPEF estimates the parasitics from the placement, as for the
+# tree before routing: make check-clocks CHECK_DEF=$(FLOW)/cts/cts.def CHECK_SPEF=
+check-clocks:
+	mkdir -p $(CHECKS_DIR)
+	test -f $(CHECK_DEF) || { echo "check-clocks: no layout at $(CHECK_DEF)"; exit 1; }
+	test -z "$(CHECK_SPEF)" || test -f $(CHECK_SPEF) || { echo "check-clocks: no parasitics at $(CHECK_SPEF)"; exit 1; }
+	$(call run_report,flow/report_clocks.tcl,$(CHECKS_DIR)/clocks.log,LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SPEF_FF=$(CHECK_SPEF_FF) CORNERS="$(CHECK_CORNERS)" RESULTS=$(CHECKS_DIR) ARRIVALS=$(CHECKS_DIR)/clock_arrivals.tsv) \
+	  || { tail -5 $(CHECKS_DIR)/clocks.log; exit 1; }
+	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR)/clock_arrivals.tsv --schedule $(CHECK_SCHEDULE)
+
+check-cells:
+	python3 scripts/check_cells.py --layout $(CHECK_DEF) $(addprefix --hold-buffers ,$(CHECK_HOLD_BUFFERS))
+
+# one case of a check script: name, exit status, a line that its output
+# must hold, and the command
+define script_case
+	status=0; $(4) > $(CHECKS_DIR)/cases/$(1).txt 2>&1 || status=$$?; \
+	if [ $$status -eq $(2) ] && grep -qF -- "$(3)" $(CHECKS_DIR)/cases/$(1).txt; then \
+	  echo "as expected: $(1) exits $$status with \"$(3)\""; \
+	else \
+	  echo "NOT AS EXPECTED: $(1) exits $$status, expected $(2) with \"$(3)\""; cat $(CHECKS_DIR)/cases/$(1).txt; exit 1; \
+	fi
+endef
+clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_$(1).tsv --schedule tests/cases/check_clocks_$(2).csv
+cells_case = python3 scripts/check_cells.py --layout tests/cases/check_cells_$(1).def --hold-buffers tests/cases/check_cells_$(2).txt
+
+# each check passes on its good case and fails on every bad one with the item expected
+check-scripts-broken:
+	rm -rf $(CHECKS_DIR)/cases && mkdir -p $(CHECKS_DIR)/cases
+	@$(call script_case,clocks_good,0,PASS schedule arrivals:,$(call clocks_case,good,good))
+	@$(call script_case,clocks_late_sink,1,FAIL clk_core skew:,$(call clocks_case,late_sink,good))
+	@$(call script_case,clocks_insertion,1,FAIL clk_core insertion mean:,$(call clocks_case,insertion,good))
+	@$(call script_case,clocks_cfg_balance,1,FAIL clk_cfg balance:,$(call clocks_case,cfg_balance,good))
+	@$(call script_case,clocks_missed_offset,1,FAIL schedule arrivals:,$(call clocks_case,missed_offset,good))
+	@$(call script_case,clocks_offset_range,1,offset +120.0 ps is outside -60 to +90 ps,$(call clocks_case,good,offset_range))
+	@$(call script_case,clocks_bad_rows_reason,1,u_carry_ram.u_macro: no reason,$(call clocks_case,good,bad_rows))
+	@$(call script_case,clocks_bad_rows_kind,1,is neither a loop register nor an SRAM clock pin,$(call clocks_case,good,bad_rows))
+	@$(call script_case,clocks_bad_rows_match,1,lanes[3].u_lane.u_r3.phase_q*: matches no clock sink,$(call clocks_case,good,bad_rows))
+	@$(call script_case,clocks_bad_line,2,arrival '2x5.3' is not a number,$(call clocks_case,bad_line,good))
+	@$(call script_case,clocks_no_schedule,2,cannot read the schedule,$(call clocks_case,good,missing))
+	@$(call script_case,cells_good,0,PASS hold buffers:,$(call cells_case,good,good_hold))
+	@$(call script_case,cells_hold_area,1,of the standard-cell area,$(call cells_case,good,hold_area))
+	@$(call script_case,cells_hold_missing,1,hold77 is not in the layout,$(call cells_case,good,hold_missing))
+	@$(call script_case,cells_hold_kind,1,_1235_ is a NAND2xp5_ASAP7_75t_R,$(call cells_case,good,hold_missing))
+	@$(call script_case,cells_slvt,1,FAIL slvt share:,$(call cells_case,slvt,good_hold))
+	@$(call script_case,cells_no_list,2,cannot read the hold-buffer list,$(call cells_case,good,missing))
+
+# generated: the supply sources for static IR, from the floorplan and the placed grid
+bump-sources: place
+	python3 scripts/bump_sources.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def \
+	  --out signoff/bump_sources.toml
+	mkdir -p $(CHECKS_DIR)
+	printf 'include = ["signoff/seychelles_sde.limits.toml", "signoff/bump_sources.toml"]\ndesign = "design.json"\n' \
+	  > $(CHECKS_DIR)/bump_sources_only.toml
+	signoff validate $(CHECKS_DIR)/bump_sources_only.toml

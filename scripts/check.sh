@@ -19,12 +19,28 @@ step() {
   fi
 }
 
+# a check that must fail on its bad input, and say why
+fails_with() {
+  local expected=$1
+  shift
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  echo "$output" | tail -5
+  [ "$status" -ne 0 ] && grep -qF -- "$expected" <<< "$output"
+}
+
 step "reference model" /usr/bin/python3 -m pytest -q model/test_model.py
 step "bench, coverage and mutants" make bench
 step "flow through global placement" make place
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
+step "scan shift through every chain of the placed netlist" make shift
+step "scan shift fails on a broken chain" fails_with "shift: FAIL chain 5" make shift-broken
+step "four-state check after reset on the RTL" make four-state-rtl
+step "four-state check fails without a reset" fails_with "axi_bvalid is 1'bx" make four-state-broken
+step "own layout checks fail on their bad inputs" make check-scripts-broken
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

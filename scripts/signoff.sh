@@ -1,0 +1,50 @@
+#!/bin/bash
+# make signoff: the layout to GDS, the sign-off command, and the project's own
+# checks. A failing own check whose key stands in signoff/pending is reported
+# as open; any other failure fails the run. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=${SIGNOFF_OUT:-build/signoff}/full
+flow=${FLOW:-build/flow}
+failed=0
+open=0
+
+pending_reason() {
+  [ -f signoff/pending ] && awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending
+}
+
+step() {
+  local key=$1 name=$2
+  shift 2
+  echo "=== $name"
+  if "$@"; then
+    echo "=== $name: passed"
+    return
+  fi
+  local reason
+  reason=$(pending_reason "$key")
+  if [ -n "$reason" ]; then
+    echo "=== $name: OPEN, pending as $key: $reason"
+    open=$((open + 1))
+  else
+    echo "=== $name: FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+make THREADS="$threads" FLOW="$flow" route || { echo "=== the layout did not build"; exit 1; }
+
+step signoff "sign-off" signoff run signoff/seychelles_sde.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-}
+step floorplan "floorplan and scan targets" make FLOW="$flow" check-floorplan
+step clocks "clock insertion, skew and schedule" make FLOW="$flow" check-clocks
+step cells "hold-buffer area and SLVT share" make FLOW="$flow" check-cells
+step shift "scan shift on the routed netlist" make FLOW="$flow" shift SHIFT_NETLIST="$flow/route/seychelles_sde.v"
+step four_state_rtl "four-state check on the RTL" make FLOW="$flow" four-state-rtl
+step four_state_netlist "four-state check on the routed netlist" make FLOW="$flow" four-state-netlist \
+  FOUR_STATE_NETLIST="$flow/route/seychelles_sde.v"
+
+echo "own checks and sign-off: $failed failed, $open open"
+[ "$failed" -eq 0 ]
