@@ -55,7 +55,8 @@ First review
      - serious
      - The write-back register copies each stage's state from its outputs in
        the cycle after the old segment's last beat.
-     - placed timing of the write-back and loop paths, runs/ record 010
+     - placed timing of the write-back and loop paths, runs/ record 010;
+       routed timing of the same paths at SS, runs/ record 014
    * - DR5
      - The path into the recovery loop gained about 25 ps, not 90, from a
        +90 ps offset when its launching flops spread over the skew window.
@@ -63,7 +64,10 @@ First review
      - Hysteresis and edge detection form their own stage, H2, so R3's cone
        starts from registered edges; the launching registers are held as a
        tight group and the schedule is set from placed and routed figures.
-     - placed timing of the loop paths, runs/ record 010
+     - placed timing of the loop paths, runs/ record 010; the schedule set
+       from the tree's loop slacks, runs/ record 012; routed arrivals
+       against the schedule (``make check-clocks``), runs/ records 013 and
+       014
    * - DR6
      - Lane 1's flags ran 143 um from its readout pair to its carry-state
        macro, through the keep-out, which takes no repeaters.
@@ -113,7 +117,8 @@ First review
        are in.
      - minor
      - The outline is sized from the scan-mapped netlist.
-     - scripts/check_floorplan.py on the placed design
+     - scripts/check_floorplan.py on the placed design, runs/ records 011
+       and 014
    * - DR13
      - A -60 ps offset on the carry-state macros' clock had no setup need and
        took the swap path's FF hold to about -12 ps.
@@ -121,7 +126,8 @@ First review
      - SRAM clock pins stay at offset 0 until a timing report shows a need.
      - placed timing of the carry-state macro paths, runs/ record 010 (no
        path to or from a macro needs an offset); the routed schedule report
-       is not yet run
+       (``make check-clocks``), every SRAM clock pin within 10 ps of its
+       clock's mean, runs/ records 013 and 014
    * - DR14
      - The north band overlapped the upper carry-state macros' pin edges,
        where their lanes' loop stages sit.
@@ -129,14 +135,16 @@ First review
      - A strip of about 15 um along each upper carry-state macro's pin edge
        stays out of the north band.
      - congestion along the carry-state macros' pin edges at global route,
-       runs/ record 006 (two lanes)
+       runs/ record 006 (two lanes); global routing of the three-lane block
+       with no overflow anywhere, runs/ records 013 and 014
    * - DR15
      - With loop registers at +90 ps, a 350 ps insertion limit leaves a mean
        of 260 ps.
      - minor
      - The tree aims at a mean insertion of at most 260 ps at SS.
-     - insertion and skew script after the clock tree (not yet run: the
-       block has no clock tree yet)
+     - insertion and skew script (``make check-clocks``) after the tree,
+       runs/ record 012, and on the routed layout, runs/ records 013 and
+       014
    * - DR16
      - A 64b/66b block with its header exceeds one 64-bit history word.
      - minor

@@ -49,9 +49,9 @@ axi_araddr               in     14    clk_cfg  byte address; bits 1:0 are ignore
 axi_rvalid, axi_rready   out/in 1     clk_cfg  read data handshake
 axi_rdata                out    32    clk_cfg  read data
 axi_rresp                out    2     clk_cfg  always OKAY (00)
-scan_en                  in     1              scan shift enable; 0 in functional mode
-scan_in                  in     32             scan chain inputs
-scan_out                 out    32             scan chain outputs; 0 until the chains are stitched
+scan_en                  in     1     clk_core scan shift enable; 0 in functional mode
+scan_in                  in     32    by chain scan chain inputs: bits 21:0 clk_core, 25:22 clk_rd, 31:26 clk_cfg
+scan_out                 out    32    by chain scan chain outputs, on the same clocks as ``scan_in``
 ======================== ====== ===== ======== =================================================================
 
 Replay

@@ -68,6 +68,32 @@ clock domains, so no shift path crosses clocks.
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
 cells and nets and 10% on the macros, whose Liberty views are typical only.
+
+Clock trees and the skew schedule
+---------------------------------
+
+Each clock has its own tree, built with SLVT buffers and routed on M5 and
+above. The ``clk_core`` tree aims at a mean insertion of at most 260 ps at SS
+and a skew of at most 80 ps among the registers that the schedule does not
+name, so that a register delayed by the largest offset stays within the
+350 ps limit. ``clk_cfg`` is delayed at its root to ``clk_core``'s mean.
+
+Offsets are allowed only on the SRAM clock pins and on the loop registers
+(H2's level, R3's state), each within -60 to +90 ps of its clock's mean,
+and every row of the schedule gives its reason. The flow applies the
+schedule after the tree and before timing repair, with a delay cell and a
+buffer ahead of the scheduled registers on each leaf net, and the routed
+arrivals must land within 25 ps of it.
+
+========================== ======= =========================================================
+registers                  offset  reason
+========================== ======= =========================================================
+R3 ``phase_q``, each lane  +60 ps  paths into the loop had 108 to 118 ps of setup slack after the tree, paths out about 600 ps
+H2 ``level_q``, each lane  0       paths into and out of the loop are within 45 ps of each other
+every SRAM clock pin       0       no path to or from a macro needs an offset (DR13)
+========================== ======= =========================================================
+
+The flow's table (``flow/skew_schedule.csv``) holds these rows by instance.
 Timing figures that depend on the macros are estimates for that reason.
 
 Data flow
@@ -552,11 +578,14 @@ Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``. Each lane has one on its pipeline, open while the lane
 is enabled, in reset or clearing. Synthesis infers gates on wide register
 banks. Scan replaces every flip-flop after the floorplan and stitches 32
-chains by location after global placement, balanced within each clock domain
-and never ending on a synchronizer's first stage. The scan ports stand in
-the RTL, with ``scan_out`` tied low until the chains are stitched. Until then
-each scan flop's enable is on ``scan_en`` and its scan input takes its own
-output, which loads each output as a chain will and costs no tie cells.
+chains by location after a first global placement. Each clock domain gets
+chains in proportion to its flops (22 on ``clk_core``, 4 on ``clk_rd`` and 6
+on ``clk_cfg``), and a domain's chains differ in length by one flop at most.
+No chain mixes domains, so no lockup latch is needed, and no chain starts or
+ends on a synchronizer's first stage or a pin reset register. The scan ports
+stand in the RTL with ``scan_out`` tied low, and the stitching connects them.
+The placement step writes each chain's order, which the shift simulation
+and the floorplan check trace in the netlist.
 
 Sizes and margins
 -----------------
@@ -617,6 +646,8 @@ Power
 
 M1 and M2 carry the cell rails. M5 and M6 straps cross the macros and reach
 their M4 supply pins, and M8 and M9 straps carry power to the block pins on
-M9. For static IR the macros draw 3 mW for each 128x64, 2 mW for the 64x64
+M9. Each net has an M5 and an M6 strap every 2.7 um, an M7 strap every
+5.4 um, and 2.0 um M8 and M9 straps every 7.2 um, because the block draws
+about 4 W/mm2 and is fed only at bumps. For static IR the macros draw 3 mW for each 128x64, 2 mW for the 64x64
 and 5 mW for each 64x256. The drop is judged at sources on a 40 um staggered
 bump pitch, which the integration notes state as an assumption.

@@ -1,15 +1,18 @@
 Runs
 ====
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
-placement estimates of the wires. WNS and TNS are the setup slack of
-``clk_core``, the clock with the least margin; ``clk_rd`` and ``clk_cfg`` meet
-in every run, with the margins given in the records. A positive WNS is the
-worst slack. Hold is read before the clock tree, so it only shows the
-exposure. Overflow is that of global routing, where it was run. The DRC
-count is that of a trial detailed route of the placed design, without a
-clock tree, where one was run. Area is standard-cell area, macros aside.
-Runs 001 to 005 have four lanes, and runs from 006 on have two.
+Figures are at the slow corner (SS, 0.63 V, 100 C), with ideal clocks and
+placement estimates of the wires up to run 011, propagated clocks from run 012
+on, and the flow's own extraction from run 013 on. WNS and TNS are the setup
+slack of ``clk_core``, the clock with the least margin; ``clk_rd`` and
+``clk_cfg`` meet in every run, with the margins given in the records. A
+positive WNS is the worst slack. Up to run 011, hold is read before the clock
+tree, so it only shows the exposure; from run 012 on it is the worst at SS and
+FF. Overflow is that of global routing, where it was run. The DRC count is
+that of the router's checker after detailed routing (before run 013, of a
+trial route of the placed design without a clock tree). Area is standard-cell
+area, macros aside. Runs 001 to 005 have four lanes, runs 006 to 009 two, and
+runs from 010 on three.
 
 ===================================== =============== ========== ========== ================ ======== ===== ===============
 run                                   stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -24,4 +27,8 @@ run                                   stage reached   WNS (ps)   TNS (ps)   hold
 :doc:`008-macro-pins-on-tracks`       trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122; 3 and 4 lanes also route with 0 DRC
 :doc:`009-ci-two-lanes`               placement       +58.7      0          -6.7 (298 ends)  n/a      n/a   6,122
 :doc:`010-three-lanes`                placement       +49.8      0          -6.7 (298 ends)  n/a      n/a   8,799
+:doc:`011-scan-chains`                placement       +56.1      0          +9.4             n/a      n/a   8,847
+:doc:`012-clock-trees`                clock tree      +11.2      0          +10.0 (FF)       n/a      n/a   9,199
+:doc:`013-first-signoff`              GDS, sign-off   +57.9      0          +7.7 (FF)        0        0     9,298
+:doc:`014-power-grid`                 GDS, sign-off   +31.3      0          +9.2 (FF)        0        0     9,328; sign-off PASS
 ===================================== =============== ========== ========== ================ ======== ===== ===============
