@@ -85,8 +85,9 @@ the credit pointer at any value.
 What the model found
 ~~~~~~~~~~~~~~~~~~~~
 
-The handshake as first specified had four faults. Each is a switch in the model,
-and ``make model-broken`` shows each of them failing.
+The handshake as first specified had four faults, and a fifth rule was tried
+later. Each is a switch in the model, and ``make model-broken`` shows each of
+them failing.
 
 ===================== ===================== ====================================================
 rule as specified     check that fails      counterexample
@@ -124,7 +125,15 @@ request at once       during WAIT           seen the request fall. It raises the
                                             peer clears for the new request in the middle of
                                             new traffic, and a beat written before the read
                                             side's last clear is read.
+a reset moves the     the write side sees   The read side has raised its request and the
+requester to PEND     more beats than the   write side has cleared for it. A read side reset
+whatever its state    buffer holds          drops the request, so the write side reopens on
+                      (14 steps)            stale pointers before the request rises again.
 ===================== ===================== ====================================================
+
+The last row is the constant reset state that a four-state simulation would
+need to leave the requester known after power-up, and it fails, so the
+netlist's four-state check cannot pass on the flush handshake (README, Open).
 
 The rules in the committed model follow from these cases:
 

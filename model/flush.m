@@ -8,6 +8,7 @@ const
   RESET_CLEARS_POINTER: false;
   RESET_WAITS_FOR_ACK: true;
   RESET_CLEARS_ACK: false;
+  RESET_ALWAYS_PENDS: false;
   WAIT_EDGES: 2;
 
 type
@@ -346,8 +347,9 @@ var
 begin
   before := domain[side];
   domain[side].reset := true;
-  if RESET_WAITS_FOR_ACK & LEVELS = 4
-     & (before.requester = req_drop | before.requester = req_pend) then
+  if RESET_ALWAYS_PENDS
+     | RESET_WAITS_FOR_ACK & LEVELS = 4
+       & (before.requester = req_drop | before.requester = req_pend) then
     domain[side].requester := req_pend;
   else
     domain[side].requester := req_high;

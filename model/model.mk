@@ -22,6 +22,11 @@ model_flush_reset_raises_request_expect := acknowledge falls during the wait
 model_flush_reset_clears_ack_edit := -e 's/^  RESET_CLEARS_ACK: false;/  RESET_CLEARS_ACK: true;/'
 model_flush_reset_clears_ack_expect := acknowledge falls during the wait
 
+# a reset state that does not depend on the state before (as a four-state
+# simulation would want) drops a request the peer has seen
+model_flush_reset_always_pends_edit := -e 's/^  RESET_ALWAYS_PENDS: false;/  RESET_ALWAYS_PENDS: true;/'
+model_flush_reset_always_pends_expect := write side sees more beats than the buffer holds
+
 model_swap_no_hold_edit := -e 's/^  HOLD_RULE: true;/  HOLD_RULE: false;/'
 model_swap_no_hold_expect := swap read of a segment never written back
 
@@ -29,7 +34,7 @@ model_swap_no_hold_new_segments_edit := $(model_swap_no_hold_edit) -e 's/^  SOUR
 model_swap_no_hold_new_segments_expect := write-back holds another segment's slice
 
 model_broken := flush_two_level flush_reset_clears_pointer flush_reset_raises_request \
-  flush_reset_clears_ack swap_no_hold swap_no_hold_new_segments
+  flush_reset_clears_ack flush_reset_always_pends swap_no_hold swap_no_hold_new_segments
 
 model_all := $(model_passing) $(model_broken)
 model_flush_all := $(filter flush%,$(model_all))
