@@ -30,6 +30,9 @@ checks_flow/route_check.tcl := placement
 # rules belong to metal fill (DRT-9890).
 allow_flow/cts.tcl := --allow STA-1122
 allow_flow/route.tcl := --allow STA-1122 --allow DRT-9890 --allow ANT-9700
+# The timing views leave out the crossings' exceptions inside the block
+# (LPN-0006), which only makes them more pessimistic than the layout.
+allow_flow/views.tcl := --allow STA-1122 --allow LPN-0006
 
 define run_layout
 	$(FLOW_ENV) $(3) STEP_SCRIPT=$(1) STEP_CHECKS="$(checks_$(1))" $(LAYOUT_TOOL) --no-guess $(allow_$(1)) -exit tools/step.tcl > $(2) 2>&1
