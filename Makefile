@@ -86,6 +86,19 @@ $(ROUTE_DONE): $(CTS_DONE)
 	cat $(ROUTE_DIR)/reports/slack.txt
 	touch $@
 
+# timing views for the top level at each corner, and the abstract LEF
+VIEWS_DIR := $(FLOW)/views
+.PHONY: views
+views: $(ROUTE_DONE)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in SS TT FF; do \
+	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log,CORNERS=$$corner ROUTED=$(ROUTE_DIR)/seychelles_sde.odb SPEF=$(ROUTE_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(ROUTE_DIR)/seychelles_sde.gds $(ROUTE_DIR)/seychelles_sde.v $(ROUTE_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
+	cp -r constraints $(VIEWS_DIR)/
+	ls $(VIEWS_DIR)
+
 $(EQUIVALENCE_DONE): $(PLACE_DONE)
 	$(call run_equivalence,$(EQUIVALENCE_DIR))
 	touch $@

@@ -1,5 +1,8 @@
-# port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Port drive and load. The timing views for the top level are written
+# without the drive, because the top's own cells drive the pins.
+if {![info exists ::views_without_drive] || !$::views_without_drive} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -127,8 +127,24 @@ and 2.25% on VSS (runs/, record 014), which leaves the top about 0.8%.
 Views
 -----
 
-``make route`` builds the GDS (``seychelles_sde.gds``), the routed DEF, the
-netlist and the SPEF of the flow's own extraction. The constraints are
-``constraints/func.sdc`` for functional mode and ``constraints/shift.sdc``
-for scan shift. An abstract LEF and Liberty timing views for the top level
-are not built yet.
+``make views`` writes the hand-off views of the routed layout into the
+flow's ``views`` folder:
+
+====================================== ==============================================================================
+file                                   contents
+====================================== ==============================================================================
+``seychelles_sde.gds``                 the layout, with the kit's cells; the SRAMs are empty black boxes
+``seychelles_sde.lef``                 abstract of the block: pins, and every used layer blocked over the die
+``seychelles_sde_ss.lib`` and TT, FF   timing views, one corner a session
+``seychelles_sde.v``                   the routed netlist, without taps and fill
+``seychelles_sde.spef``                parasitics of the flow's own extraction
+``constraints/``                       the constraints, ``func.sdc`` and ``shift.sdc`` with the files they source
+====================================== ==============================================================================
+
+The timing views take ideal edges at the input pins, in place of the
+constraints' driving cell, because the top's own cells drive them. They
+leave out the exceptions of the clock-domain crossings inside the block,
+which makes them more pessimistic than the block is, and their SRAM paths
+rest on typical-only macro views. The constraints take the port budgets from
+the mean clock arrival at the registers through the sign-off command's
+helper (``at_mean_arrival``), which a top level that reads them needs too.
