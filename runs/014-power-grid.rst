@@ -86,3 +86,8 @@ sink within 8.6 ps of its offset, hold buffers 3.03% of the cell area, SLVT
 5.50% of the cells, the floorplan check and the shift simulation through
 the routed netlist passed. The four-state check on the routed netlist
 failed as in run 013 (signoff/pending).
+
+``make signoff`` on a clean clone of the repository rebuilt the same routed
+DEF (identical content) in 23 minutes, gave SIGNOFF PASS with the record
+check within its 2%, and ended with ``own checks and sign-off: 0 failed, 1
+open``.
