@@ -75,3 +75,10 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 16.0
+
+# outline fixed at RTL freeze: 54% utilization of the core less the monitor
+# keep-out, 1.6:1 (die 221.994 x 139.590 um)
+[[goal]]
+figure = "die_area_um2"
+min = 30987.0
+max = 30989.5
