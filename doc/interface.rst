@@ -245,3 +245,9 @@ Resets together
 Resets that overlap in any order end in the same state as each alone: every
 lane disabled, both flush exchanges ended, ``replay_active`` high once the
 write side reopens, and 128 credits sent.
+
+At power-up ``rst_core_n`` and ``rst_rd_n`` must be asserted together and each
+held for at least its minimum length (8 cycles of its clock), and
+``rst_cfg_n`` for at least 3 ``clk_cfg`` cycles. Each side of the readout
+buffer then sees the other's reset and starts from a known state, and
+``replay_active`` rises once both flush exchanges have ended.

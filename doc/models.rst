@@ -6,9 +6,11 @@ pipeline, and fix the rules that replay ingress and issue implement. They are
 explicit-state models, checked with rumur at the smallest sizes at which
 requests collide.
 ``make model`` generates, compiles and runs them on four threads in
-``build/model``, and ``make model-broken`` runs each rule that the models
-showed to be wrong, each of which must fail with a known message. Neither
-target runs in CI.
+``build/model`` (about six minutes, of which the flush model takes under
+three), ``make model-depth4`` runs the flush model at four entries (about 15
+minutes), and ``make model-broken`` runs each rule that the models showed to
+be wrong, each of which must fail with a known message. None of these
+targets runs in CI.
 
 Every model carries ``cover`` properties for the cases that matter (buffer
 full, reset in mid-traffic, a held swap, and so on). A cover that is never
@@ -78,16 +80,29 @@ the liveness property.
   later reset.
 
 Resets are asserted and released at any time, on either side alone or on
-both, and may be as short as one edge. The model starts after both resets have
-been asserted together for three edges of each clock, with all pointers and
-the credit pointer at any value.
+both, and may be as short as one edge, so they overlap by any number of edges,
+including fewer than the synchronizer latency, and end in either order. Each
+side sees the other's reset through a synchronizer like the levels'. The
+model starts at the end of the power-up sequence: both sides in reset, each
+having seen the other's reset, in PEND with its pointer cleared, and every
+level low. The four-state simulation shows that the netlist reaches this
+state from an unknown one.
+
+The flush model is run twice at two entries: for safety with traffic, and for
+liveness on the handshake alone, with no beats sent. No rule's effect on the
+handshake depends on the beats, and every clock edge can fire without one,
+so whether both sides can reopen does not depend on traffic. Liveness is
+asked only of states after the resets are released for good, since every
+earlier state reaches one of those by releasing its resets. The run at four
+entries checks safety only.
 
 What the model found
 ~~~~~~~~~~~~~~~~~~~~
 
-The handshake as first specified had four faults, and a fifth rule was tried
-later. Each is a switch in the model, and ``make model-broken`` shows each of
-them failing.
+The handshake as first specified had four faults, and later rules were tried
+for resets that overlap. Each is a switch in the model, and
+``make model-broken`` shows each of them failing. Step counts vary by a few
+from run to run with the thread schedule.
 
 ===================== ===================== ====================================================
 rule as specified     check that fails      counterexample
@@ -125,22 +140,50 @@ request at once       during WAIT           seen the request fall. It raises the
                                             peer clears for the new request in the middle of
                                             new traffic, and a beat written before the read
                                             side's last clear is read.
-a reset moves the     the write side sees   The read side has raised its request and the
-requester to PEND     more beats than the   write side has cleared for it. A read side reset
-whatever its state    buffer holds          drops the request, so the write side reopens on
-                      (14 steps)            stale pointers before the request rises again.
+a reset moves the     beat read that was    The write side has raised its request and the
+requester to PEND     written before the    read side has acknowledged and cleared for it. A
+whatever its state    last flush (about 50  write-side reset alone drops the request, so the
+                      steps)                read side reopens on the fall and reads a beat
+                                            written before its clear.
+both resets: raise    acknowledge falls     The write side leaves reset, exchanges and drops
+the request at once   during WAIT (about    its request while the read side is still in
+                      20 steps)             reset. A second write-side reset sees the read
+                                            side's reset and raises the request at once, so
+                                            the read side's old acknowledge is taken for the
+                                            answer and then falls.
+both resets: clear    acknowledge falls     The write side raises its request while the read
+the acknowledge       during WAIT (about    side is held in reset. The read side
+                      20 steps)             acknowledges, then sees a short write-side reset
+                                            and drops the acknowledge that the write side has
+                                            already seen.
+both resets: PEND     acknowledge falls     Both resets end together and the write side is
+with no guard         during WAIT (12 to    reset again at once, still seeing the read
+                      22 steps)             side's reset. Its request, already seen by the
+                                            read side, drops. PEND sees the acknowledge low,
+                                            raises the request, and then takes the late
+                                            acknowledge of the dropped request for its
+                                            answer, which falls during WAIT.
+both resets: guard    acknowledge falls     As above, with the acknowledge arriving after
+of three peer and     during WAIT (about    the guard has ended.
+two own edges         22 steps)
 ===================== ===================== ====================================================
 
-The last row is the constant reset state that a four-state simulation would
-need to leave the requester known after power-up, and it fails, so the
-netlist's four-state check cannot pass on the flush handshake (README, Open).
+A constant reset state (the fifth row) fails when the peer is out of reset,
+so the both-resets rule applies only while the peer's reset is seen. The
+guard passes with two peer edges and three own, and with four and two. The
+committed model counts four and three, which twelve cycles of either clock
+cover. Clearing the pointers with both resets is not needed for safety (the
+model passes without it); it makes the pointers known at the end of a
+power-up reset, which the four-state check requires.
 
 The rules in the committed model follow from these cases:
 
 * A side's reset closes it and moves its requester to REQ, or to PEND when
-  the requester is in DROP or PEND. From PEND the request is raised again
-  only after the old acknowledge has been seen low.
-* A reset never changes the side's pointer, credit pointer or acknowledger.
+  the requester is in DROP or PEND, or when it sees the peer's reset. From
+  PEND the request is raised again only after the guard and once the old
+  acknowledge has been seen low.
+* A reset alone never changes the side's pointer, credit pointer or
+  acknowledger. With both resets seen, the pointers are cleared.
   The pointer is cleared only on entry to WAIT or ACK, when the peer is
   closed and no longer uses it.
 * The acknowledger is the synchronized peer request, registered once, in and
@@ -167,13 +210,18 @@ when it sees ``replay_active`` low.
 Sizes and what the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed model has a depth of 2, and ``make model`` also runs it at a
-depth of 4. It leaves out the following:
+The committed model has a depth of 2, and ``make model-depth4`` runs it at a
+depth of 4 (64.3 million states, 930 s on four threads, no error). It leaves
+out the following:
 
 * The controller's latency is fixed at one register each way. A controller
   that reacts later needs ``replay_active`` to stay low for longer than the
   model requires.
-* The WAIT count is counted in peer edges, not in the requester's own cycles.
+* The WAIT count and the PEND guard are counted in edges, not in the
+  requester's own cycles. The specification derives the cycle counts from
+  the clock ratio.
+* The four-state behaviour of power-up is not modelled; the start state is
+  the one that the four-state simulation reaches.
 * Beat data is only a sequence number, modulo twice the depth. The tag
   column, the lanes and the mark queue are not modelled.
 * A reset takes effect at one edge. The reset registers in front of each unit

@@ -479,9 +479,15 @@ unit's reset follows the pin by two cycles.
 reset        effect
 ============ ================================================================================================
 rst_core_n   issue unit, lanes (pipelines, valid bits, write-back, symbol writers, counters), mark queue; read side of the flush
-rst_rd_n     replay ingress (input registers, write pointer, credits); write side of the flush
+rst_rd_n     replay ingress (input registers, ``replay_active`` and ``replay_credit``); write side of the flush
 rst_cfg_n    register file and AXI4-Lite slave: registers to their defaults, which disable every lane
 ============ ================================================================================================
+
+The readout pointers and the credit pointer have no reset. The flush clears
+them, as the next section gives. ``rst_cfg_n`` alone starts no flush, so beats
+already in the buffer stay there and reach the lanes once they are enabled
+again. Software that restarts a search from a clean buffer asserts
+``rst_rd_n`` or ``rst_core_n`` as well.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -493,46 +499,92 @@ resets overlap and end at different times: each side then takes the other's
 level as its acknowledge and waits for it to fall. Each side has a requester
 and an acknowledger:
 
-* While its unit reset is asserted the side is closed and its request is
-  raised. A reset that comes while the request is down after an exchange
-  (DROP, below) first waits, with the request still down, until the old
-  acknowledge has been seen low (PEND), so that the old acknowledge is not
-  taken for an answer to the new request.
-* The side's pointer keeps its value in reset, because the peer may not yet
-  have seen the request, and a pointer that jumped to 0 would let an open
-  peer read entries that were never written or return a credit without a
-  free entry. The pointers (write, read and credit) are cleared only by the
-  exchange, so they need no reset of their own.
+* While its unit reset is asserted the side is closed, and its requester
+  makes no move of its own. A reset in IDLE, REQ or WAIT moves it to REQ, with
+  the request raised (a wait in progress starts again). A reset that comes
+  while the request is down after an exchange (DROP, below) moves it to PEND,
+  where it waits, with the request still down, until the old acknowledge has
+  been seen low, so that the old acknowledge is not taken for an answer to
+  the new request. A reset in PEND stays in PEND.
+* Each side also sees the other side's unit reset through a two-flop
+  synchronizer. At every edge in reset at which the synchronized peer reset
+  is asserted, the side moves to PEND, whatever its state, and clears its
+  pointer. Both sides are closed then, and each will request an exchange once
+  out of reset, so neither can read a pointer that jumps. This rule makes
+  every flop of the crossing known after a power-up reset, because it
+  depends on nothing that the crossing holds itself. The buffer and the tag
+  column are the exception: they stay unknown until written, and are read
+  only below the synchronized write pointer.
+* The side's pointer otherwise keeps its value in reset, because the peer may
+  not yet have seen the request, and a pointer that jumped to 0 would let an
+  open peer read entries that were never written or return a credit without
+  a free entry. The pointers (write, read and credit) are cleared only by the
+  exchange or by both resets, so they need no reset of their own.
+* Every clear of the write pointer also clears the credit pointer.
 * Requester (IDLE, PEND, REQ, WAIT, DROP): once out of reset and
   acknowledged, it clears its pointer, waits eight cycles of its own clock
   (WAIT) and drops its request (DROP). Its exchange ends when the
-  acknowledge falls.
+  acknowledge falls. Out of reset, PEND counts twelve cycles of its own clock
+  before it trusts a low acknowledge, and a reset restarts the count. A request dropped by a reset in REQ or WAIT
+  may already be on its way to the peer, and the acknowledge that answers it
+  arrives at most four edges of the peer clock and three of its own later.
 * Acknowledger: the synchronized peer request registered once, also while
   the side is in reset, so that a reset never drops an acknowledge that the
   peer is counting on. On a request the side stops, clears its pointer and
-  ignores the synchronized peer pointer. The synchronizers of the levels and
-  pointers therefore have no reset.
-* A side reopens only when its requester is IDLE, its acknowledge is low and
-  the peer's request is low. Reopening never depends on a pointer value.
+  ignores the synchronized peer pointer. The synchronizers of the levels, the
+  resets and the pointers therefore have no reset.
+* A side reopens only when its requester is IDLE, its own acknowledge is low
+  and the peer's request is seen low. Reopening never depends on a pointer value.
 
-The replay and flush model (Murphi) checks this at a buffer of two and of
-four entries, with every reset alone or overlapping, of any length, and with
-each synchronizer taking one destination cycle more or less. It showed the
-plan's two-level form deadlocking, and each of the three rules above on
-resets (pointer, acknowledge, PEND) failing when left out. The eight-cycle
-wait is margin: the model passes with no wait, because the pointer clears at
-least one edge before the request drops. At power-up both resets must be
-asserted together for at least three edges of each clock. The controller is
-assumed to drop its credits and stop sending within one ``clk_rd`` cycle of
-``replay_active`` falling. After a write-side reset, the read side may still
-issue beats written before it until the request arrives; they are whole and
-in order, and the flush then discards them in the lanes.
+The replay and flush model (Murphi) checks this at a buffer of two entries,
+with every reset alone or overlapping, of any length, ending in either order,
+overlapping by less than the synchronizer latency, and with each synchronizer
+taking one destination cycle more or less. It showed the plan's two-level
+form deadlocking, and each rule above on resets (pointer, acknowledge, PEND,
+PEND with both resets, the clear with both resets, the PEND guard) failing
+when left out or changed. The model counts the PEND guard in edges: four of
+the peer clock, then three of its own. Twelve cycles of either clock cover
+that at the specified clock ratio (four clk_core edges are 4.8 ``clk_rd``
+cycles). The guard and the minimum reset lengths hold while neither clock's
+period exceeds 2.25 times the other's, for example ``clk_rd`` at 444 MHz or
+more with ``clk_core`` at 1 GHz, and ``clk_core`` at 533 MHz or more with
+``clk_rd`` at 1.2 GHz. Both clocks must run from the start of a reset until
+the block has reopened. The eight-cycle wait is margin: the model passes with no wait,
+because the pointer clears at least one edge before the request drops. The
+controller is assumed to drop its credits and stop sending within one
+``clk_rd`` cycle of ``replay_active`` falling. After a write-side reset, the
+read side may still issue beats written before it until the request arrives;
+they are whole and in order, and the flush then discards them in the lanes.
+
+Power-up
+~~~~~~~~
+
+At power-up ``rst_core_n`` and ``rst_rd_n`` overlap: each stays asserted for at
+least its minimum length (below) after the later of the two has been
+asserted, with both clocks running. Each side then sees the other's
+unit reset before its own ends, takes PEND and clears its pointer, and the
+acknowledges settle low through the synchronizers. After the resets end, both
+sides request an exchange, and the block opens once both exchanges have
+ended, about 40 ``clk_core`` cycles later. The four-state simulation shows
+every crossing flop known from an unknown start with the resets at their
+minimum lengths. If the resets overlap for less, each side follows the rules
+for a reset of its own, which are safe from any known state, but flops of the
+crossing may stay unknown.
 
 ``replay_active`` is low from the start of a flush until the write side
 reopens. The beats in the buffer are discarded. While the read side is
-closed, every lane discards its beats in flight and clears its segment valid
-bits, so a flush started by ``rst_rd_n`` alone also restarts every segment at
-its next ``replay_first`` beat.
+closed, every lane clears as for a disable (beats in flight, pending
+write-back, segment valid bits), and the issue unit takes the first beat
+after the flush as a swap, so a flush started by ``rst_rd_n`` alone also
+restarts every segment at its next ``replay_first`` beat. The mark-space
+check reads the queue's free entries and holds no reservation, so a flush
+leaves nothing behind there.
+
+When the two resets overlap and end far apart, the write side can reopen
+after its own exchange and close again when the other side's request
+arrives, so ``replay_active`` may be high for only a few cycles. Each fall
+discards every beat not yet written, and the controller drops its credits,
+as after any flush.
 
 Lane disable
 ~~~~~~~~~~~~
@@ -557,19 +609,27 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset must be held long enough for the pin register, the unit register and
-one clock with every flop in reset, and for a ``clk_cfg`` receiver to sample
-a ``clk_core`` unit reset at least once. The flush needs no length of its
-own, because the request stays raised after the reset until the exchange
-ends. At power-up the three resets must overlap for at least three edges of
-each clock.
+one clock with every flop in reset, and for a ``clk_cfg`` receiver to copy a
+``clk_core`` sender's toggle after the toggle has taken its reset value (three
+``clk_core`` cycles). A flush started by a reset alone
+needs no length of its own, because the request stays raised after the reset
+until the exchange ends. For power-up, each of ``rst_core_n`` and
+``rst_rd_n`` must also last until its side has seen the other's unit reset:
+the peer's pin and unit registers (two peer cycles, at most three of its
+own), one edge to sample, one of metastability, the second synchronizer stage
+and the edge that takes PEND. That is six ``clk_core`` or seven ``clk_rd``
+cycles, so both are given eight. For a reset alone the same eight cycles
+apply, though the flush alone would need only four. ``rst_cfg_n`` needs
+three, for the pin and unit registers and one cycle in reset, and its
+toggle receivers in ``clk_core`` copy the toggles while it is asserted.
 
-========== ===================== =========================================================
+========== ===================== ==============================================================
 reset      minimum               derivation
-========== ===================== =========================================================
-rst_core_n 4 clk_core cycles     pin register 1, unit register 1, clear 1, clk_cfg sample 1
-rst_cfg_n  3 clk_cfg cycles      pin register 1, unit register 1, clear 1
-rst_rd_n   3 clk_rd cycles       pin register 1, unit register 1, clear 1
-========== ===================== =========================================================
+========== ===================== ==============================================================
+rst_core_n 8 clk_core cycles     peer registers 2, synchronizer 3, PEND 1, margin 2
+rst_cfg_n  3 clk_cfg cycles      pin register 1, unit register 1, clear 1 (toggles copied while asserted)
+rst_rd_n   8 clk_rd cycles       peer registers 3, synchronizer 3, PEND 1, margin 1
+========== ===================== ==============================================================
 
 Clock gating, scan and test
 ---------------------------

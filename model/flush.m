@@ -11,12 +11,33 @@ const
   RESET_ALWAYS_PENDS: false;
   WAIT_EDGES: 2;
 
+  -- a side in reset that sees the peer's reset through its synchronizer
+  BOTH_SEEN: true;
+  BOTH_PENDS: true;
+  BOTH_CLEARS_POINTER: true;
+  BOTH_CLEARS_ACK: false;
+
+  -- a requester in PEND raises its request only after counting this many
+  -- peer edges and then own edges, so that an acknowledge already on its way
+  -- to answer a dropped request has arrived before the low one is trusted
+  PEND_GUARD: true;
+  PEND_PEER_EDGES: 4;
+  PEND_OWN_EDGES: 3;
+  COUNT_MAX: 4;
+
+  -- model.mk checks safety with traffic, and liveness on the handshake alone:
+  -- no rule's handshake effect depends on the beats, and every edge may fire
+  -- without a beat, so traffic cannot change whether both sides reopen
+  TRAFFIC: true;
+  CHECK_LIVENESS: true;
+
 type
   pointer_t: 0..2*DEPTH-1;
   index_t: 0..DEPTH-1;
   sequence_t: 0..2*DEPTH-1;
   credit_t: 0..DEPTH;
-  count_t: 0..WAIT_EDGES;
+  count_t: 0..COUNT_MAX;
+  own_count_t: 0..PEND_OWN_EDGES;
   side_t: enum {write_side, read_side};
   requester_t: enum {req_idle, req_pend, req_high, req_wait, req_drop};
   acknowledger_t: enum {ack_idle, ack_high};
@@ -41,10 +62,12 @@ type
     requester: requester_t;
     acknowledger: acknowledger_t;
     wait_count: count_t;
+    own_count: own_count_t;
     pointer: pointer_t;
     peer_req: level_sync_t;
     peer_ack: level_sync_t;
     peer_pointer: pointer_sync_t;
+    peer_reset: level_sync_t;
   end;
 
   -- unread and old are not registers: unread marks a beat that the read
@@ -208,11 +231,14 @@ begin
   if domain[side].pointer != before.pointer then
     domain[peer].peer_pointer.fresh := true;
   endif;
+  if domain[side].reset != before.reset then
+    domain[peer].peer_reset.fresh := true;
+  endif;
 end;
 
 -- synchronizers and handshake of one side at its clock edge
 
-procedure handshake_edge(side: side_t; lag_req: boolean; lag_ack: boolean; lag_pointer: boolean);
+procedure handshake_edge(side: side_t; lag_req: boolean; lag_ack: boolean; lag_pointer: boolean; lag_reset: boolean);
 var
   now: domain_t;
   peer: side_t;
@@ -236,9 +262,18 @@ begin
     domain[side].peer_pointer.first := gray(domain[peer].pointer);
   endif;
   domain[side].peer_pointer.fresh := false;
+  domain[side].peer_reset.second := now.peer_reset.first;
+  if !lag_reset then
+    domain[side].peer_reset.first := domain[peer].reset;
+  endif;
+  domain[side].peer_reset.fresh := false;
 
   -- the peer's wait is counted in edges of this clock
   if domain[peer].requester = req_wait & domain[peer].wait_count < WAIT_EDGES then
+    domain[peer].wait_count := domain[peer].wait_count + 1;
+  endif;
+  if PEND_GUARD & domain[peer].requester = req_pend & !domain[peer].reset
+     & domain[peer].wait_count < PEND_PEER_EDGES then
     domain[peer].wait_count := domain[peer].wait_count + 1;
   endif;
 
@@ -257,6 +292,26 @@ begin
     endswitch;
   endif;
 
+  -- both resets: a side in reset that sees the peer's reset clears its
+  -- pointer and waits in PEND, a state that no longer depends on its own
+  if now.reset & BOTH_SEEN & now.peer_reset.second then
+    if BOTH_PENDS then
+      domain[side].requester := req_pend;
+      domain[side].wait_count := 0;
+      domain[side].own_count := 0;
+    else
+      domain[side].requester := req_high;
+      undefine domain[side].wait_count;
+      undefine domain[side].own_count;
+    endif;
+    if BOTH_CLEARS_ACK then
+      domain[side].acknowledger := ack_idle;
+    endif;
+    if BOTH_CLEARS_POINTER then
+      clear_pointer(side);
+    endif;
+  endif;
+
   if now.reset then
     return;
   endif;
@@ -264,8 +319,14 @@ begin
   -- requester
   switch now.requester
   case req_pend:
-    if !peer_ack_seen(now) then
+    if PEND_GUARD & (now.wait_count < PEND_PEER_EDGES | now.own_count < PEND_OWN_EDGES) then
+      if now.wait_count = PEND_PEER_EDGES then
+        domain[side].own_count := now.own_count + 1;
+      endif;
+    elsif !peer_ack_seen(now) then
       domain[side].requester := req_high;
+      undefine domain[side].wait_count;
+      undefine domain[side].own_count;
     endif;
   case req_high:
     if peer_ack_seen(now) then
@@ -285,40 +346,47 @@ begin
   endswitch;
 end;
 
-function lag_allowed(d: domain_t; lag_req: boolean; lag_ack: boolean; lag_pointer: boolean): boolean;
+function lag_allowed(d: domain_t; lag_req: boolean; lag_ack: boolean; lag_pointer: boolean; lag_reset: boolean): boolean;
 begin
   return (!lag_req | d.peer_req.fresh)
        & (!lag_ack | d.peer_ack.fresh)
-       & (!lag_pointer | d.peer_pointer.fresh);
+       & (!lag_pointer | d.peer_pointer.fresh)
+       & (!lag_reset | d.peer_reset.fresh);
 end;
 
 -- start once both resets have been asserted together for three edges of
 -- each clock, so the synchronizers and acknowledgers have settled; the
 -- pointers may hold any value
 
-ruleset write_start: pointer_t; read_start: pointer_t; credit_start: pointer_t do
+-- start at the end of the power-up sequence: both resets asserted together
+-- for their minimum length, so that each side has seen the other's reset,
+-- cleared its pointer, and waits in PEND, and every synchronizer and both
+-- acknowledgers show the requests low; the four-state simulation shows that
+-- the netlist reaches this state from an unknown one
+
 startstate "both resets asserted"
 begin
   for side: side_t do
     domain[side].reset := true;
-    domain[side].requester := req_high;
-    domain[side].acknowledger := (LEVELS = 4 ? ack_high : ack_idle);
-    undefine domain[side].wait_count;
-    domain[side].peer_req.first := true;
-    domain[side].peer_req.second := true;
+    domain[side].requester := req_pend;
+    domain[side].acknowledger := ack_idle;
+    domain[side].wait_count := 0;
+    domain[side].own_count := 0;
+    domain[side].pointer := 0;
+    domain[side].peer_req.first := false;
+    domain[side].peer_req.second := false;
     domain[side].peer_req.fresh := false;
-    domain[side].peer_ack.first := LEVELS = 4;
-    domain[side].peer_ack.second := LEVELS = 4;
+    domain[side].peer_ack.first := false;
+    domain[side].peer_ack.second := false;
     domain[side].peer_ack.fresh := false;
+    domain[side].peer_pointer.first := 0;
+    domain[side].peer_pointer.second := 0;
     domain[side].peer_pointer.fresh := false;
+    domain[side].peer_reset.first := true;
+    domain[side].peer_reset.second := true;
+    domain[side].peer_reset.fresh := false;
   end;
-  domain[write_side].pointer := write_start;
-  domain[read_side].pointer := read_start;
-  domain[write_side].peer_pointer.first := gray(read_start);
-  domain[write_side].peer_pointer.second := gray(read_start);
-  domain[read_side].peer_pointer.first := gray(write_start);
-  domain[read_side].peer_pointer.second := gray(write_start);
-  credit_pointer := credit_start;
+  credit_pointer := 0;
   replay_active := false;
   replay_credit := false;
   input_beat.valid := false;
@@ -333,7 +401,6 @@ begin
   end;
   read_sequence := 0;
   calm := false;
-end;
 end;
 
 -- resets, on either side alone or both, of any length
@@ -358,6 +425,11 @@ begin
     domain[side].acknowledger := ack_idle;
   endif;
   undefine domain[side].wait_count;
+  undefine domain[side].own_count;
+  if domain[side].requester = req_pend then
+    domain[side].wait_count := 0;
+    domain[side].own_count := 0;
+  endif;
   if RESET_CLEARS_POINTER then
     clear_pointer(side);
   endif;
@@ -373,8 +445,12 @@ end;
 rule "reset released"
   domain[side].reset
 ==>
+var
+  before: domain_t;
 begin
+  before := domain[side];
   domain[side].reset := false;
+  mark_changes(side, before);
 end;
 end;
 
@@ -387,10 +463,10 @@ end;
 
 -- clk_rd edge: replay ingress and the memory controller
 
-ruleset lag_req: boolean; lag_ack: boolean; lag_pointer: boolean; send: boolean do
+ruleset lag_req: boolean; lag_ack: boolean; lag_pointer: boolean; lag_reset: boolean; send: boolean do
 rule "clk_rd edge"
-  lag_allowed(domain[write_side], lag_req, lag_ack, lag_pointer)
-  & (!send | (replay_active & controller_credits > 0))
+  lag_allowed(domain[write_side], lag_req, lag_ack, lag_pointer, lag_reset)
+  & (!send | (TRAFFIC & replay_active & controller_credits > 0))
 ==>
 var
   before: domain_t;
@@ -453,17 +529,17 @@ begin
   replay_active := was_open;
   input_beat := next_beat;
 
-  handshake_edge(write_side, lag_req, lag_ack, lag_pointer);
+  handshake_edge(write_side, lag_req, lag_ack, lag_pointer, lag_reset);
   mark_changes(write_side, before);
 end;
 end;
 
 -- clk_core edge: issue reads the buffer, or holds
 
-ruleset lag_req: boolean; lag_ack: boolean; lag_pointer: boolean; take: boolean do
+ruleset lag_req: boolean; lag_ack: boolean; lag_pointer: boolean; lag_reset: boolean; take: boolean do
 rule "clk_core edge"
-  lag_allowed(domain[read_side], lag_req, lag_ack, lag_pointer)
-  & (!take | (open(domain[read_side])
+  lag_allowed(domain[read_side], lag_req, lag_ack, lag_pointer, lag_reset)
+  & (!take | (TRAFFIC & open(domain[read_side])
               & binary(domain[read_side].peer_pointer.second) != domain[read_side].pointer))
 ==>
 var
@@ -488,7 +564,7 @@ begin
     domain[read_side].pointer := increment(before.pointer);
   endif;
 
-  handshake_edge(read_side, lag_req, lag_ack, lag_pointer);
+  handshake_edge(read_side, lag_req, lag_ack, lag_pointer, lag_reset);
   mark_changes(read_side, before);
 end;
 end;
@@ -504,8 +580,10 @@ invariant "controller never holds more credits than free entries"
 invariant "replay_active is low during a write side reset"
   replay_active -> !domain[write_side].reset;
 
+-- every state before calm can reach calm by releasing its resets, so it is
+-- enough that both sides reopen from every calm state
 liveness "both sides reopen"
-  open(domain[write_side]) & open(domain[read_side]);
+  !CHECK_LIVENESS | !calm | open(domain[write_side]) & open(domain[read_side]);
 
 invariant "acknowledge seen high while nothing is requested"
   LEVELS = 2
@@ -520,22 +598,22 @@ invariant "acknowledge falls during the wait"
 -- reachability of the cases that matter
 
 cover "buffer full"
-  unread_entries() = DEPTH;
+  !TRAFFIC | unread_entries() = DEPTH;
 
 cover "controller holds every credit"
-  controller_credits = DEPTH;
+  !TRAFFIC | controller_credits = DEPTH;
 
 cover "read pointer about to wrap"
-  domain[read_side].pointer = 2*DEPTH-1 & buffer[DEPTH-1].unread;
+  !TRAFFIC | domain[read_side].pointer = 2*DEPTH-1 & buffer[DEPTH-1].unread;
 
 cover "beat discarded at a flush"
-  input_beat.valid & !open(domain[write_side]);
+  !TRAFFIC | input_beat.valid & !open(domain[write_side]);
 
 cover "flush with beats in the buffer"
-  !open(domain[write_side]) & !open(domain[read_side]) & buffer[0].unread;
+  !TRAFFIC | !open(domain[write_side]) & !open(domain[read_side]) & buffer[0].unread;
 
 cover "write side reset alone during traffic"
-  domain[write_side].reset & !domain[read_side].reset & buffer[0].unread;
+  !TRAFFIC | domain[write_side].reset & !domain[read_side].reset & buffer[0].unread;
 
 cover "read side reset alone during traffic"
-  domain[read_side].reset & !domain[write_side].reset & buffer[0].unread;
+  !TRAFFIC | domain[read_side].reset & !domain[write_side].reset & buffer[0].unread;

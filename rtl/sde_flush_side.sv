@@ -3,6 +3,7 @@ module sde_flush_side
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic peer_reset,
   input  logic peer_request,
   input  logic peer_acknowledge,
   output logic request,
@@ -21,7 +22,7 @@ module sde_flush_side
     REQUESTER_WAIT = 3'b101
   } requester_t;
 
-  localparam int WAIT_BITS = $clog2(FLUSH_WAIT);
+  localparam int WAIT_BITS = $clog2(FLUSH_GUARD);
 
   requester_t requester_q;
   logic [WAIT_BITS-1:0] wait_count_q;
@@ -29,10 +30,11 @@ module sde_flush_side
 
   // requester; a reset while the request is down and the old acknowledge may
   // still be high waits in PEND, so that the old acknowledge is not taken for
-  // an answer to the new request
+  // an answer to the new request. With the peer in reset too, PEND is taken
+  // whatever the state, which makes the state known after power-up.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      if (requester_q == REQUESTER_DROP || requester_q == REQUESTER_PEND) begin
+      if (peer_reset || requester_q == REQUESTER_DROP || requester_q == REQUESTER_PEND) begin
         requester_q <= REQUESTER_PEND;
       end else begin
         requester_q <= REQUESTER_REQ;
@@ -40,10 +42,14 @@ module sde_flush_side
       wait_count_q <= '0;
     end else begin
       case (requester_q)
+        // an acknowledge to a request dropped by the reset may still be on
+        // its way, so the low one is trusted only after the guard
         REQUESTER_PEND: begin
-          wait_count_q <= '0;
-          if (!peer_acknowledge) begin
+          if (wait_count_q != WAIT_BITS'(FLUSH_GUARD - 1)) begin
+            wait_count_q <= wait_count_q + 1'b1;
+          end else if (!peer_acknowledge) begin
             requester_q <= REQUESTER_REQ;
+            wait_count_q <= '0;
           end
         end
         REQUESTER_REQ: begin
@@ -86,8 +92,10 @@ module sde_flush_side
 
   assign is_open = reset_n && requester_q == REQUESTER_IDLE && !acknowledge_q && !peer_request;
 
-  // the pointer holds through reset, so a peer that has not yet seen the
-  // request never sees it jump; it clears once the exchange has stopped the peer
-  assign clear_pointer = acknowledge_q || peer_request || requester_q == REQUESTER_WAIT || requester_q == REQUESTER_DROP;
+  // the pointer holds through a reset of this side alone, so a peer that has
+  // not yet seen the request never sees it jump; it clears once the exchange
+  // has stopped the peer, or while both sides are in reset
+  assign clear_pointer = acknowledge_q || peer_request || requester_q == REQUESTER_WAIT || requester_q == REQUESTER_DROP
+                         || (!reset_n && peer_reset);
 
 endmodule

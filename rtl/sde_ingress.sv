@@ -19,8 +19,10 @@ module sde_ingress
   output logic [6:0]           tag_write_data,
   output logic [7:0]           write_pointer_gray,
   input  logic [7:0]           read_pointer_gray,
+  output logic                 write_reset_n,
   output logic                 write_request,
   output logic                 write_acknowledge,
+  input  logic                 read_reset_n,
   input  logic                 read_request,
   input  logic                 read_acknowledge
 );
@@ -28,6 +30,7 @@ module sde_ingress
   logic unit_reset_n;
 
   logic [7:0] read_pointer_gray_sync;
+  logic read_reset_sync_n;
   logic read_request_sync;
   logic read_acknowledge_sync;
 
@@ -57,6 +60,8 @@ module sde_ingress
     .reset_out_n(unit_reset_n)
   );
 
+  assign write_reset_n = unit_reset_n;
+
   // crossings from clk_core
   sde_sync2 #(
     .WIDTH(8)
@@ -67,16 +72,17 @@ module sde_ingress
   );
 
   sde_sync2 #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_flush_sync (
     .clk(clk_rd),
-    .async_in({read_request, read_acknowledge}),
-    .sync_out({read_request_sync, read_acknowledge_sync})
+    .async_in({read_reset_n, read_request, read_acknowledge}),
+    .sync_out({read_reset_sync_n, read_request_sync, read_acknowledge_sync})
   );
 
   sde_flush_side u_flush (
     .clk(clk_rd),
     .reset_n(unit_reset_n),
+    .peer_reset(!read_reset_sync_n),
     .peer_request(read_request_sync),
     .peer_acknowledge(read_acknowledge_sync),
     .request(write_request),

@@ -7,8 +7,10 @@ module sde_issue
   input  logic             reset_n,
   input  logic [7:0]       write_pointer_gray,
   output logic [7:0]       read_pointer_gray,
+  output logic             read_reset_n,
   output logic             read_request,
   output logic             read_acknowledge,
+  input  logic             write_reset_n,
   input  logic             write_request,
   input  logic             write_acknowledge,
   output logic [6:0]       tag_read_addr,
@@ -35,6 +37,7 @@ module sde_issue
   logic unit_reset_n;
 
   logic [7:0] write_pointer_gray_sync;
+  logic write_reset_sync_n;
   logic write_request_sync;
   logic write_acknowledge_sync;
 
@@ -76,6 +79,8 @@ module sde_issue
     .reset_out_n(unit_reset_n)
   );
 
+  assign read_reset_n = unit_reset_n;
+
   // crossings from clk_rd
   sde_sync2 #(
     .WIDTH(8)
@@ -86,16 +91,17 @@ module sde_issue
   );
 
   sde_sync2 #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_flush_sync (
     .clk(clk_core),
-    .async_in({write_request, write_acknowledge}),
-    .sync_out({write_request_sync, write_acknowledge_sync})
+    .async_in({write_reset_n, write_request, write_acknowledge}),
+    .sync_out({write_reset_sync_n, write_request_sync, write_acknowledge_sync})
   );
 
   sde_flush_side u_flush (
     .clk(clk_core),
     .reset_n(unit_reset_n),
+    .peer_reset(!write_reset_sync_n),
     .peer_request(write_request_sync),
     .peer_acknowledge(write_acknowledge_sync),
     .request(read_request),

@@ -42,6 +42,10 @@ package sde_pkg;
   // flush wait, in cycles of the requester's own clock
   localparam int FLUSH_WAIT = 8;
 
+  // cycles that a requester in PEND lets pass before it trusts a low
+  // acknowledge: four edges of the slower clock and three of its own
+  localparam int FLUSH_GUARD = 12;
+
   // cycles that a lane clock gate stays open after a disable
   localparam int CLEAR_CYCLES = 16;
 

@@ -79,6 +79,8 @@ module seychelles_sde #(
   logic [6:0]           tag_read_data;
   logic [7:0]           write_pointer_gray;
   logic [7:0]           read_pointer_gray;
+  logic                 write_reset_n;
+  logic                 read_reset_n;
   logic                 write_request;
   logic                 write_acknowledge;
   logic                 read_request;
@@ -101,8 +103,10 @@ module seychelles_sde #(
     .tag_write_data       (tag_write_data),
     .write_pointer_gray   (write_pointer_gray),
     .read_pointer_gray    (read_pointer_gray),
+    .write_reset_n        (write_reset_n),
     .write_request        (write_request),
     .write_acknowledge    (write_acknowledge),
+    .read_reset_n         (read_reset_n),
     .read_request         (read_request),
     .read_acknowledge     (read_acknowledge)
   );
@@ -133,8 +137,10 @@ module seychelles_sde #(
     .reset_n            (core_reset_n),
     .write_pointer_gray (write_pointer_gray),
     .read_pointer_gray  (read_pointer_gray),
+    .read_reset_n       (read_reset_n),
     .read_request       (read_request),
     .read_acknowledge   (read_acknowledge),
+    .write_reset_n      (write_reset_n),
     .write_request      (write_request),
     .write_acknowledge  (write_acknowledge),
     .tag_read_addr      (tag_read_addr),

@@ -92,6 +92,11 @@ from = ["u_ingress.u_flush.request*", "u_ingress.u_flush.acknowledge*", "u_issue
 reason = "the four flush levels cross through two-flop synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_reset.*", "u_issue.u_reset.*"]
+reason = "each side's unit reset reaches the other side of the readout buffer through a two-flop synchronizer, so that both sides in reset start the crossing from a known state"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_tag_column.*"]
 reason = "the tag column is FIFO storage read under the synchronized write pointer"
