@@ -23,9 +23,11 @@ checks_flow/route.tcl := placement power_grid routed route_violations
 checks_flow/congestion.tcl := placement
 checks_flow/route_check.tcl := placement
 
-# The kit's fast RVT view of XOR2 and XNOR2 lacks the arcs that the cells'
-# other views name (STA-1122); the steps that load the fast corner let that
-# message pass. The kit's technology LEF has no antenna rules, so the
+# The kit's fast RVT view of XOR2 and XNOR2 adds an unconditional group to
+# the conditional ones that the slow view holds. Where both corners are
+# loaded, that group is passed by (STA-1122) and the conditional groups time
+# the cells at FF, so the steps that load the fast corner let the message
+# pass (tools/README.rst). The kit's technology LEF has no antenna rules, so the
 # router's antenna step has nothing to check (ANT-9700), and its density
 # rules belong to metal fill (DRT-9890).
 allow_flow/cts.tcl := --allow STA-1122
