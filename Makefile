@@ -40,7 +40,7 @@ CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
 ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 EQUIVALENCE_DONE := $(EQUIVALENCE_DIR)/done.$(EQUIVALENCE_KEY)
 
-.PHONY: synth floorplan place cts route equivalence early check-floorplan bench check units picture congestion route-check ci
+.PHONY: synth floorplan place cts route equivalence early check-floorplan check-floorplan-broken bench check units picture congestion route-check ci
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -110,6 +110,15 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
 	  --placed $(PLACE_DIR)/placed.def --config flow/config.mk --constraints constraints/interfaces.sdc
 
+# copies of the layouts with the die that a grown netlist would have been given,
+# which the outline item must fail
+check-floorplan-broken: place
+	rm -rf $(FLOW)/floorplan-broken && mkdir -p $(FLOW)/floorplan-broken
+	python3 tests/cases/floorplan_grown_outline.py $(FLOORPLAN_DIR)/floorplan.def $(FLOW)/floorplan-broken/floorplan.def \
+	  $(PLACE_DIR)/placed.def $(FLOW)/floorplan-broken/placed.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/floorplan-broken/floorplan.def \
+	  --placed $(FLOW)/floorplan-broken/placed.def --config flow/config.mk --constraints constraints/interfaces.sdc
+
 # scan shift through every chain, on the placed netlist unless SHIFT_NETLIST
 # names a later one
 SHIFT_DIR := $(FLOW)/shift
@@ -143,11 +152,16 @@ units:
 	$(call run_unit_counts,$(UNITS_DIR))
 	cat $(UNITS_DIR)/units_summary.txt
 
-picture: place
+# pictures of the routed layout: the README's, and the lanes' floorplan for the specification
+draw_picture = FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd def_file=$(ROUTE_DIR)/seychelles_sde.def \
+  -rd kind=$(1) -rd width=800 -rd picture=$(PICTURE_DIR)/$(2) > $(PICTURE_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(PICTURE_DIR)/$(1).log; exit 1; }
+
+picture: $(ROUTE_DONE)
 	mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen LAYOUT=$(PLACE_DIR)/placed.def PICTURE_DIR=$(realpath .)/$(PICTURE_DIR) \
-	  openroad -exit -no_init flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
-	cp $(PICTURE_DIR)/layout.png doc/layout.png
+	$(call draw_picture,layout,layout.png)
+	$(call draw_picture,lanes,floorplan_lanes.png)
+	cp $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/floorplan_lanes.png doc/
 
 congestion: place
 	mkdir -p $(FLOW)/congestion
@@ -170,27 +184,63 @@ FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/synth.v
 FOUR_STATE_TB := tb/four_state_tb.sv +beats=tests/cases/short_runs/beats.hex +beat_count=300
 MACRO_MODELS := $(filter-out macros/ICGx1_ASAP7_75t_R.v,$(wildcard macros/*.v))
 
-.PHONY: four-state four-state-rtl four-state-netlist four-state-broken
+# one run on the RTL in rtl/ or in a patched copy: folder, RTL root, plusargs
+define four_state_rtl
+	rm -rf $(1) && mkdir -p $(1)
+	$(call run_four_state,$(1),macros/*.v $(addprefix $(2)/,$(RTL_FILES)) $(FOUR_STATE_TB) $(3))
+endef
 
-four-state: four-state-rtl four-state-netlist
+# One run on FOUR_STATE_NETLIST: folder, plusargs. The kit's cell models stand in
+# for the standard cells, the project's own for the macros. The macro defined
+# ahead of the bench makes it read the flush registers by their netlist names.
+define four_state_netlist
+	test -f $(FOUR_STATE_NETLIST)
+	rm -rf $(1) && mkdir -p $(1)
+	bash scripts/four_state_cells.sh $(FLOW_HOME) $(1)/cells
+	printf '`define FOUR_STATE_NETLIST\n' > $(1)/netlist_names.sv
+	$(call run_four_state_gates,$(1),$(1)/cells/*.v $(MACRO_MODELS) $(FOUR_STATE_NETLIST) $(1)/netlist_names.sv $(FOUR_STATE_TB) $(2))
+endef
+
+FOUR_STATE_NETLIST_DONE := $(if $(filter $(SYNTH_DIR)/synth.v,$(FOUR_STATE_NETLIST)),$(SYNTH_DONE))
+
+# power-up with one of rst_core_n and rst_rd_n asserted 4 ns after the other
+FOUR_STATE_RD_LATE := +rd_reset_at_ns=4
+FOUR_STATE_CORE_LATE := +core_reset_at_ns=4
+
+.PHONY: four-state four-state-rtl four-state-netlist four-state-skew four-state-skew-rtl four-state-skew-netlist
+.PHONY: four-state-broken four-state-broken-flush
+
+four-state: four-state-rtl four-state-netlist four-state-skew
 
 four-state-rtl:
-	rm -rf $(XSTATE_DIR)/rtl && mkdir -p $(XSTATE_DIR)/rtl
-	$(call run_four_state,$(XSTATE_DIR)/rtl,macros/*.v $(RTL_FILES) $(FOUR_STATE_TB))
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl,.)
 
-# the kit's cell models stand in for the standard cells, the project's own for the macros
-four-state-netlist: $(if $(filter $(SYNTH_DIR)/synth.v,$(FOUR_STATE_NETLIST)),$(SYNTH_DONE))
-	test -f $(FOUR_STATE_NETLIST)
-	rm -rf $(XSTATE_DIR)/netlist && mkdir -p $(XSTATE_DIR)/netlist
-	bash scripts/four_state_cells.sh $(FLOW_HOME) $(XSTATE_DIR)/netlist/cells
-	$(call run_four_state_gates,$(XSTATE_DIR)/netlist,$(XSTATE_DIR)/netlist/cells/*.v $(MACRO_MODELS) $(FOUR_STATE_NETLIST) $(FOUR_STATE_TB))
+four-state-netlist: $(FOUR_STATE_NETLIST_DONE)
+	$(call four_state_netlist,$(XSTATE_DIR)/netlist)
+
+four-state-skew: four-state-skew-rtl four-state-skew-netlist
+
+four-state-skew-rtl:
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl-rd-late,.,$(FOUR_STATE_RD_LATE))
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl-core-late,.,$(FOUR_STATE_CORE_LATE))
+
+four-state-skew-netlist: $(FOUR_STATE_NETLIST_DONE)
+	$(call four_state_netlist,$(XSTATE_DIR)/netlist-rd-late,$(FOUR_STATE_RD_LATE))
+	$(call four_state_netlist,$(XSTATE_DIR)/netlist-core-late,$(FOUR_STATE_CORE_LATE))
 
 # the RTL with one reset taken out must fail and name the output that went unknown
 four-state-broken:
-	rm -rf $(XSTATE_DIR)/broken && mkdir -p $(XSTATE_DIR)/broken
-	cp -r rtl $(XSTATE_DIR)/broken/
-	patch -s -p1 -d $(XSTATE_DIR)/broken < tests/cases/four_state_broken.patch
-	$(call run_four_state,$(XSTATE_DIR)/broken,macros/*.v $(addprefix $(XSTATE_DIR)/broken/,$(RTL_FILES)) $(FOUR_STATE_TB))
+	rm -rf $(XSTATE_DIR)/broken-copy && mkdir -p $(XSTATE_DIR)/broken-copy
+	cp -r rtl $(XSTATE_DIR)/broken-copy/
+	patch -s -p1 -d $(XSTATE_DIR)/broken-copy < tests/cases/four_state_broken.patch
+	$(call four_state_rtl,$(XSTATE_DIR)/broken,$(XSTATE_DIR)/broken-copy)
+
+# the RTL without the flush rule for both resets must fail on the requester's state
+four-state-broken-flush:
+	rm -rf $(XSTATE_DIR)/broken-flush-copy && mkdir -p $(XSTATE_DIR)/broken-flush-copy
+	cp -r rtl $(XSTATE_DIR)/broken-flush-copy/
+	patch -s -p1 -d $(XSTATE_DIR)/broken-flush-copy < tests/cases/four_state_no_both_resets.patch
+	$(call four_state_rtl,$(XSTATE_DIR)/broken-flush,$(XSTATE_DIR)/broken-flush-copy)
 
 # clock, schedule and cell checks on a finished layout
 CHECKS_DIR ?= $(FLOW)/checks

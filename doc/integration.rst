@@ -148,3 +148,13 @@ which makes them more pessimistic than the block is, and their SRAM paths
 rest on typical-only macro views. The constraints take the port budgets from
 the mean clock arrival at the registers through the sign-off command's
 helper (``at_mean_arrival``), which a top level that reads them needs too.
+
+The kit's fast RVT view of XOR2 and XNOR2 holds an unconditional arc from
+each input beside the conditional arcs that the cells' other views hold. A
+timer that loads the fast corner beside the slow one in one session may pass
+that arc by, with a warning, and time the cells at FF from the conditional
+arcs alone. Sign-off loads one corner a session and times the cells at FF
+with every arc of that view. On the block's routed layout (runs/, record 014)
+the two ways give a path through such a cell 22.3 and 22.5 ps of cell delay,
+so the block's FF timing covers these cells either way, and a top level may
+load its corners as it likes.

@@ -669,12 +669,32 @@ clk_core insertion 260 ps      the limit of 350 ps at every sink less the larges
 Floorplan
 ---------
 
-The core outline comes from the first synthesis after scan mapping, at 54%
-utilization of cells and macros over the core less the keep-out, in a 1.6:1
-rectangle with the long edges south and north. The monitor keep-out is
-24 x 24 um, centred at a third of the die width from the west edge and at
-mid-height, and is closed to cells, macros and M1 to M4. Signals route on M1
-to M7, and M8 and M9 carry power only.
+The outline was fixed at RTL freeze and does not move with the netlist: die
+221.994 x 139.590 um and core 219.834 x 137.430 um, 1.08 um (four rows) inside
+the die on every side, with the long edges south and north. The monitor
+keep-out is 24 x 24 um, centred at a third of the die width from the west
+edge and at mid-height, and is closed to cells, macros and M1 to M4. Signals
+route on M1 to M7, and M8 and M9 carry power only.
+
+The core was sized from the frozen netlist after scan mapping, with every
+plain flip-flop counted as its scan twin, for 54% utilization of cells and
+macros over the core less the keep-out, in a 1.6:1 rectangle:
+
+============================== ================================================================
+quantity                       derivation
+============================== ================================================================
+cells and macros               8,561.2 um2 of scan-mapped cells and 7,430.4 um2 of macros, 15,991.6 um2
+core area                      15,991.6 / 0.54 + 24 x 24 = 30,190 um2
+core width                     sqrt(30,190 x 1.6) = 219.78 um, rounded up to 4,071 sites of 0.054 um: 219.834 um
+core height                    219.834 / 1.6 = 137.40 um, rounded up to 509 rows of 0.27 um: 137.430 um
+die                            the core and 1.08 um on each side: 221.994 x 139.590 um
+utilization reached            15,991.6 / (219.834 x 137.430 - 576) = 53.96%
+============================== ================================================================
+
+The flow takes the die and core as fixed settings. The floorplan step prints
+the utilization that the current netlist reaches in that outline beside the
+53.96% at freeze, and the floorplan check reports the same figure and fails
+when the layout's die or rows differ from the fixed outline.
 
 ============================ ===========================================================================================
 region                       contents
@@ -689,17 +709,59 @@ north band                   symbol macros in two mirrored pairs, mark queue mac
 At three lanes lane 3's places stay free: the east column holds lane 2's
 carry-state macro in its lower half, and the north band three symbol macros.
 At two lanes each column holds one carry-state macro, standing on the south
-band, and each symbol macro stands above its lane. With three lanes the core
-is 219.8 x 137.4 um, from 8,561 um2 of scan-mapped cells and 7,430 um2 of
-macros at 54% of the core less the keep-out (runs/, record 010). The 512
-``replay_data`` pins lie on the south edge on M5 and M7, since one layer at
-the minimum spacing holds too few for a quarter of the edge. Macros are
-placed so that their pins lie on the routing tracks, which the router needs
-to reach them.
+band, and each symbol macro stands above its lane. The 512 ``replay_data``
+pins lie on the south edge on M5 and M7, since one layer at the minimum
+spacing holds too few for a quarter of the edge. Macros are placed so that
+their pins lie on the routing tracks, which the router needs to reach them.
 
 Macros stand in R0 or MY, since their pins lie on one vertical edge on M4.
-The outline, the macro positions and the halos are derived in the floorplan
-scripts from the synthesized area and recorded in the runs.
+The macro positions and the halos are derived in the floorplan script from
+the outline and the macro sizes.
+
+.. image:: floorplan_lanes.png
+
+The picture (``make picture``) shows the routed layout with the registers of
+each lane in its colour, the gates between them in light grey, and each
+lane's data flow as lines: from its replay pins on the south edge through its
+readout pair to the median of its registers (the square), and from there to
+its carry-state macro's pin edge, its symbol macro and the mark queue macro.
+
+Three lanes
+~~~~~~~~~~~
+
+Lane 1's readout pair lies under the centre of the south edge, but its
+carry-state macro stands in the west column, so its swap path is the longest.
+The swap path runs from the carry-state read data through the swap register
+to R3's registers. The route step times its two legs apart at SS and
+measures its length pin to pin in x and y, from the macro pin through the
+swap register to the R3 register, for each of R3's 54 bits. On the routed
+layout:
+
+==== ============================= ====================== ================================
+lane read data to swap register    swap register to R3    macro pin to R3, median and most
+==== ============================= ====================== ================================
+0    +588.5 ps                     +102.4 ps              30.1 um, 66.8 um
+1    +592.9 ps                     +84.2 ps               68.3 um, 119.1 um
+2    +610.1 ps                     +142.0 ps              48.0 um, 63.7 um
+==== ============================= ====================== ================================
+
+The swap register sits at the macro's pins and R3 next to H2, between the
+readout pair and the keep-out, so lane 1's swap path is nearly twice as long
+as the other lanes'. Its worst leg still keeps 84 ps, more than twice the
+slack of the paths into R3's phase loop (31 to 42 ps).
+
+Two other places for lane 1's macro were tried at placement in the same
+outline, where the arrangement above gives lane 1 a longest swap path of
+119 um. Over its own readout pair, with its pins facing west above the
+pair's channel, lane 1's longest swap path fell to 84 um, but lane 2 and the
+shared units lost their room. Lane 2's grew from 70 to 120 um, and the slack
+into its phase loop fell from +118.3 to -11.5 ps, which became the worst
+``clk_core`` slack (+56.1 ps before). In the lower east place, with lane 2's
+macro moved to the upper one, lane 1's longest swap path fell to 56 um, but
+lane 2's C1-to-H2 routes reached 166 um, and the slack into lane 0's phase
+loop fell from +110.5 to +16.1 ps. Lane 1's macro therefore stays in the
+west column, where its longer swap path costs slack only on a path that has
+margin.
 
 Power
 -----

@@ -1,7 +1,8 @@
-# floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT = 1.6
-export CORE_MARGIN = 1.08
+# floorplan: the outline fixed at RTL freeze, in um, and the utilization of
+# the core less the keep-out that the netlist reached then, in %
+export DIE_AREA = 0 0 221.994 139.590
+export CORE_AREA = 1.080 1.080 220.914 138.510
+export FREEZE_UTILIZATION = 53.96
 export KEEPOUT_SIZE = 24
 export MACRO_HALO = 2.0
 export PAIR_CHANNEL = 18.0

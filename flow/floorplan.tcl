@@ -29,25 +29,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_of $master]}]
 }
 
-# outline
-set site_width 0.054
-set row_height 0.270
+# The outline is fixed at RTL freeze. The netlist's utilization in it is
+# printed beside the frozen netlist's, so that later growth shows here.
 set keepout $::env(KEEPOUT_SIZE)
-set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) + $keepout * $keepout}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-puts [format "floorplan: cells %.1f um2 after scan mapping, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die_width [lindex $::env(DIE_AREA) 2]
+set die_height [lindex $::env(DIE_AREA) 3]
+puts [format "floorplan: cells %.1f um2 after scan mapping, macros %.1f um2, fixed core %.3f x %.3f um, utilization %.2f%% (%.2f%% at freeze)" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout * $keepout)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout * $keepout)}] \
+  $::env(FREEZE_UTILIZATION)]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin $core_right $core_top]
+initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $platform/openRoad/make_tracks.tcl
 
 # macros, found by master and then by name
@@ -76,9 +71,8 @@ proc put_macro {inst x y orientation} {
   lassign [$grid getGridPatternY 0] origin count step
   set pin_box [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getBBox]
   set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set low [expr {round($::margin * $::dbu)}]
   set y [toward_middle [expr {round($y * $::dbu)}] $step [expr {$origin - $pin_centre}] \
-    $low [expr {round($::core_top * $::dbu) - [$master getHeight]}]]
+    [expr {round($::core_bottom * $::dbu)}] [expr {round($::core_top * $::dbu) - [$master getHeight]}]]
 
   # pin edge 76 nm (MY) or 92 nm (R0) past a multiple of the M3 and M5 period
   set period [expr {round(0.144 * $::dbu)}]
@@ -88,7 +82,7 @@ proc put_macro {inst x y orientation} {
     set edge_offset [expr {round(0.092 * $::dbu)}]
   }
   set x [toward_middle [expr {round($x * $::dbu)}] $period $edge_offset \
-    $low [expr {round($::core_right * $::dbu) - [$master getWidth]}]]
+    [expr {round($::core_left * $::dbu)}] [expr {round($::core_right * $::dbu) - [$master getWidth]}]]
   $inst setOrient $orientation
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -112,27 +106,27 @@ foreach inst [$block getInsts] {
 # south band: a mirrored readout pair under each lane's share, pins facing the channel
 set share [expr {$core_width / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set pair [expr {$margin + ($lane + 0.5) * $share}]
+  set pair [expr {$core_left + ($lane + 0.5) * $share}]
   put_macro [macro_named fakeregfile_128x64 "lanes\[$lane\].u_readout_low.u_macro"] \
-    [expr {$pair - $channel / 2 - $regfile_width}] $margin MY
+    [expr {$pair - $channel / 2 - $regfile_width}] $core_bottom MY
   put_macro [macro_named fakeregfile_128x64 "lanes\[$lane\].u_readout_high.u_macro"] \
-    [expr {$pair + $channel / 2}] $margin R0
+    [expr {$pair + $channel / 2}] $core_bottom R0
 }
 
 # carry-state columns, spread evenly above the south band
-set band_top [expr {$margin + $regfile_height + $halo}]
+set band_top [expr {$core_bottom + $regfile_height + $halo}]
 set column_gap [expr {($core_top - $band_top - 2 * $carry_height) / 3}]
 set lower [expr {$band_top + $column_gap}]
 set upper [expr {$lower + $carry_height + $column_gap}]
 set east_column [expr {$core_right - $carry_width}]
-set columns [list [list $margin $upper MY] [list $margin $lower MY] \
+set columns [list [list $core_left $upper MY] [list $core_left $lower MY] \
   [list $east_column $lower R0] [list $east_column $upper R0]]
 
 # With one macro a column, each sits on the south band, so that the read data
 # pins at its foot face the top of its lane's channel, and lane 0's flags stay
 # south-west of the keep-out.
 if {$lanes == 2} {
-  set columns [list [list $margin $band_top MY] [list $east_column $band_top R0]]
+  set columns [list [list $core_left $band_top MY] [list $east_column $band_top R0]]
 }
 for {set lane 0} {$lane < $lanes} {incr lane} {
   put_macro [macro_named fakeram7_64x256 "lanes\[$lane\].u_lane.u_carry_ram.u_macro"] {*}[lindex $columns $lane]
@@ -141,7 +135,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # North band between the columns, clear of a strip along each upper carry
 # macro's pin edge that its lane's loop stages need.
 set north [expr {$core_top - $regfile_height}]
-set west_limit [expr {$margin + $carry_width + $::env(LANE_STRIP) + $halo}]
+set west_limit [expr {$core_left + $carry_width + $::env(LANE_STRIP) + $halo}]
 set east_limit [expr {$core_right - $carry_width - $::env(LANE_STRIP) - $halo}]
 set west_pair [expr {$west_limit + $regfile_width + $channel / 2}]
 set east_pair [expr {$east_limit - $regfile_width - $channel / 2}]
@@ -182,6 +176,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Rows are cut one row height beyond the keep-out, so that no rail of a kept
 # row lies under its M1 and M2 obstructions.
+set site_width 0.054
+set row_height 0.270
 set row_margin [list [expr {-2 * $site_width}] [expr {-$row_height}] [expr {2 * $site_width}] $row_height]
 set cut_box [lmap value $keepout_box extra $row_margin { expr {round(($value + $extra) * $dbu)} }]
 lassign $cut_box keepout_left keepout_bottom keepout_right keepout_top
@@ -234,8 +230,8 @@ set control_to [expr {$centre + 8}]
 set vertical_layers $::env(PIN_LAYERS_VERTICAL)
 set channels [expr {[llength [get_ports replay_data*]] / 128}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set from [expr {$margin + $lane * $share + 2}]
-  set to [expr {$margin + ($lane + 1) * $share - 2}]
+  set from [expr {$core_left + $lane * $share + 2}]
+  set to [expr {$core_left + ($lane + 1) * $share - 2}]
   if {$from < $control_from && $to > $control_from && $to <= $control_to} {
     set to [expr {$control_from - 1}]
   }

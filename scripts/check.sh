@@ -36,10 +36,14 @@ step "flow through global placement" make place
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off on the placed layout" make early
 step "floorplan and scan targets" make check-floorplan
+step "floorplan check fails on a grown outline" fails_with "not DIE_AREA" make check-floorplan-broken
 step "scan shift through every chain of the placed netlist" make shift
 step "scan shift fails on a broken chain" fails_with "shift: FAIL chain 5" make shift-broken
 step "four-state check after reset on the RTL" make four-state-rtl
+step "four-state check with skewed resets on the RTL" make four-state-skew-rtl
 step "four-state check fails without a reset" fails_with "axi_bvalid is 1'bx" make four-state-broken
+step "four-state check fails without the flush rule for both resets" \
+  fails_with "u_ingress.u_flush.requester_q is 3'b100 as the write side leaves reset" make four-state-broken-flush
 step "own layout checks fail on their bad inputs" make check-scripts-broken
 
 echo "$passed passed, $failed failed"

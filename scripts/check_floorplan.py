@@ -40,7 +40,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MANUFACTURINGGRID":
                 grid = float(words[1])
-            elif words[0] == "MACRO":
+            elif words[0] == "MACRO" or (words[0] == "SITE" and name is None):
                 name = words[1]
                 masters[name] = {"class": None, "size": (0.0, 0.0)}
             elif name and words[0] == "CLASS" and masters[name]["class"] is None:
@@ -64,6 +64,13 @@ def read_def(path):
     layout = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
     die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     layout["die"] = die
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        site = match.group(1)
+        x, y, across, up, step_x, step_y = (int(value) for value in match.groups()[1:])
+        rows.append({"site": site, "x": x, "y": y, "across": across, "up": up, "step_x": step_x, "step_y": step_y})
+    layout["rows"] = rows
 
     components = []
     for item in statements(text, "COMPONENTS"):
@@ -175,12 +182,11 @@ def main():
     units = placed["units"]
     report = Report()
 
-    die = placed["die"]
+    die = [round(float(value) * units) for value in settings["DIE_AREA"].split()]
     die_width = (die[2] - die[0]) / units
     die_height = (die[3] - die[1]) / units
-    margin = float(settings["CORE_MARGIN"])
-    core = [die[0] + round(margin * units), die[1] + round(margin * units),
-            die[2] - round(margin * units), die[3] - round(margin * units)]
+    core = [round(float(value) * units) for value in settings["CORE_AREA"].split()]
+    margin = core[0] / units
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     keepout_size = float(settings["KEEPOUT_SIZE"])
     keepout = [round((die_width / 3 - keepout_size / 2) * units), round((die_height / 2 - keepout_size / 2) * units)]
@@ -203,17 +209,35 @@ def main():
                 cells += width * height
         return cells, macros, 100 * (cells + macros) / (core_area - keepout_size ** 2)
 
+    # the outline against the settings fixed at RTL freeze, in both layouts
+    problems = []
+    for name, layout in (("floorplan", floorplan), ("placement", placed)):
+        if layout["die"] != die:
+            problems.append(f"the {name}'s die is " + "({:.3f} {:.3f}) ({:.3f} {:.3f}) um".format(
+                *[value / units for value in layout["die"]]) + f", not DIE_AREA {settings['DIE_AREA']}")
+        boxes = []
+        for row in layout["rows"]:
+            width, height = (round(value * units) for value in masters[row["site"]]["size"])
+            boxes.append([row["x"], row["y"], row["x"] + (row["across"] - 1) * row["step_x"] + width,
+                          row["y"] + (row["up"] - 1) * row["step_y"] + height])
+        extent = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)] \
+            if boxes else None
+        if extent != core:
+            shown = "no rows" if extent is None else "rows over ({:.3f} {:.3f}) ({:.3f} {:.3f}) um".format(
+                *[value / units for value in extent])
+            problems.append(f"the {name} has {shown}, not CORE_AREA {settings['CORE_AREA']}")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    if abs(aspect - 1.6) > 0.01:
+        problems.append(f"the core's aspect is {aspect:.3f}, not 1.6")
+    report.item("outline", problems, f"die {die_width:.3f} x {die_height:.3f} um, "
+                f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um, aspect {aspect:.3f}")
+
+    # utilization in the fixed outline, reported against the frozen netlist's
     cell_area, macro_area, utilization = utilization_of(floorplan)
     placed_utilization = utilization_of(placed)[2]
-    target = float(settings["CORE_UTILIZATION"])
-    problems = [] if abs(utilization - target) <= 1.0 else [f"{utilization:.2f}% against {target:.0f}%"]
-    report.item("utilization", problems,
-                f"{utilization:.2f}% of the core less the keep-out ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), "
+    report.info("utilization", f"{utilization:.2f}% of the core less the keep-out ({cell_area:.0f} um2 cells, "
+                f"{macro_area:.0f} um2 macros) against {settings['FREEZE_UTILIZATION']}% at freeze, "
                 f"{placed_utilization:.2f}% once placed")
-
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    problems = [] if abs(aspect - float(settings["CORE_ASPECT"])) <= 0.01 else [f"{aspect:.3f}"]
-    report.item("outline", problems, f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um, aspect {aspect:.3f}")
 
     # keep-out
     problems = []

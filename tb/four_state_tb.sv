@@ -3,9 +3,9 @@
 module four_state_tb;
 
   // minimum reset lengths, in edges of each reset's own clock
-  localparam int CORE_RESET_EDGES = 4;
+  localparam int CORE_RESET_EDGES = 8;
   localparam int CFG_RESET_EDGES = 3;
-  localparam int RD_RESET_EDGES = 3;
+  localparam int RD_RESET_EDGES = 8;
 
   localparam int DEPTH = 128;
   localparam int MAX_BEATS = 1024;
@@ -104,6 +104,119 @@ module four_state_tb;
     .scan_out(scan_out)
   );
 
+  // flush state of both sides of the readout buffer crossing
+  logic rd_pin_reset_n;
+  logic write_unit_reset_n;
+  logic [2:0] write_requester;
+  logic [3:0] write_wait_count;
+  logic write_acknowledge;
+  logic [2:0] write_flush_stage1;
+  logic [2:0] write_flush_stage2;
+  logic [7:0] write_pointer;
+  logic [7:0] write_pointer_gray;
+  logic [7:0] credit_pointer;
+  logic [7:0] read_pointer_stage1;
+  logic [7:0] read_pointer_stage2;
+
+  logic core_pin_reset_n;
+  logic read_unit_reset_n;
+  logic [2:0] read_requester;
+  logic [3:0] read_wait_count;
+  logic read_acknowledge;
+  logic [2:0] read_flush_stage1;
+  logic [2:0] read_flush_stage2;
+  logic [7:0] read_pointer;
+  logic [7:0] read_pointer_gray;
+  logic [7:0] write_pointer_stage1;
+  logic [7:0] write_pointer_stage2;
+
+  // A missing name stops the build, so no register can drop out of the check. Every flop
+  // of the netlists drives QN alone, so each register reads as the inverse of that pin.
+`ifdef FOUR_STATE_NETLIST
+  assign rd_pin_reset_n = ~dut.\u_rst_rd_pin.reset_out_n$_DFF_P_ .QN;
+  assign write_unit_reset_n = ~dut.\u_ingress.u_reset.reset_out_n$_DFF_P_ .QN;
+  assign write_requester = ~{dut.\u_ingress.u_flush.requester_q[2]$_DFFE_PP_ .QN, dut.\u_ingress.u_flush.requester_q[1]$_DFFE_PP_ .QN,
+                             dut.\u_ingress.u_flush.requester_q[0]$_SDFFE_PP0P_ .QN};
+  assign write_wait_count = ~{dut.\u_ingress.u_flush.wait_count_q[3]$_SDFFE_PP0P_ .QN, dut.\u_ingress.u_flush.wait_count_q[2]$_SDFFE_PP0P_ .QN,
+                              dut.\u_ingress.u_flush.wait_count_q[1]$_SDFFE_PP0P_ .QN, dut.\u_ingress.u_flush.wait_count_q[0]$_SDFFE_PP0P_ .QN};
+  assign write_acknowledge = ~dut.\u_ingress.u_flush.acknowledge_q$_DFF_P_ .QN;
+  assign write_flush_stage1 = ~{dut.\u_ingress.u_flush_sync.stage1_q[2]$_DFF_P_ .QN, dut.\u_ingress.u_flush_sync.stage1_q[1]$_DFF_P_ .QN,
+                                dut.\u_ingress.u_flush_sync.stage1_q[0]$_DFF_P_ .QN};
+  assign write_flush_stage2 = ~{dut.\u_ingress.u_flush_sync.stage2_q[2]$_DFF_P_ .QN, dut.\u_ingress.u_flush_sync.stage2_q[1]$_DFF_P_ .QN,
+                                dut.\u_ingress.u_flush_sync.stage2_q[0]$_DFF_P_ .QN};
+  assign write_pointer = ~{dut.\u_ingress.write_pointer_q[7]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_q[6]$_DFF_P_ .QN,
+                           dut.\u_ingress.write_pointer_q[5]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_q[4]$_DFF_P_ .QN,
+                           dut.\u_ingress.write_pointer_q[3]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_q[2]$_DFF_P_ .QN,
+                           dut.\u_ingress.write_pointer_q[1]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_q[0]$_DFF_P_ .QN};
+  assign write_pointer_gray = ~{dut.\u_ingress.write_pointer_gray_q[7]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_gray_q[6]$_DFF_P_ .QN,
+                                dut.\u_ingress.write_pointer_gray_q[5]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_gray_q[4]$_DFF_P_ .QN,
+                                dut.\u_ingress.write_pointer_gray_q[3]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_gray_q[2]$_DFF_P_ .QN,
+                                dut.\u_ingress.write_pointer_gray_q[1]$_DFF_P_ .QN, dut.\u_ingress.write_pointer_gray_q[0]$_DFF_P_ .QN};
+  assign credit_pointer = ~{dut.\u_ingress.credit_pointer_q[7]$_DFFE_PP_ .QN, dut.\u_ingress.credit_pointer_q[6]$_DFFE_PP_ .QN,
+                            dut.\u_ingress.credit_pointer_q[5]$_DFFE_PP_ .QN, dut.\u_ingress.credit_pointer_q[4]$_DFFE_PP_ .QN,
+                            dut.\u_ingress.credit_pointer_q[3]$_DFFE_PP_ .QN, dut.\u_ingress.credit_pointer_q[2]$_DFFE_PP_ .QN,
+                            dut.\u_ingress.credit_pointer_q[1]$_DFFE_PP_ .QN, dut.\u_ingress.credit_pointer_q[0]$_DFFE_PP_ .QN};
+  assign read_pointer_stage1 = ~{dut.\u_ingress.u_read_pointer_sync.stage1_q[7]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage1_q[6]$_DFF_P_ .QN,
+                                 dut.\u_ingress.u_read_pointer_sync.stage1_q[5]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage1_q[4]$_DFF_P_ .QN,
+                                 dut.\u_ingress.u_read_pointer_sync.stage1_q[3]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage1_q[2]$_DFF_P_ .QN,
+                                 dut.\u_ingress.u_read_pointer_sync.stage1_q[1]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage1_q[0]$_DFF_P_ .QN};
+  assign read_pointer_stage2 = ~{dut.\u_ingress.u_read_pointer_sync.stage2_q[7]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage2_q[6]$_DFF_P_ .QN,
+                                 dut.\u_ingress.u_read_pointer_sync.stage2_q[5]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage2_q[4]$_DFF_P_ .QN,
+                                 dut.\u_ingress.u_read_pointer_sync.stage2_q[3]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage2_q[2]$_DFF_P_ .QN,
+                                 dut.\u_ingress.u_read_pointer_sync.stage2_q[1]$_DFF_P_ .QN, dut.\u_ingress.u_read_pointer_sync.stage2_q[0]$_DFF_P_ .QN};
+  assign core_pin_reset_n = ~dut.\u_rst_core_pin.reset_out_n$_DFF_P_ .QN;
+  assign read_unit_reset_n = ~dut.\u_issue.u_reset.reset_out_n$_DFF_P_ .QN;
+  assign read_requester = ~{dut.\u_issue.u_flush.requester_q[2]$_DFFE_PP_ .QN, dut.\u_issue.u_flush.requester_q[1]$_DFFE_PP_ .QN,
+                            dut.\u_issue.u_flush.requester_q[0]$_SDFFE_PP0P_ .QN};
+  assign read_wait_count = ~{dut.\u_issue.u_flush.wait_count_q[3]$_SDFFE_PP0P_ .QN, dut.\u_issue.u_flush.wait_count_q[2]$_SDFFE_PP0P_ .QN,
+                             dut.\u_issue.u_flush.wait_count_q[1]$_SDFFE_PP0P_ .QN, dut.\u_issue.u_flush.wait_count_q[0]$_SDFFE_PP0P_ .QN};
+  assign read_acknowledge = ~dut.\u_issue.u_flush.acknowledge_q$_DFF_P_ .QN;
+  assign read_flush_stage1 = ~{dut.\u_issue.u_flush_sync.stage1_q[2]$_DFF_P_ .QN, dut.\u_issue.u_flush_sync.stage1_q[1]$_DFF_P_ .QN,
+                               dut.\u_issue.u_flush_sync.stage1_q[0]$_DFF_P_ .QN};
+  assign read_flush_stage2 = ~{dut.\u_issue.u_flush_sync.stage2_q[2]$_DFF_P_ .QN, dut.\u_issue.u_flush_sync.stage2_q[1]$_DFF_P_ .QN,
+                               dut.\u_issue.u_flush_sync.stage2_q[0]$_DFF_P_ .QN};
+  assign read_pointer = ~{dut.\u_issue.read_pointer_q[7]$_DFF_P_ .QN, dut.\u_issue.read_pointer_q[6]$_DFF_P_ .QN,
+                          dut.\u_issue.read_pointer_q[5]$_DFF_P_ .QN, dut.\u_issue.read_pointer_q[4]$_DFF_P_ .QN,
+                          dut.\u_issue.read_pointer_q[3]$_DFF_P_ .QN, dut.\u_issue.read_pointer_q[2]$_DFF_P_ .QN,
+                          dut.\u_issue.read_pointer_q[1]$_DFF_P_ .QN, dut.\u_issue.read_pointer_q[0]$_DFF_P_ .QN};
+  assign read_pointer_gray = ~{dut.\u_issue.read_pointer_gray_q[7]$_DFF_P_ .QN, dut.\u_issue.read_pointer_gray_q[6]$_DFF_P_ .QN,
+                               dut.\u_issue.read_pointer_gray_q[5]$_DFF_P_ .QN, dut.\u_issue.read_pointer_gray_q[4]$_DFF_P_ .QN,
+                               dut.\u_issue.read_pointer_gray_q[3]$_DFF_P_ .QN, dut.\u_issue.read_pointer_gray_q[2]$_DFF_P_ .QN,
+                               dut.\u_issue.read_pointer_gray_q[1]$_DFF_P_ .QN, dut.\u_issue.read_pointer_gray_q[0]$_DFF_P_ .QN};
+  assign write_pointer_stage1 = ~{dut.\u_issue.u_write_pointer_sync.stage1_q[7]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage1_q[6]$_DFF_P_ .QN,
+                                  dut.\u_issue.u_write_pointer_sync.stage1_q[5]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage1_q[4]$_DFF_P_ .QN,
+                                  dut.\u_issue.u_write_pointer_sync.stage1_q[3]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage1_q[2]$_DFF_P_ .QN,
+                                  dut.\u_issue.u_write_pointer_sync.stage1_q[1]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage1_q[0]$_DFF_P_ .QN};
+  assign write_pointer_stage2 = ~{dut.\u_issue.u_write_pointer_sync.stage2_q[7]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage2_q[6]$_DFF_P_ .QN,
+                                  dut.\u_issue.u_write_pointer_sync.stage2_q[5]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage2_q[4]$_DFF_P_ .QN,
+                                  dut.\u_issue.u_write_pointer_sync.stage2_q[3]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage2_q[2]$_DFF_P_ .QN,
+                                  dut.\u_issue.u_write_pointer_sync.stage2_q[1]$_DFF_P_ .QN, dut.\u_issue.u_write_pointer_sync.stage2_q[0]$_DFF_P_ .QN};
+`else
+  assign rd_pin_reset_n = dut.u_rst_rd_pin.reset_out_n;
+  assign write_unit_reset_n = dut.u_ingress.u_reset.reset_out_n;
+  assign write_requester = dut.u_ingress.u_flush.requester_q;
+  assign write_wait_count = dut.u_ingress.u_flush.wait_count_q;
+  assign write_acknowledge = dut.u_ingress.u_flush.acknowledge_q;
+  assign write_flush_stage1 = dut.u_ingress.u_flush_sync.stage1_q;
+  assign write_flush_stage2 = dut.u_ingress.u_flush_sync.stage2_q;
+  assign write_pointer = dut.u_ingress.write_pointer_q;
+  assign write_pointer_gray = dut.u_ingress.write_pointer_gray_q;
+  assign credit_pointer = dut.u_ingress.credit_pointer_q;
+  assign read_pointer_stage1 = dut.u_ingress.u_read_pointer_sync.stage1_q;
+  assign read_pointer_stage2 = dut.u_ingress.u_read_pointer_sync.stage2_q;
+  assign core_pin_reset_n = dut.u_rst_core_pin.reset_out_n;
+  assign read_unit_reset_n = dut.u_issue.u_reset.reset_out_n;
+  assign read_requester = dut.u_issue.u_flush.requester_q;
+  assign read_wait_count = dut.u_issue.u_flush.wait_count_q;
+  assign read_acknowledge = dut.u_issue.u_flush.acknowledge_q;
+  assign read_flush_stage1 = dut.u_issue.u_flush_sync.stage1_q;
+  assign read_flush_stage2 = dut.u_issue.u_flush_sync.stage2_q;
+  assign read_pointer = dut.u_issue.read_pointer_q;
+  assign read_pointer_gray = dut.u_issue.read_pointer_gray_q;
+  assign write_pointer_stage1 = dut.u_issue.u_write_pointer_sync.stage1_q;
+  assign write_pointer_stage2 = dut.u_issue.u_write_pointer_sync.stage2_q;
+`endif
+
   // clocks
   // clk_cfg toggles on every clk_core rising edge, so that its rising edges fall on every other one
   initial begin
@@ -130,25 +243,33 @@ module four_state_tb;
     end
   end
 
-  // unknown output checks
+  // Outputs and the state that reset sets are checked from each reset's release. The
+  // acknowledger and the synchronizers follow the other side, and the low acknowledge may
+  // still be on its way then, so they are checked once the side's unit reset has ended.
   bit rd_checked;
   bit core_checked;
   bit cfg_checked;
+  bit write_side_running;
+  bit read_side_running;
   int rd_edges;
   int core_edges;
   int cfg_edges;
   int unknown_count [string];
   int errors;
 
-  function automatic void expect_known(string name, logic [63:0] value, int width, string clock_name);
+  function automatic string bits_of(logic [63:0] value, int width);
     string bits;
+    bits = $sformatf("%0d'b", width);
+    for (int i = width - 1; i >= 0; i--) bits = {bits, $sformatf("%b", value[i])};
+    return bits;
+  endfunction
+
+  function automatic void expect_known(string name, logic [63:0] value, int width, string clock_name);
     if (!$isunknown(value)) return;
     if (!unknown_count.exists(name)) unknown_count[name] = 0;
     unknown_count[name]++;
     if (unknown_count[name] > REPORTS_PER_OUTPUT) return;
-    bits = "";
-    for (int i = width - 1; i >= 0; i--) bits = {bits, $sformatf("%b", value[i])};
-    $error("%s is %0d'b%s at %0.3f ns, a %s edge", name, width, bits, $realtime, clock_name);
+    $error("%s is %s at %0.3f ns, a %s edge", name, bits_of(value, width), $realtime, clock_name);
   endfunction
 
   always @(clk_rd) begin
@@ -156,6 +277,20 @@ module four_state_tb;
       rd_edges++;
       expect_known("replay_credit", 64'(replay_credit), 1, "clk_rd");
       expect_known("replay_active", 64'(replay_active), 1, "clk_rd");
+      expect_known("u_rst_rd_pin.reset_out_n", 64'(rd_pin_reset_n), 1, "clk_rd");
+      expect_known("u_ingress.u_reset.reset_out_n", 64'(write_unit_reset_n), 1, "clk_rd");
+      expect_known("u_ingress.u_flush.requester_q", 64'(write_requester), 3, "clk_rd");
+      expect_known("u_ingress.u_flush.wait_count_q", 64'(write_wait_count), 4, "clk_rd");
+      expect_known("u_ingress.write_pointer_q", 64'(write_pointer), 8, "clk_rd");
+      expect_known("u_ingress.write_pointer_gray_q", 64'(write_pointer_gray), 8, "clk_rd");
+      expect_known("u_ingress.credit_pointer_q", 64'(credit_pointer), 8, "clk_rd");
+    end
+    if (write_side_running) begin
+      expect_known("u_ingress.u_flush.acknowledge_q", 64'(write_acknowledge), 1, "clk_rd");
+      expect_known("u_ingress.u_flush_sync.stage1_q", 64'(write_flush_stage1), 3, "clk_rd");
+      expect_known("u_ingress.u_flush_sync.stage2_q", 64'(write_flush_stage2), 3, "clk_rd");
+      expect_known("u_ingress.u_read_pointer_sync.stage1_q", 64'(read_pointer_stage1), 8, "clk_rd");
+      expect_known("u_ingress.u_read_pointer_sync.stage2_q", 64'(read_pointer_stage2), 8, "clk_rd");
     end
   end
 
@@ -169,6 +304,19 @@ module four_state_tb;
         expect_known("mark_lane", 64'(mark_lane), 2, "clk_core");
         expect_known("mark_pattern", 64'(mark_pattern), 2, "clk_core");
       end
+      expect_known("u_rst_core_pin.reset_out_n", 64'(core_pin_reset_n), 1, "clk_core");
+      expect_known("u_issue.u_reset.reset_out_n", 64'(read_unit_reset_n), 1, "clk_core");
+      expect_known("u_issue.u_flush.requester_q", 64'(read_requester), 3, "clk_core");
+      expect_known("u_issue.u_flush.wait_count_q", 64'(read_wait_count), 4, "clk_core");
+      expect_known("u_issue.read_pointer_q", 64'(read_pointer), 8, "clk_core");
+      expect_known("u_issue.read_pointer_gray_q", 64'(read_pointer_gray), 8, "clk_core");
+    end
+    if (read_side_running) begin
+      expect_known("u_issue.u_flush.acknowledge_q", 64'(read_acknowledge), 1, "clk_core");
+      expect_known("u_issue.u_flush_sync.stage1_q", 64'(read_flush_stage1), 3, "clk_core");
+      expect_known("u_issue.u_flush_sync.stage2_q", 64'(read_flush_stage2), 3, "clk_core");
+      expect_known("u_issue.u_write_pointer_sync.stage1_q", 64'(write_pointer_stage1), 8, "clk_core");
+      expect_known("u_issue.u_write_pointer_sync.stage2_q", 64'(write_pointer_stage2), 8, "clk_core");
     end
   end
 
@@ -190,6 +338,63 @@ module four_state_tb;
     errors++;
     $error("%s", what);
   endfunction
+
+  // With both resets in, each side takes PEND and clears its pointers, so it must leave its
+  // reset that way. An unknown requester that an RTL if resolves to REQ fails here.
+  localparam logic [2:0] REQUESTER_PEND = 3'b010;
+
+  function automatic void expect_value(string name, logic [63:0] value, logic [63:0] expected, int width, string when);
+    if (value === expected) return;
+    check_failed($sformatf("%s is %s %s, not %s", name, bits_of(value, width), when, bits_of(expected, width)));
+  endfunction
+
+  initial begin
+    string when;
+    wait (rd_checked);
+    for (int edges = 0; edges < 4 && write_unit_reset_n !== 1'b1; edges++) @(negedge clk_rd);
+    write_side_running = 1;
+    when = $sformatf("as the write side leaves reset at %0.3f ns", $realtime);
+    expect_value("u_ingress.u_reset.reset_out_n", 64'(write_unit_reset_n), 64'(1), 1, when);
+    expect_value("u_ingress.u_flush.requester_q", 64'(write_requester), 64'(REQUESTER_PEND), 3, when);
+    expect_value("u_ingress.u_flush.wait_count_q", 64'(write_wait_count), 0, 4, when);
+    expect_value("u_ingress.write_pointer_q", 64'(write_pointer), 0, 8, when);
+    expect_value("u_ingress.write_pointer_gray_q", 64'(write_pointer_gray), 0, 8, when);
+    expect_value("u_ingress.credit_pointer_q", 64'(credit_pointer), 0, 8, when);
+    $display("four-state: write side out of reset at %0.3f ns, requester %b, pointers %h %h %h",
+             $realtime, write_requester, write_pointer, write_pointer_gray, credit_pointer);
+  end
+
+  initial begin
+    string when;
+    wait (core_checked);
+    for (int edges = 0; edges < 4 && read_unit_reset_n !== 1'b1; edges++) @(negedge clk_core);
+    read_side_running = 1;
+    when = $sformatf("as the read side leaves reset at %0.3f ns", $realtime);
+    expect_value("u_issue.u_reset.reset_out_n", 64'(read_unit_reset_n), 64'(1), 1, when);
+    expect_value("u_issue.u_flush.requester_q", 64'(read_requester), 64'(REQUESTER_PEND), 3, when);
+    expect_value("u_issue.u_flush.wait_count_q", 64'(read_wait_count), 0, 4, when);
+    expect_value("u_issue.read_pointer_q", 64'(read_pointer), 0, 8, when);
+    expect_value("u_issue.read_pointer_gray_q", 64'(read_pointer_gray), 0, 8, when);
+    $display("four-state: read side out of reset at %0.3f ns, requester %b, pointers %h %h",
+             $realtime, read_requester, read_pointer, read_pointer_gray);
+  end
+
+  // opening time, counted in clk_core cycles from the later release of rst_core_n and rst_rd_n
+  int open_cycles;
+
+  initial begin
+    realtime released_at;
+    open_cycles = 0;
+    wait (core_checked && rd_checked);
+    released_at = $realtime;
+    fork
+      wait (replay_active === 1'b1);
+      forever @(posedge clk_core) open_cycles++;
+    join_any
+    disable fork;
+    $display("four-state: replay_active rises at %0.3f ns, %0d clk_core cycles after the release at %0.3f ns",
+             $realtime, open_cycles, released_at);
+  end
 
   // replay driver
   logic [519:0] beat_mem [MAX_BEATS];
@@ -312,6 +517,9 @@ module four_state_tb;
   endtask
 
   // the run
+  real core_reset_at;
+  real rd_reset_at;
+  real later_reset_at;
   string beats_file;
   logic [31:0] value;
   logic [31:0] frames_total;
@@ -324,6 +532,8 @@ module four_state_tb;
     rd_checked = 0;
     core_checked = 0;
     cfg_checked = 0;
+    write_side_running = 0;
+    read_side_running = 0;
     rd_edges = 0;
     core_edges = 0;
     cfg_edges = 0;
@@ -352,9 +562,12 @@ module four_state_tb;
     axi_arvalid = 0;
     axi_araddr = 0;
     axi_rready = 0;
-    rst_core_n = 0;
+    if (!$value$plusargs("core_reset_at_ns=%f", core_reset_at)) core_reset_at = 0.0;
+    if (!$value$plusargs("rd_reset_at_ns=%f", rd_reset_at)) rd_reset_at = 0.0;
+    later_reset_at = core_reset_at > rd_reset_at ? core_reset_at : rd_reset_at;
+    rst_core_n = core_reset_at > 0.0;
     rst_cfg_n = 0;
-    rst_rd_n = 0;
+    rst_rd_n = rd_reset_at > 0.0;
 
     if (!$value$plusargs("beats=%s", beats_file)) beats_file = "tests/cases/short_runs/beats.hex";
     if (!$value$plusargs("beat_count=%d", beats_to_send)) beats_to_send = 300;
@@ -371,9 +584,12 @@ module four_state_tb;
     // disable condition taken from a unit reset is still unknown at the first edges.
     $assertoff(0, dut);
 
-    // each reset held for exactly its minimum, all from time 0
+    // A reset that a plusarg delays is high until then. rst_core_n and rst_rd_n are each held for
+    // exactly their minimum after the later of the two is asserted, as at power-up.
     fork
       begin
+        if (core_reset_at > 0.0) #(core_reset_at) rst_core_n = 0;
+        #(later_reset_at - core_reset_at);
         repeat (CORE_RESET_EDGES) @(posedge clk_core);
         @(negedge clk_core);
         rst_core_n = 1;
@@ -386,6 +602,8 @@ module four_state_tb;
         cfg_checked = 1;
       end
       begin
+        if (rd_reset_at > 0.0) #(rd_reset_at) rst_rd_n = 0;
+        #(later_reset_at - rd_reset_at);
         repeat (RD_RESET_EDGES) @(posedge clk_rd);
         @(negedge clk_rd);
         rst_rd_n = 1;
