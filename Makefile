@@ -86,18 +86,49 @@ $(ROUTE_DONE): $(CTS_DONE)
 	cat $(ROUTE_DIR)/reports/slack.txt
 	touch $@
 
-# timing views for the top level at each corner, and the abstract LEF
+# The hand-off folder: the layout and its views, the constraints, the skew
+# schedule with its report on the routed clocks, the hold-buffer report, and
+# a manifest that is written last.
 VIEWS_DIR := $(FLOW)/views
-.PHONY: views
+.PHONY: views views-check
 views: $(ROUTE_DONE)
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	for corner in SS TT FF; do \
-	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log,CORNERS=$$corner ROUTED=$(ROUTE_DIR)/seychelles_sde.odb SPEF=$(ROUTE_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log,CORNERS=$$corner ROUTED=$(ROUTE_DIR)/seychelles_sde.odb SPEF=$(ROUTE_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
+	    || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(ROUTE_DIR)/seychelles_sde.gds $(ROUTE_DIR)/seychelles_sde.v $(ROUTE_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
-	cp -r constraints $(VIEWS_DIR)/
+	cp -r constraints flow/skew_schedule.csv $(VIEWS_DIR)/
+	$(call clock_arrivals,SS,$(ROUTE_DIR)/seychelles_sde.def,$(ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
+	$(call clock_arrivals,FF,$(ROUTE_DIR)/seychelles_sde.def,$(ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
+	python3 scripts/check_clocks.py --arrivals $(VIEWS_DIR)/logs/clock_arrivals_SS.tsv --arrivals-ff $(VIEWS_DIR)/logs/clock_arrivals_FF.tsv \
+	  --schedule flow/skew_schedule.csv --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
+	python3 scripts/check_cells.py --layout $(ROUTE_DIR)/seychelles_sde.def --hold-buffers $(ROUTE_DIR)/reports/hold_buffers.txt \
+	  | tee $(VIEWS_DIR)/hold_buffer_report.txt
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(ROUTE_KEY) > $(VIEWS_DIR)/manifest.txt \
+	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
+
+# The views as a top level reads them: an empty top that holds the block's
+# abstract and timing view at each corner, against the routed block with its
+# parasitics, under the same constraints in both modes.
+VIEWS_CHECK_DIR := $(FLOW)/views_check
+define views_session
+	$(call run_views_check,flow/views_check.tcl,$(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.log,CORNERS=$$corner MODE=$$mode \
+	  VIEWS=$(VIEWS_DIR) TOP_VERILOG=$(VIEWS_CHECK_DIR)/top.v ROUTED=$(ROUTE_DIR)/seychelles_sde.odb SPEF=$(ROUTE_DIR)/seychelles_sde.spef \
+	  OUT=$(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.tsv,$(1)) \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.log; exit 1; }
+endef
+views-check:
+	test -f $(VIEWS_DIR)/manifest.txt || { echo "views-check: no finished views in $(VIEWS_DIR), run make views"; exit 1; }
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/views_top.py --netlist $(VIEWS_DIR)/seychelles_sde.v --out $(VIEWS_CHECK_DIR)/top.v
+	for corner in SS TT FF; do for mode in func shift; do \
+	  $(call views_session,top); \
+	  $(call views_session,block); \
+	done; done
+	python3 scripts/views_compare.py --sessions $(VIEWS_CHECK_DIR) --csv $(VIEWS_CHECK_DIR)/views_check.csv \
+	  | tee $(VIEWS_CHECK_DIR)/views_check.txt
 
 $(EQUIVALENCE_DONE): $(PLACE_DONE)
 	$(call run_equivalence,$(EQUIVALENCE_DIR))
@@ -246,22 +277,32 @@ four-state-broken-flush:
 CHECKS_DIR ?= $(FLOW)/checks
 CHECK_DEF ?= $(FLOW)/route/seychelles_sde.def
 CHECK_SPEF ?= $(FLOW)/route/seychelles_sde.spef
-CHECK_SPEF_FF ?= $(FLOW)/route/seychelles_sde.spef
-CHECK_CORNERS ?= SS
+# the route step extracts one set of parasitics, which serves every corner
+CHECK_SPEF_FF ?= $(CHECK_SPEF)
 CHECK_SCHEDULE ?= flow/skew_schedule.csv
 CHECK_HOLD_BUFFERS ?= $(FLOW)/route/reports/hold_buffers.txt
+CHECK_GROUPS ?=
 
 .PHONY: check-clocks check-cells check-scripts-broken bump-sources
 
+# Clock arrivals of one corner, in a session of its own: corner, layout,
+# parasitics (empty to estimate them from the placement) and output folder.
+define clock_arrivals
+	$(call run_report,flow/report_clocks.tcl,$(4)/clocks_$(1).log,LAYOUT=$(2) SPEF=$(3) CORNERS=$(1) RESULTS=$(4) ARRIVALS=$(4)/clock_arrivals_$(1).tsv) \
+	  || { tail -5 $(4)/clocks_$(1).log; exit 1; }
+endef
+
 # An empty CHECK_SPEF estimates the parasitics from the placement, as for the
 # tree before routing: make check-clocks CHECK_DEF=$(FLOW)/cts/cts.def CHECK_SPEF=
+# CHECK_GROUPS may name a CSV file for the schedule's rows against the arrivals.
 check-clocks:
 	mkdir -p $(CHECKS_DIR)
 	test -f $(CHECK_DEF) || { echo "check-clocks: no layout at $(CHECK_DEF)"; exit 1; }
-	test -z "$(CHECK_SPEF)" || test -f $(CHECK_SPEF) || { echo "check-clocks: no parasitics at $(CHECK_SPEF)"; exit 1; }
-	$(call run_report,flow/report_clocks.tcl,$(CHECKS_DIR)/clocks.log,LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SPEF_FF=$(CHECK_SPEF_FF) CORNERS="$(CHECK_CORNERS)" RESULTS=$(CHECKS_DIR) ARRIVALS=$(CHECKS_DIR)/clock_arrivals.tsv) \
-	  || { tail -5 $(CHECKS_DIR)/clocks.log; exit 1; }
-	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR)/clock_arrivals.tsv --schedule $(CHECK_SCHEDULE)
+	for spef in $(CHECK_SPEF) $(CHECK_SPEF_FF); do test -f $$spef || { echo "check-clocks: no parasitics at $$spef"; exit 1; }; done
+	$(call clock_arrivals,SS,$(CHECK_DEF),$(CHECK_SPEF),$(CHECKS_DIR))
+	$(call clock_arrivals,FF,$(CHECK_DEF),$(CHECK_SPEF_FF),$(CHECKS_DIR))
+	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR)/clock_arrivals_SS.tsv --arrivals-ff $(CHECKS_DIR)/clock_arrivals_FF.tsv \
+	  --schedule $(CHECK_SCHEDULE) $(addprefix --groups ,$(CHECK_GROUPS))
 
 check-cells:
 	python3 scripts/check_cells.py --layout $(CHECK_DEF) $(addprefix --hold-buffers ,$(CHECK_HOLD_BUFFERS))
@@ -278,6 +319,9 @@ define script_case
 endef
 clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_$(1).tsv --schedule tests/cases/check_clocks_$(2).csv
 cells_case = python3 scripts/check_cells.py --layout tests/cases/check_cells_$(1).def --hold-buffers tests/cases/check_cells_$(2).txt
+clocks_ff_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv --arrivals-ff tests/cases/check_clocks_$(1).tsv \
+  --schedule tests/cases/check_clocks_good.csv
+compare_case = python3 scripts/views_compare.py --sessions tests/cases/views_compare_$(1) --corners SS $(2)
 
 # each check passes on its good case and fails on every bad one with the item expected
 check-scripts-broken:
@@ -299,6 +343,17 @@ check-scripts-broken:
 	@$(call script_case,cells_hold_kind,1,_1235_ is a NAND2xp5_ASAP7_75t_R,$(call cells_case,good,hold_missing))
 	@$(call script_case,cells_slvt,1,FAIL slvt share:,$(call cells_case,slvt,good_hold))
 	@$(call script_case,cells_no_list,2,cannot read the hold-buffer list,$(call cells_case,good,missing))
+	@$(call script_case,clocks_ff_good,0,INFO schedule arrivals at FF:,$(call clocks_ff_case,good_ff))
+	@$(call script_case,clocks_ff_missing,2,no line for u_mark_queue.count_q[1],$(call clocks_ff_case,ff_missing))
+	@$(call script_case,clocks_ff_no_arrival,1,has no arrival on clk_core at FF,$(call clocks_ff_case,ff_no_arrival))
+	@$(call script_case,clocks_ff_columns,2,'arrival_ff_ps'],$(call clocks_ff_case,good))
+	@$(call script_case,compare_good,0,PASS timed ports:,$(call compare_case,good,--modes func))
+	@$(call script_case,compare_one_side,1,mark_valid hold: timed at the block only,$(call compare_case,one_side,--modes func))
+	@$(call script_case,compare_no_session,2,cannot read a session,$(call compare_case,good,--modes func shift))
+	mkdir -p $(CHECKS_DIR)/cases/views_partial/constraints
+	while read -r name; do echo x > $(CHECKS_DIR)/cases/views_partial/$$name; done < tests/cases/views_manifest_partial.txt
+	@$(call script_case,manifest_missing,1,seychelles_sde_tt.lib is missing,python3 scripts/views_manifest.py --views $(CHECKS_DIR)/cases/views_partial --route-key 0)
+	@$(call script_case,manifest_unnamed,1,seychelles_sde_old.lef is not named in the manifest,python3 scripts/views_manifest.py --views $(CHECKS_DIR)/cases/views_partial --route-key 0)
 
 # generated: the supply sources for static IR, from the floorplan and the placed grid
 bump-sources: place

@@ -4,9 +4,9 @@ Seychelles-SDE integration notes
 ``seychelles_sde`` is delivered as one flat hardened block in ASAP7. These
 notes give what the chip's top level must provide and may assume when it
 places the block: the outline and pins, the clocks and their insertion
-delays, the resets, scan, the supply and its bumps, and the views that the
-Makefile builds. Ports and registers are specified in the interface manual,
-and the algorithms in the specification.
+delays, the resets, scan, the supply and its bumps, the lanes that are
+built, and the views that the Makefile hands over. Ports and registers are
+specified in the interface manual, and the algorithms in the specification.
 
 Outline and pins
 ----------------
@@ -24,51 +24,104 @@ signal layers    M1 to M7; no signal wire or pin above M7
 supply layers    M1 and M2 rails, M5 to M7 straps, M8 and M9 power only
 ================ ============================================================
 
-Signal pins lie on the die edge on M4 (west and east edges) and on M5 and
-M7 (south and north edges).
+Signal pins lie on the die edge, on M5 and M7 along the south and north
+edges and on M4 along the west and east edges. Positions below are taken
+from the routed layout and count from the die's lower left corner, along
+the edge.
 
-=========== ================================================================
-edge        pins
-=========== ================================================================
-south       ``replay_*``, ``clk_rd`` and ``rst_rd_n`` at the centre
-north       ``mark_*`` east of centre, ``axi_*`` west of centre, ``clk_core``, ``clk_cfg``, ``rst_core_n`` and ``rst_cfg_n`` at the centre
-west        ``scan_en`` and ``scan_in[31:0]``, each near the first flop of its chain
-east        ``scan_out[31:0]``, each near the last flop of its chain
-=========== ================================================================
+========= ============================================================ =================
+edge      pins                                                         position (um)
+========= ============================================================ =================
+south     ``replay_*``, 522 pins                                       3.3 to 197.0
+south     ``clk_rd``, ``rst_rd_n``                                     110.2, 117.1
+north     ``axi_*``, 110 pins                                          4.0 to 102.9
+north     ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``     110.8 to 116.7
+north     ``mark_*``, 60 pins                                          119.0 to 136.5
+west      ``scan_en``                                                  77.9
+west      ``scan_in[31:0]``, each near the first flop of its chain     1.6 to 128.0
+east      ``scan_out[31:0]``, each near the last flop of its chain     3.1 to 128.0
+========= ============================================================ =================
 
 Every input pin drives one buffer inside the block, and every functional
 input and output is registered at the boundary except the ready inputs named
-in the interface manual. Port budgets are taken from the mean clock arrival
-at the block's registers, so the top times its side against that arrival,
-not against the clock pin.
+in the interface manual.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's registers, not from the clock pin. The top times its
+side against that arrival.
+
+============ ========= ============== ============== ===============================
+interface    clock     input (ps)     output (ps)    ports
+============ ========= ============== ============== ===============================
+replay       clk_rd    380            330            ``replay_*``
+marks        clk_core  450            500            ``mark_ready`` in, ``mark_*`` out
+AXI4-Lite    clk_cfg   900            900            ``axi_*``
+resets       own clock half period                   ``rst_core_n``, ``rst_cfg_n``, ``rst_rd_n``
+scan         by chain  half period    half period    ``scan_en`` on clk_core, ``scan_in``, ``scan_out``
+============ ========= ============== ============== ===============================
+
+Hold is budgeted at 0 ps outside the block on every port. In shift mode
+every clock runs at 10 ns and every port takes half the period. The routed
+block meets these budgets with the following worst slack at its ports, with
+the flow's own extraction (``make views-check``, block sessions):
+
+============ ========= ============== ============== ==================
+interface    direction setup at SS    hold at SS     hold at FF
+============ ========= ============== ============== ==================
+replay       input     182.8 ps       30.8 ps        3.4 ps
+replay       output    301.1 ps       92.8 ps        51.0 ps
+marks        input     229.3 ps       104.0 ps       27.9 ps
+marks        output    238.8 ps       83.7 ps        36.1 ps
+AXI4-Lite    input     803.5 ps       45.3 ps        11.8 ps
+AXI4-Lite    output    810.6 ps       96.5 ps        35.5 ps
+scan         input     207.7 ps       33.8 ps        5.7 ps
+scan         output    168.5 ps       69.7 ps        36.1 ps
+resets       input     199.5 ps       55.7 ps        10.3 ps
+============ ========= ============== ============== ==================
 
 Clocks
 ------
 
 The three clocks enter on their own pins. ``clk_cfg`` must come from the
-same PLL as ``clk_core`` and rise with every other ``clk_core`` edge, because
-paths between the two are timed as synchronous. ``clk_rd`` is asynchronous
-to both and crosses only through the readout macros.
+same PLL as ``clk_core`` at half its frequency. Both clocks rise at time 0
+in the constraints (1000 ps and 2000 ps periods), so ``clk_cfg`` rises with
+every other ``clk_core`` edge and paths between the two are timed as
+synchronous in both directions. ``clk_rd`` is asynchronous to both and
+crosses only through the readout macros.
 
 Inside the block each clock has its own tree, and ``clk_cfg`` is delayed at
 its root so that its registers are clocked with ``clk_core``'s. The top must
 deliver ``clk_cfg`` and ``clk_core`` to their pins with no more skew than its
 own clock budget allows, since the block's balance starts at its pins. The
-insertion delays below are the routed layout's, at SS with the flow's own
-extraction (runs/, record 014).
+insertion delays below are the routed layout's, with the flow's own
+extraction. SS and FF come from ``make check-clocks``, one corner a session,
+over the registers that the skew schedule leaves at offset 0. TT is the mean
+that the constraints' budget reference reads in the views check.
 
-========== ============================ ===========================================
-clock      mean insertion at SS         spread over the registers
-========== ============================ ===========================================
-clk_core   232 ps                       16 ps among unscheduled registers
-clk_cfg    246 ps                       13 ps after clk_core's mean
-clk_rd     147 ps                       8 ps
-========== ============================ ===========================================
+========== ================= ================= ================= =================
+clock      SS mean           SS spread         TT mean           FF mean (spread)
+========== ================= ================= ================= =================
+clk_core   232 ps            16 ps             176 ps            145 ps (18 ps)
+clk_cfg    246 ps            12 ps             175 ps            137 ps (11 ps)
+clk_rd     147 ps            8 ps              111 ps            92 ps (8 ps)
+========== ================= ================= ================= =================
+
+``clk_cfg`` is within 20 ps of ``clk_core``'s mean at every corner: 13 ps
+later at SS, 1 ps earlier at TT and 8 ps earlier at FF. The latest
+``clk_core`` sink at SS is 297 ps, within the 350 ps limit.
 
 A skew schedule delays the recovered-phase registers of each lane (R3) by
 60 ps against the mean. The schedule is committed as a table with a reason
 for each row (the flow's skew schedule), and the SRAM clock pins stay at the
-mean.
+mean. The offset is built from delay cells, which scale with the corner as
+the tree does, so the schedule is set and held at SS, where the setup that
+it serves is closed. There the 30 phase registers land at +56.8 to +65.0 ps.
+At FF they land at +30.5 to +36.5 ps, which for lanes 1 and 2 is 29.5 ps
+short of the planned 60 ps. Hold at FF is met with these arrivals. The SRAM
+clock pins stay within 10.2 ps of their clock's mean at both corners.
 
 Resets
 ------
@@ -85,17 +138,17 @@ Shift runs every clock at 100 MHz with ``scan_en`` held at 1. ``scan_en`` is
 static in functional mode and must be 0 there. Each chain is timed on its own
 clock, and the top must give each ``scan_in`` pin its chain's clock:
 
-========= ================ ===================== ============
-clock     chains           scan_in and scan_out  length
-========= ================ ===================== ============
-clk_core  22               bits 21:0             378 to 379
-clk_rd    4                bits 25:22            335 to 336
-clk_cfg   6                bits 31:26            354 to 355
-========= ================ ===================== ============
+========= ====== ===================== ============ ======
+clock     chains scan_in and scan_out  length       flops
+========= ====== ===================== ============ ======
+clk_core  22     bits 21:0             378 to 379   8,333
+clk_rd    4      bits 25:22            335 to 336   1,343
+clk_cfg   6      bits 31:26            354 to 355   2,127
+========= ====== ===================== ============ ======
 
 Every flip-flop is on a chain and every chain inverts at each stage, because
 the kit's scan flip-flop has an inverting output. The placement step writes
-the order of every chain; a pattern shifted in with ``scan_en`` at 1 comes
+the order of every chain. A pattern shifted in with ``scan_en`` at 1 comes
 out of a chain of odd length inverted.
 
 Power and bumps
@@ -103,8 +156,17 @@ Power and bumps
 
 The block has one supply pair, VDD and VSS, with block pins on the M9
 straps. The M8 and M9 straps are 2.0 um wide, with one strap of each net
-every 7.2 um. The block draws about 123 mW at TT in the workload, of which
-107 mW is the macros' estimate.
+every 7.2 um.
+
+The block draws 123 mW at TT in the workload run of the testbench (sign-off
+power report, runs/, record 014). Of that, 106.8 mW is the macros, 6.0 mW
+the clock trees, 8.9 mW the registers and 1.2 mW the other logic. The macro
+figure is an estimate. The macros' Liberty views are typical only, and the
+sign-off configuration adds to each macro's Liberty power on the workload
+activity a fixed figure from the requirements: 3 mW for each 128x64, 2 mW
+for the 64x64 and 5 mW for each 64x256. The nine 128x64, one 64x64 and three
+64x256 macros of the three-lane block get 44 mW that way, and their Liberty
+power gives the other 62.8 mW. The static IR drop rests on these figures.
 
 The static IR-drop limit of 3% per rail is judged with the supply fed at
 package bumps, not along whole straps, because the power density is near
@@ -117,37 +179,67 @@ package bumps, not along whole straps, because the power density is near
 * each bump feeds the block at the nearest point on an M9 strap of its own
   net.
 
-The feed points that sign-off uses are generated from the outline and the
-straps by ``make bump-sources``. A top level that places its bumps
-differently must run the drop again with its own points. In a hierarchy the
-drop of the top's grid adds to the block's, so the 3% must be shared out
-between the levels. With these bumps the block's own drop is 2.12% on VDD
-and 2.25% on VSS (runs/, record 014), which leaves the top about 0.8%.
+That gives 18 feed points for each rail. They are generated from the
+outline and the straps by ``make bump-sources``. A top level that places its
+bumps differently must run the drop again with its own points. In a
+hierarchy the drop of the top's grid adds to the block's, so the 3% must be
+shared out between the levels. With these bumps the block's own drop is
+2.12% on VDD and 2.25% on VSS (runs/, record 014), which leaves the top
+about 0.8%.
 
-Views
------
+Lanes and replay channels
+-------------------------
 
-``make views`` writes the hand-off views of the routed layout into the
-flow's ``views`` folder:
+The block is built with three lanes. Lane k decodes channel k, so channels
+0 to 2 (``replay_data[383:0]``) are decoded and channel 3
+(``replay_data[511:384]``) is not read. Its 128 pins are placed and
+untimed, and the top may tie them. Beats, tags and credits are unchanged by
+the lane count, so the memory controller replays all four channels as
+before.
 
-====================================== ==============================================================================
-file                                   contents
-====================================== ==============================================================================
-``seychelles_sde.gds``                 the layout, with the kit's cells; the SRAMs are empty black boxes
-``seychelles_sde.lef``                 abstract of the block: pins, and every used layer blocked over the die
-``seychelles_sde_ss.lib`` and TT, FF   timing views, one corner a session
-``seychelles_sde.v``                   the routed netlist, without taps and fill
-``seychelles_sde.spef``                parasitics of the flow's own extraction
-``constraints/``                       the constraints, ``func.sdc`` and ``shift.sdc`` with the files they source
-====================================== ==============================================================================
+Software reads the lane count from ``ID[3:0]`` at address ``0x000``, which
+reads 3. Lanes 0 to 2 have their registers at ``0x400 + 0x100*k`` and their
+history at ``0x2000 + 0x400*k``. Lane 3's addresses (``0x700`` and
+``0x2C00`` upwards) are unmapped, so reads return 0 and writes are ignored,
+as the interface manual gives in its section on registers. ``mark_lane``
+takes the values 0 to 2.
 
-The timing views take ideal edges at the input pins, in place of the
-constraints' driving cell, because the top's own cells drive them. They
-leave out the exceptions of the clock-domain crossings inside the block,
-which makes them more pessimistic than the block is, and their SRAM paths
-rest on typical-only macro views. The constraints take the port budgets from
-the mean clock arrival at the registers through the sign-off command's
-helper (``at_mean_arrival``), which a top level that reads them needs too.
+Timing views
+------------
+
+The timing views are written from the routed layout with the flow's own
+extraction, one corner a session, from the functional constraints. They
+take ideal edges at the input pins in place of the constraints' driving
+cell, because the top's own cells drive them. They carry the block's clock
+trees inside their arcs, so the setup and hold checks at an input pin and
+the clock-to-output arcs count from the clock pin.
+
+The constraints count every budget from the mean clock arrival at the
+block's registers, through the sign-off command's helper
+(``at_mean_arrival``), which a top level that reads them needs too. At a top
+that holds only the timing views the helper finds no register and falls
+back to the clock at the pin. ``make views-check`` reads the views that way
+at an empty top and compares the worst port slack of each interface with
+the routed block, at SS, TT and FF in both modes. Every port is timed on
+both sides or on neither. The top reads each budget shifted by the block's
+mean insertion (setup at inputs and hold at outputs better, hold at inputs
+and setup at outputs worse, by 80 to 263 ps), so its input hold reads
+-77 to -184 ps. Once the insertion is taken out, the two agree within
+-10 to +23 ps, which is the OCV derate on the budget's reference register
+in the block, partly taken back by reconvergence credit on the outputs. A
+top must therefore count the budgets from the block's mean insertion, by
+feeding the block's clock pins that much earlier than its own registers or
+by adding it as latency on its side of each port path.
+
+The constraints bound the ``clk_rd`` crossings inside the block with a
+maximum delay of 800 ps, without clock latency, and no hold check: the Gray
+pointers and flush levels into the first synchronizer stages in both
+directions, and the tag column into ``clk_core``. These exceptions name
+registers inside the block, so the timing views leave them out and, read at
+a top, those lines match nothing. No port path passes a crossing, so the
+views time every port as the block does. The crossing is closed inside the
+block, and the top only needs to keep ``clk_rd`` asynchronous to the other
+two clocks.
 
 The kit's fast RVT view of XOR2 and XNOR2 holds an unconditional arc from
 each input beside the conditional arcs that the cells' other views hold. A
@@ -158,3 +250,38 @@ with every arc of that view. On the block's routed layout (runs/, record 014)
 the two ways give a path through such a cell 22.3 and 22.5 ps of cell delay,
 so the block's FF timing covers these cells either way, and a top level may
 load its corners as it likes.
+
+The macros have typical-only Liberty views, derated by 10% at every corner.
+Every timing figure that rests on an SRAM path inside the block, and the
+macro power above, is therefore an estimate. No port path passes an SRAM,
+because every port is registered at the boundary.
+
+Hand-off folder
+---------------
+
+``make views`` writes the hand-off folder, the flow's ``views`` folder, and
+ends with a manifest that names every file with the commit and the run that
+made it. It holds:
+
+=========================================== ==============================================================================
+file                                        contents
+=========================================== ==============================================================================
+``seychelles_sde.gds``                      the layout, merged with the kit's cell layouts and filled with filler cells; the SRAMs are empty black boxes and no metal fill is drawn
+``seychelles_sde.lef``                      abstract of the block: pins, and every used layer blocked over the die
+``seychelles_sde_ss.lib``, ``_tt``, ``_ff`` timing views, one corner a session
+``seychelles_sde.v``                        the routed netlist, without taps and fill
+``seychelles_sde.spef``                     parasitics of the flow's one extraction, which serves every corner
+``constraints/``                            ``func.sdc`` and ``shift.sdc`` with the files that they source
+``skew_schedule.csv``                       the skew schedule, with the reason for each row
+``schedule_report.txt`` and ``.csv``        clock insertion and skew, and each schedule row against the routed arrivals at SS and FF
+``hold_buffer_report.txt``                  hold-buffer count and area against the standard-cell area, and the SLVT share
+``manifest.txt``                            the files, the commit, the run, the reports' results and a note on the constraints
+``logs/``                                   the sessions' logs and the clock arrivals at SS and FF
+=========================================== ==============================================================================
+
+The route step extracts one set of parasitics, with the kit's one set of
+extraction rules, so there is one SPEF for every corner. The hold buffers
+take 282.9 um2 in 4,002 cells, 3.03% of the 9,328.5 um2 of standard cells,
+against the 10% limit. Each mode's constraints are read from the folder that
+holds ``constraints/``, because they source each other by that relative
+path.

@@ -6,17 +6,13 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
-# parasitics: extracted where given, else estimated from the placement
-set scenes [lmap scene [sta::scenes] {$scene name}]
-set slow [expr {[llength $scenes] > 1 ? [list -corner ss] : {}}]
+# One corner a session, as the timing views are written. Parasitics are
+# extracted where given, else estimated from the placement.
+if {[llength $corners] != 1} {
+  error "the clock report takes one corner, not $corners"
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef {*}$slow $::env(SPEF)
-  if {"ff" in $scenes} {
-    if {![info exists ::env(SPEF_FF)] || $::env(SPEF_FF) eq ""} {
-      error "the fast corner is loaded, but no SPEF_FF is given beside SPEF"
-    }
-    read_spef -corner ff $::env(SPEF_FF)
-  }
+  read_spef $::env(SPEF)
 } else {
   # clock wires priced on the layer that the tree is routed on, as in the tree step
   set_wire_rc -clock -layer $::env(CLOCK_LAYER)
@@ -39,9 +35,8 @@ foreach pin [get_pins -quiet -of_objects $macros -filter "direction == input"] {
 
 # Each arrival is the rising edge's, midway between the early and the late
 # figure, so the OCV derates cancel as in the port budgets.
-proc rising_arrivals {pin scene} {
-  set options [expr {$scene eq "default" ? {} : [list -scene $scene]}]
-  with_output_to_variable text {report_arrival {*}$options -digits 3 $pin}
+proc rising_arrivals {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
   set found {}
   foreach {line clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
     dict set found $clock [format %.1f [expr {($early + $late) / 2.0}]]
@@ -49,30 +44,23 @@ proc rising_arrivals {pin scene} {
   return $found
 }
 
-# one arrival column for each corner that setup.tcl loaded
-set columns {instance pin kind clock}
-foreach corner $corners {
-  lappend columns arrival_[string tolower $corner]_ps
-}
 set out [open $::env(ARRIVALS) w]
-puts $out [join $columns \t]
+puts $out [join [list instance pin kind clock arrival_[string tolower $corners]_ps] \t]
 set rows 0
 foreach {pin kind} $sinks {
   set instance [get_full_name [get_cells -of_objects $pin]]
   set name [get_property $pin name]
-  set by_scene [lmap scene $scenes {rising_arrivals $pin $scene}]
-  set clocks [lsort -unique [concat {*}[lmap found $by_scene {dict keys $found}]]]
+  set found [rising_arrivals $pin]
   # a sink that no clock reaches still gets a line, so the check sees it
-  if {![llength $clocks]} {
-    puts $out [join [list $instance $name $kind - {*}[lrepeat [llength $scenes] -]] \t]
+  if {![dict size $found]} {
+    puts $out [join [list $instance $name $kind - -] \t]
     incr rows
     continue
   }
-  foreach clock $clocks {
-    set times [lmap found $by_scene {expr {[dict exists $found $clock] ? [dict get $found $clock] : "-"}}]
-    puts $out [join [list $instance $name $kind $clock {*}$times] \t]
+  dict for {clock time} $found {
+    puts $out [join [list $instance $name $kind $clock $time] \t]
     incr rows
   }
 }
 close $out
-puts "clock report: $rows sink lines in $::env(ARRIVALS), corners [join $scenes {, }]"
+puts "clock report: $rows sink lines in $::env(ARRIVALS), corner $corners"

@@ -14,7 +14,7 @@ CFG_BALANCE = 20.0
 SCHEDULE_TOLERANCE = 25.0
 EARLIEST_OFFSET = -60.0
 LATEST_OFFSET = 90.0
-COLUMNS = ["instance", "pin", "kind", "clock", "arrival_ss_ps"]
+COLUMNS = ["instance", "pin", "kind", "clock"]
 KINDS = {"register", "macro"}
 # R3's state (phase and sample time) and H2's last level
 LOOP_REGISTERS = re.compile(r"^lanes\[\d+\]\.u_lane\.(u_r3\.(phase_q|beat_q)|u_h2\.level_q)(\[\d+\])?(\$\S*)?$")
@@ -24,16 +24,17 @@ class InputError(Exception):
     pass
 
 
-def read_arrivals(path):
+def read_arrivals(path, corner):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"cannot read the arrivals: {error}")
     if not lines:
         raise InputError(f"{path} is empty")
+    columns = COLUMNS + [f"arrival_{corner}_ps"]
     header = lines[0].split("\t")
-    if header[:len(COLUMNS)] != COLUMNS:
-        raise InputError(f"{path} line 1: columns {header}, expected {COLUMNS} first")
+    if header != columns:
+        raise InputError(f"{path} line 1: columns {header}, expected {columns}")
     sinks = []
     for number, line in enumerate(lines[1:], start=2):
         if not line.strip():
@@ -46,21 +47,35 @@ def read_arrivals(path):
             raise InputError(f"{path} line {number}: kind {row['kind']!r}, expected register or macro")
         if not row["instance"] or not row["pin"] or not row["clock"]:
             raise InputError(f"{path} line {number}: empty instance, pin or clock")
-        arrivals = {}
-        for column in ("arrival_ss_ps", "arrival_ff_ps"):
-            if row.get(column, "-") == "-":
-                arrivals[column] = None
-                continue
+        arrival = row[columns[-1]]
+        if arrival == "-":
+            arrival = None
+        else:
             try:
-                arrivals[column] = float(row[column])
+                arrival = float(arrival)
             except ValueError:
-                raise InputError(f"{path} line {number}: arrival {row[column]!r} is not a number")
-            if not math.isfinite(arrivals[column]):
-                raise InputError(f"{path} line {number}: arrival {row[column]!r} is not finite")
+                raise InputError(f"{path} line {number}: arrival {arrival!r} is not a number")
+            if not math.isfinite(arrival):
+                raise InputError(f"{path} line {number}: arrival {arrival!r} is not finite")
         sinks.append({"instance": row["instance"], "pin": row["pin"], "kind": row["kind"],
-                      "clock": None if row["clock"] == "-" else row["clock"], "arrival": arrivals["arrival_ss_ps"],
-                      "fast": arrivals["arrival_ff_ps"], "line": number})
+                      "clock": None if row["clock"] == "-" else row["clock"], "arrival": arrival,
+                      "fast": None, "line": number})
     return sinks
+
+
+def add_fast(sinks, fast_sinks, path):
+    # The fast corner comes from a session of its own, so its lines are
+    # paired with the slow ones by sink and clock.
+    fast = {(s["instance"], s["pin"], s["clock"]): s for s in fast_sinks}
+    for sink in sinks:
+        key = (sink["instance"], sink["pin"], sink["clock"])
+        if key not in fast:
+            raise InputError(f"{path}: no line for {key[0]}/{key[1]} on {key[2] or 'no clock'}")
+        sink["fast"] = fast.pop(key)["arrival"]
+    if fast:
+        instance, pin, clock = next(iter(fast))
+        raise InputError(f"{path} line {fast[instance, pin, clock]['line']}: {instance}/{pin} on {clock or 'no clock'} "
+                         f"is not in the slow corner's arrivals")
 
 
 def read_schedule(path):
@@ -111,11 +126,15 @@ def mean(values):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--arrivals", required=True, help="sink arrivals written by the clock report")
+    parser.add_argument("--arrivals-ff", help="the same sinks' arrivals at FF, from a session of their own")
     parser.add_argument("--schedule", required=True, help="the skew schedule, instance,offset_ps,reason")
+    parser.add_argument("--groups", help="write the schedule's rows against the routed arrivals as CSV here")
     arguments = parser.parse_args()
 
     try:
-        sinks = read_arrivals(arguments.arrivals)
+        sinks = read_arrivals(arguments.arrivals, "ss")
+        if arguments.arrivals_ff:
+            add_fast(sinks, read_arrivals(arguments.arrivals_ff, "ff"), arguments.arrivals_ff)
         schedule = read_schedule(arguments.schedule)
     except InputError as error:
         print(f"clock check: {error}", file=sys.stderr)
@@ -134,6 +153,8 @@ def main():
             problems.append(f"{key[0]}/{key[1]} has no clock")
         elif sink["arrival"] is None:
             problems.append(f"{key[0]}/{key[1]} has no arrival on {sink['clock']}")
+        elif arguments.arrivals_ff and sink["fast"] is None:
+            problems.append(f"{key[0]}/{key[1]} has no arrival on {sink['clock']} at FF")
     clocks = sorted({sink["clock"] for sink in sinks if sink["clock"]})
     counts = []
     for clock in clocks:
@@ -214,9 +235,8 @@ def main():
 
     # scheduled sinks against their clock's mean and offset
     problems = []
-    lines = []
+    misses = []
     for row in schedule:
-        misses = []
         for sink in row["sinks"]:
             if sink["arrival"] is None or sink["clock"] is None:
                 continue
@@ -228,12 +248,9 @@ def main():
             if abs(relative - row["offset"]) > SCHEDULE_TOLERANCE:
                 problems.append(f"{sink['instance']}/{sink['pin']} at {relative:+.1f} ps from the {sink['clock']} mean, "
                                 f"planned {row['offset']:+.1f} ps")
-        if misses:
-            worst = max(misses, key=abs)
-            lines.append(f"{row['pattern']:48} planned {row['offset']:+6.1f} ps  {len(misses):3d} sinks at "
-                         f"{row['offset'] + min(misses):+6.1f} to {row['offset'] + max(misses):+6.1f} ps  worst miss {worst:+6.1f} ps")
+    worst = f", worst miss {max(misses, key=abs):+.1f} ps" if misses else ""
     report.item("schedule arrivals", problems,
-                f"{len(owner)} scheduled sinks within {SCHEDULE_TOLERANCE:.0f} ps of their clock's mean plus the offset", lines)
+                f"{len(owner)} scheduled sinks within {SCHEDULE_TOLERANCE:.0f} ps of their clock's mean plus the offset{worst}")
 
     # Macro clock pins that the schedule leaves out stay at offset 0, so they
     # are held to the same tolerance from their clock's mean.
@@ -266,6 +283,73 @@ def main():
         if fast:
             report.info(f"{clock} at FF", f"mean {mean(fast):.1f} ps, skew {max(fast) - min(fast):.1f} ps "
                         f"({min(fast):.1f} to {max(fast):.1f} ps) over {len(fast)} registers")
+
+    # each row of the schedule by clock, against that clock's mean at each corner
+    corners = [("ss", "arrival", means)]
+    if arguments.arrivals_ff:
+        fast_means = {}
+        for clock, group in unscheduled.items():
+            fast = [s["fast"] for s in group if s["fast"] is not None]
+            if fast:
+                fast_means[clock] = mean(fast)
+        corners.append(("ff", "fast", fast_means))
+    groups = []
+    for row in schedule:
+        for clock in sorted({sink["clock"] for sink in row["sinks"] if sink["clock"]}):
+            entry = {"group": row["pattern"], "clock": clock, "offset_ps": row["offset"],
+                     "sinks": len([sink for sink in row["sinks"] if sink["clock"] == clock])}
+            for corner, field, corner_means in corners:
+                relative = [sink[field] - corner_means[clock] for sink in row["sinks"]
+                            if sink["clock"] == clock and sink[field] is not None and clock in corner_means]
+                worst = max([value - row["offset"] for value in relative], key=abs, default=None)
+                entry.update({
+                    f"clock_mean_{corner}_ps": corner_means.get(clock),
+                    f"mean_{corner}_ps": mean(relative) if relative else None,
+                    f"earliest_{corner}_ps": min(relative, default=None),
+                    f"latest_{corner}_ps": max(relative, default=None),
+                    f"worst_difference_{corner}_ps": worst,
+                    f"within_{corner}": "-" if worst is None else "yes" if abs(worst) <= SCHEDULE_TOLERANCE else "no",
+                })
+            groups.append(entry)
+
+    if arguments.arrivals_ff:
+        fast_misses = []
+        for row in schedule:
+            for sink in row["sinks"]:
+                if sink["fast"] is not None and sink["clock"] in fast_means:
+                    fast_misses.append(sink["fast"] - fast_means[sink["clock"]] - row["offset"])
+        inside = len([miss for miss in fast_misses if abs(miss) <= SCHEDULE_TOLERANCE])
+        worst = f", worst miss {max(fast_misses, key=abs):+.1f} ps" if fast_misses else ""
+        report.info("schedule arrivals at FF", f"{inside} of {len(fast_misses)} scheduled sinks within "
+                    f"{SCHEDULE_TOLERANCE:.0f} ps of their clock's mean plus the offset{worst}; reported, not judged, "
+                    f"since the offsets are set and held at SS")
+
+    print()
+    print(f"schedule by group: arrivals from the clock's mean over its unscheduled registers, in ps; "
+          f"worst is the largest difference from the offset, against {SCHEDULE_TOLERANCE:.0f} ps")
+    heading = f"{'group':40} {'clock':8} {'offset':>6} {'sinks':>5}"
+    for corner, _, _ in corners:
+        name = corner.upper()
+        heading += f"  {name + ' mean':>8} {'earliest':>8} {'latest':>7} {'worst':>6} {'within':>6}"
+    print(heading)
+    for entry in groups:
+        line = f"{entry['group']:40} {entry['clock']:8} {entry['offset_ps']:+6.1f} {entry['sinks']:5d}"
+        for corner, _, _ in corners:
+            values = [entry[f"{name}_{corner}_ps"] for name in ("mean", "earliest", "latest", "worst_difference")]
+            line += "  " + " ".join(f"{'-' if value is None else format(value, '+.1f'):>{width}}"
+                                    for value, width in zip(values, (8, 8, 7, 6)))
+            line += f" {entry[f'within_{corner}']:>6}"
+        print(line)
+    print()
+
+    if arguments.groups:
+        with open(arguments.groups, "w", newline="") as out:
+            writer = csv.DictWriter(out, fieldnames=list(groups[0]) + ["reason"] if groups else ["group"])
+            writer.writeheader()
+            reasons = {row["pattern"]: row["reason"] for row in schedule}
+            for entry in groups:
+                writer.writerow({**{key: f"{value:.1f}" if isinstance(value, float) else value for key, value in entry.items()},
+                                 "reason": reasons[entry["group"]]})
 
     print(f"clock check: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
