@@ -68,6 +68,18 @@ define run_report
 	$(FLOW_ENV) $(3) $(LAYOUT_TOOL) --no-guess --allow STA-1122 -exit $(1) > $(2) 2>&1
 endef
 
+# The views check reports slack and judges none, so its sessions end on the
+# clocked-register check alone. At the top, which holds only the block's
+# timing view, the constraints' crossing exceptions name registers inside the
+# block and match nothing (STA-0471, STA-0473), and the view has no arcs at
+# the constant AXI response outputs (STA-9716).
+allow_views_top := --allow STA-0471 --allow STA-0473 --allow STA-9716
+
+define run_views_check
+	$(FLOW_ENV) $(3) SIDE=$(4) STEP_SCRIPT=$(1) STEP_CHECKS=clocked $(LAYOUT_TOOL) --no-guess --allow STA-1122 $(allow_views_$(4)) \
+	  -exit tools/step.tcl > $(2) 2>&1
+endef
+
 # Four-state check after reset: no two-state part and no register start value,
 # so every flop without a reset starts unknown. Gate level leaves out the cell
 # models' specify blocks and runs at zero delay.
