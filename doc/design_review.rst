@@ -205,3 +205,126 @@ Second review
        readable frozen status and write pointer; history reads are
        consistent only while frozen.
      - ``test=axi``
+
+Review of the flush change
+--------------------------
+
+The rules added for DR22 changed the specification's sections on resets, the
+flush handshake, power-up and minimum reset lengths. Those sections were
+then read against the requirements by a reviewer who had no part in them,
+and DR23 to DR33 are its findings with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR22
+     - A power-up reset from an unknown state left the flush requesters, the
+       acknowledgers, the synchronizers and the pointers unknown on the
+       netlist, because the requester's reset state was chosen from its own
+       state and the rest has no reset. The RTL passed only because an ``if``
+       on an unknown state takes its ``else`` branch.
+     - serious
+     - Each side sees the other's unit reset through a synchronizer; a side
+       in reset that sees it takes PEND and clears its pointers. PEND trusts
+       a low acknowledge only after twelve cycles. ``rst_core_n`` and
+       ``rst_rd_n`` last at least eight cycles.
+     - ``make four-state`` (RTL, both netlists, skewed resets); ``make four-
+       state-broken-flush``; model/flush.m
+   * - DR23
+     - Reviewing DR22: at minimum lengths the resets may be asserted up to
+       about 3 ns apart. Asserted 4 ns apart, the clk_rd side could see the
+       core's reset only after its own had ended, and stay unknown.
+     - moderate
+     - Power-up is stated as an overlap: each reset lasts its minimum length
+       after the later of the two is asserted, with both clocks running.
+     - ``make four-state-skew`` (each reset 4 ns late)
+   * - DR24
+     - The requester's moves under its own reset were given only for DROP. A
+       reading in which WAIT keeps counting through a reset reopens the read
+       side with a stale pointer and returns 37 credits without a free entry.
+     - moderate
+     - The specification gives every move: IDLE, REQ and WAIT to REQ, DROP
+       and PEND to PEND, PEND with the peer's reset seen; no other move in
+       reset.
+     - model/flush.m (reset rule); ``test=reset_core``
+   * - DR25
+     - The reset table listed the write pointer and credits among
+       ``rst_rd_n``'s effects, while the flush text says the pointers have no
+       reset, and only the both-resets rule named the credit pointer.
+     - moderate
+     - The table names only the registers that reset; every clear of the
+       write pointer also clears the credit pointer.
+     - ``test=reset_rd`` and ``test=reset_core`` (exactly 128 credits after
+       each flush)
+   * - DR26
+     - The issue unit's state across a flush started by ``rst_rd_n`` alone
+       was not stated: a pending write-back, the swap hold, mark-space
+       reservations and the tag look-ahead.
+     - moderate
+     - The specification states that closing the read side clears every lane
+       as for a disable, makes the next beat a swap, and that the mark-space
+       check reads the queue's free entries and holds no reservation.
+     - ``test=reset_rd`` (whole case again after the flush)
+   * - DR27
+     - Ports keep their outputs for two edges after a reset pin falls, and an
+       AXI master reset by the same pin could start a write that the slave's
+       unit reset then drops.
+     - moderate
+     - The interface manual states the two-edge lag at both ends, and the
+       integration notes ask the top to start no AXI transfer in the two
+       ``clk_cfg`` cycles before ``rst_cfg_n`` falls.
+     - ``test=reset_cfg`` (an access in the first cycle after the reset)
+   * - DR28
+     - A bench at nominal clocks sees only six relative phases and no
+       synchronizer uncertainty, so it cannot reach the cases that needed the
+       PEND guard.
+     - moderate
+     - The model covers every synchronizer outcome; the bench adds directed
+       resets at the cycles of an exchange that the model's counterexamples
+       name.
+     - model/flush.m; ``test=reset_min``
+   * - DR29
+     - The minimum lengths and the PEND guard hold only over a range of clock
+       ratios, which was not stated.
+     - minor
+     - The specification states that they hold while neither clock's period
+       exceeds 2.25 times the other's, with both clocks running from the
+       reset until the block reopens.
+     - none beyond the statement
+   * - DR30
+     - The rule for a ``clk_cfg`` toggle receiver, to sample the sender's
+       reset once, is not enough: a receiver must copy the toggle after it
+       has taken its reset value.
+     - minor
+     - The derivation now asks for three ``clk_core`` cycles, which the
+       eight-cycle minimum covers.
+     - ``test=toggles``
+   * - DR31
+     - With long, overlapping resets the write side can reopen after its own
+       exchange and close again when the other side's request arrives, so
+       ``replay_active`` is high for a few cycles.
+     - minor
+     - The specification states it; each fall discards what was not written
+       and the controller drops its credits.
+     - model/flush.m (credits and beats in flight)
+   * - DR32
+     - ``rst_cfg_n`` alone starts no flush, so beats of an aborted replay
+       stay in the buffer.
+     - minor
+     - The specification states it and asks software to assert ``rst_rd_n``
+       or ``rst_core_n`` too for a clean restart.
+     - ``test=reset_cfg``
+   * - DR33
+     - A lane's clock gate could keep the core reset from the lane's flops
+       after power-up.
+     - none
+     - Already specified: the gate is open while the unit reset is asserted
+       (DR20).
+     - ``test=disable``; ``make four-state`` (lanes enabled and a replay
+       after the resets)

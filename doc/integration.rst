@@ -131,6 +131,20 @@ pin in its own clock domain. Each has a minimum length, and at power-up the
 three must overlap, as the specification's section on resets gives. A
 reset may be asserted in any cycle, alone or with the others.
 
+At power-up ``rst_core_n`` and ``rst_rd_n`` must overlap: each lasts at least
+eight cycles of its own clock after the later of the two is asserted, with
+both clocks running, and ``rst_cfg_n`` lasts at least three ``clk_cfg``
+cycles. The readout crossing then starts from a known state, and
+``replay_active`` rises about 30 ``clk_core`` cycles after the resets end,
+once both flush exchanges have ended. After a reset of either side alone
+``replay_active`` falls within the synchronizer latency and rises again with
+128 credits once the exchange ends. When the resets overlap and end far
+apart it can rise for a few cycles between the two exchanges; the controller
+must drop its credits at every fall. Because each unit's reset follows its
+pin by two cycles, a port keeps working for two edges after its pin falls,
+so the AXI4-Lite master must start no transfer in the two ``clk_cfg`` cycles
+before ``rst_cfg_n`` falls.
+
 Scan
 ----
 

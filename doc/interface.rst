@@ -202,6 +202,8 @@ Resets
 
 Each reset reaches its units two cycles after the pin, through a pin
 register and a unit register. The minimum lengths are in the specification.
+A port therefore keeps working for two edges after its reset pin falls, and
+stays in reset for two edges after the pin rises.
 
 rst_rd_n alone
 ~~~~~~~~~~~~~~

@@ -559,17 +559,18 @@ they are whole and in order, and the flush then discards them in the lanes.
 Power-up
 ~~~~~~~~
 
-At power-up ``rst_core_n`` and ``rst_rd_n`` overlap: each stays asserted for at
-least its minimum length (below) after the later of the two has been
-asserted, with both clocks running. Each side then sees the other's
-unit reset before its own ends, takes PEND and clears its pointer, and the
+At power-up ``rst_core_n`` and ``rst_rd_n`` overlap: each stays asserted for
+at least its minimum length (below) after the later of the two has been
+asserted, with both clocks running. Each side then sees the other's unit
+reset before its own ends, takes PEND and clears its pointer, and the
 acknowledges settle low through the synchronizers. After the resets end, both
 sides request an exchange, and the block opens once both exchanges have
-ended, about 40 ``clk_core`` cycles later. The four-state simulation shows
-every crossing flop known from an unknown start with the resets at their
-minimum lengths. If the resets overlap for less, each side follows the rules
-for a reset of its own, which are safe from any known state, but flops of the
-crossing may stay unknown.
+ended, 30 ``clk_core`` cycles later in the four-state simulation. The four-
+state simulation shows every crossing flop known from an unknown start with
+the resets at their minimum lengths, from the end of each side's unit reset
+on. If the resets overlap for less, each side follows the rules for a reset
+of its own, which are safe from any known state, but flops of the crossing
+may stay unknown.
 
 ``replay_active`` is low from the start of a flush until the write side
 reopens. The beats in the buffer are discarded. While the read side is
