@@ -565,8 +565,8 @@ asserted, with both clocks running. Each side then sees the other's unit
 reset before its own ends, takes PEND and clears its pointer, and the
 acknowledges settle low through the synchronizers. After the resets end, both
 sides request an exchange, and the block opens once both exchanges have
-ended, 30 ``clk_core`` cycles later in the four-state simulation. The four-
-state simulation shows every crossing flop known from an unknown start with
+ended, 30 ``clk_core`` cycles later in the four-state simulation. The
+four-state simulation shows every crossing flop known from an unknown start with
 the resets at their minimum lengths, from the end of each side's unit reset
 on. If the resets overlap for less, each side follows the rules for a reset
 of its own, which are safe from any known state, but flops of the crossing
