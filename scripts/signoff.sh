@@ -43,8 +43,14 @@ step clocks "clock insertion, skew and schedule" make FLOW="$flow" check-clocks
 step cells "hold-buffer area and SLVT share" make FLOW="$flow" check-cells
 step shift "scan shift on the routed netlist" make FLOW="$flow" shift SHIFT_NETLIST="$flow/route/seychelles_sde.v"
 step four_state_rtl "four-state check on the RTL" make FLOW="$flow" four-state-rtl
+step four_state_synth "four-state check on the synthesized netlist" make FLOW="$flow" four-state-netlist \
+  FOUR_STATE_NETLIST="$flow/synth/synth.v"
 step four_state_netlist "four-state check on the routed netlist" make FLOW="$flow" four-state-netlist \
   FOUR_STATE_NETLIST="$flow/route/seychelles_sde.v"
+step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make FLOW="$flow" four-state-skew \
+  FOUR_STATE_NETLIST="$flow/route/seychelles_sde.v"
+step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" FLOW="$flow" views
+step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
 
 echo "own checks and sign-off: $failed failed, $open open"
 [ "$failed" -eq 0 ]
