@@ -87,7 +87,8 @@
       "+test=short_runs",
       "+test=disable",
       "+test=toggles",
-      "+test=axi"
+      "+test=axi",
+      "+test=arbiter"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,6 +9,7 @@ package sde_tb_pkg;
   localparam int PREFIX = 1;
   localparam int MEMBER = 2;
   localparam int NONE = 3;
+  localparam int IN_SEGMENT = 4;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;

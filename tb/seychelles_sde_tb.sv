@@ -197,7 +197,9 @@ module seychelles_sde_tb;
   int credits_total;
   int sent_since_open;
   int pad_beats;
+  bit pad_first;
   int credits_kept;
+  int feed_limit;
   int plan_credit_base;
   bit measure_on;
   int measure_credits;
@@ -211,6 +213,17 @@ module seychelles_sde_tb;
   int ready_percent;
   bit held_pending;
   logic [63:0] held_mark;
+  bit segment_order;
+
+  // frame results in the order they left, for the lane order between lanes
+  bit order_watch_on;
+  bit have_stream_mark;
+  logic [63:0] last_stream_mark;
+  int result_lane [$];
+  logic [53:0] result_key [$];
+  int order_base_lane;
+  int order_batches;
+  int order_rotations;
 
   // AXI watcher state
   bit axi_watch_on;
@@ -223,6 +236,8 @@ module seychelles_sde_tb;
   bit last_bwait;
   bit last_rwait;
   logic [33:0] last_rbeat;
+  bit write_response_due;
+  bit read_response_due;
 
   // checks
   function automatic void check_failed(string what);
@@ -385,6 +400,7 @@ module seychelles_sde_tb;
         end
         if (ticks > 200) give_up($sformatf("AXI write to 0x%0h was never accepted", address));
       end
+      write_response_due = 1;
       axi_bready = !axi_slow_master || pick(4) != 0;
       ticks = 0;
       forever begin
@@ -397,6 +413,7 @@ module seychelles_sde_tb;
         if (ticks > 200) give_up($sformatf("AXI write to 0x%0h got no response", address));
       end
       axi_bready = 0;
+      write_response_due = 0;
       writes_done++;
     end
   end
@@ -424,6 +441,7 @@ module seychelles_sde_tb;
       end
       read_edge_ring[reads_done % 64] = cfg_edge;
       axi_arvalid = 0;
+      read_response_due = 1;
       axi_rready = !axi_slow_master || pick(3) != 0;
       after = 0;
       data = 0;
@@ -441,6 +459,7 @@ module seychelles_sde_tb;
         if (after > 200) give_up($sformatf("AXI read of 0x%0h got no data", address));
       end
       axi_rready = 0;
+      read_response_due = 0;
       read_data_ring[reads_done % 64] = data;
       reads_done++;
     end
@@ -476,6 +495,8 @@ module seychelles_sde_tb;
       if (axi_arready && last_arready) check_failed("axi_arready high in two consecutive cycles");
       if (last_bwait && !axi_bvalid) check_failed("axi_bvalid fell before axi_bready");
       if (last_rwait && (!axi_rvalid || {axi_rresp, axi_rdata} !== last_rbeat)) check_failed("axi_rvalid or axi_rdata changed before axi_rready");
+      if (axi_bvalid && !write_response_due) check_failed("axi_bvalid with no write waiting for its response");
+      if (axi_rvalid && !read_response_due) check_failed("axi_rvalid with no read waiting for its data");
       last_awready = axi_awready;
       last_wready = axi_wready;
       last_arready = axi_arready;
@@ -513,7 +534,7 @@ module seychelles_sde_tb;
           if (pad_beats > 0) begin
             present_zero_beat();
             pad_beats--;
-          end else if (feed_on && plan_position < plan.size()) begin
+          end else if (feed_on && plan_position < plan.size() && plan_position < feed_limit) begin
             present_beat(plan[plan_position]);
             plan_position++;
           end
@@ -533,12 +554,12 @@ module seychelles_sde_tb;
     replay_first = beat_mem[index][518];
   endfunction
 
-  // zero samples never cross a threshold, so such a beat decodes to nothing
+  // zero samples never cross a threshold, so such a beat decodes to nothing; without replay_first it is skipped
   function automatic void present_zero_beat();
     replay_valid = 1;
     replay_data = '0;
     replay_tag = 6'(spare_tag);
-    replay_first = 1;
+    replay_first = pad_first;
   endfunction
 
   // mark receiver
@@ -570,6 +591,12 @@ module seychelles_sde_tb;
     bit found;
     lane = mark[55:54];
     tag = mark[53:48];
+    if (order_watch_on && !(have_stream_mark && mark[55:0] == last_stream_mark[55:0] && mark[57:56] > last_stream_mark[57:56])) begin
+      result_lane.push_back(lane);
+      result_key.push_back(mark[53:0]);
+    end
+    last_stream_mark = mark;
+    have_stream_mark = 1;
     if (lane >= lanes) begin
       check_failed($sformatf("mark from lane %0d, which does not exist", lane));
       return;
@@ -584,6 +611,14 @@ module seychelles_sde_tb;
           check_failed($sformatf("mark %s after every expected mark of its lane", mark_text(mark)));
         end else begin
           wanted = exact_queue[lane].pop_front();
+          if (wanted !== mark) check_failed($sformatf("mark %s, expected %s", mark_text(mark), mark_text(wanted)));
+        end
+      end
+      IN_SEGMENT: begin
+        if (tag_queue[lane][tag].size() == 0) begin
+          check_failed($sformatf("mark %s after every expected mark of its segment", mark_text(mark)));
+        end else begin
+          wanted = tag_queue[lane][tag].pop_front();
           if (wanted !== mark) check_failed($sformatf("mark %s, expected %s", mark_text(mark), mark_text(wanted)));
         end
       end
@@ -817,14 +852,17 @@ module seychelles_sde_tb;
         tag_queue[k][t].delete();
         mark_mode[k][t] = NONE;
         if (k < lanes && lane_enabled(k) && tag_index[t].size() > 0) mark_mode[k][t] = segment_mode(k, t);
+        if (segment_order && mark_mode[k][t] == EXACT) mark_mode[k][t] = IN_SEGMENT;
       end
     end
     for (int i = 0; i < mark_count; i++) begin
       lane = mark_mem[i][55:54];
       tag = mark_mem[i][53:48];
+      // a pattern that the lane's CONTROL leaves disabled gives no mark
+      if (!shadow_control[lane][4 + mark_mem[i][57:56]]) continue;
       case (mark_mode[lane][tag])
         EXACT: exact_queue[lane].push_back(mark_mem[i]);
-        PREFIX, MEMBER: tag_queue[lane][tag].push_back(mark_mem[i]);
+        PREFIX, MEMBER, IN_SEGMENT: tag_queue[lane][tag].push_back(mark_mem[i]);
         default: ;
       endcase
     end
@@ -859,7 +897,10 @@ module seychelles_sde_tb;
   endtask
 
   function automatic bit expectations_met();
-    for (int k = 0; k < lane_slots; k++) if (exact_queue[k].size() != 0) return 0;
+    for (int k = 0; k < lane_slots; k++) begin
+      if (exact_queue[k].size() != 0) return 0;
+      for (int t = 0; t < segment_count; t++) if (mark_mode[k][t] == IN_SEGMENT && tag_queue[k][t].size() != 0) return 0;
+    end
     return 1;
   endfunction
 
@@ -955,6 +996,9 @@ module seychelles_sde_tb;
     for (int k = 0; k < lanes; k++) begin
       if (exact_queue[k].size() != 0)
         check_failed($sformatf("lane %0d: %0d marks missing in case %s, the first %s", k, exact_queue[k].size(), case_name, mark_text(exact_queue[k][0])));
+      for (int t = 0; t < segment_count; t++)
+        if (mark_mode[k][t] == IN_SEGMENT && tag_queue[k][t].size() != 0)
+          check_failed($sformatf("lane %0d: %0d marks of segment %0d missing in case %s, the first %s", k, tag_queue[k][t].size(), t, case_name, mark_text(tag_queue[k][t][0])));
       if (!lane_enabled(k) && marks_seen[k] != marks_before[k]) check_failed($sformatf("lane %0d is disabled but gave marks", k));
       if (!read_state) continue;
       wanted[0] = case_frames[k];
@@ -991,6 +1035,62 @@ module seychelles_sde_tb;
       end
     end
   endtask
+
+  // lane order between lanes
+  function automatic void forget_lane_order();
+    result_lane.delete();
+    result_key.delete();
+    order_base_lane = -1;
+  endfunction
+
+  function automatic int lane_distance(int lane, int from);
+    return (lane - from - 1 + 2 * lanes) % lanes;
+  endfunction
+
+  // Results of one segment and time in several lanes are one frame of the twin case, which completes in the same
+  // cycle in every lane. They must leave in round-robin order, from the lane after the one whose result entered
+  // the queue just before them. A lane whose earlier result leaves between them is not judged, because that
+  // result took the lane's turn.
+  function automatic void check_lane_order();
+    bit done [logic [53:0]];
+    logic [53:0] key;
+    int previous;
+    int judged [$];
+    bit blocked;
+    bit ascending;
+    int lane;
+    int earlier;
+    for (int i = 0; i < result_key.size(); i++) begin
+      key = result_key[i];
+      if (done.exists(key)) continue;
+      done[key] = 1;
+      previous = (i == 0) ? order_base_lane : result_lane[i - 1];
+      if (previous < 0) continue;
+      judged.delete();
+      judged.push_back(i);
+      for (int j = i + 1; j < result_key.size(); j++) begin
+        if (result_key[j] != key) continue;
+        blocked = 0;
+        for (int m = i + 1; m < j; m++) if (result_lane[m] == result_lane[j] && result_key[m] != key) blocked = 1;
+        if (!blocked) judged.push_back(j);
+      end
+      if (judged.size() < 2) continue;
+      order_batches++;
+      ascending = 1;
+      for (int n = 1; n < judged.size(); n++) begin
+        lane = result_lane[judged[n]];
+        earlier = result_lane[judged[n - 1]];
+        if (lane_distance(lane, previous) <= lane_distance(earlier, previous))
+          check_failed($sformatf("frame of segment %0d at time %0d: lane %0d left after lane %0d, against round-robin order after lane %0d",
+                                 key[53:48], key[47:0], lane, earlier, previous));
+        if (lane < earlier) ascending = 0;
+      end
+      if (!ascending) order_rotations++;
+    end
+    if (result_lane.size() > 0) order_base_lane = result_lane[result_lane.size() - 1];
+    result_lane.delete();
+    result_key.delete();
+  endfunction
 
   // freeze every enabled lane and compare the defined history entries and the write pointer; the case's
   // entries start at the pointer that the plan started from
@@ -1044,6 +1144,8 @@ module seychelles_sde_tb;
   task automatic pulse_core_reset(int cycles, bit alone);
     @(negedge clk_core);
     core_quiet = 1;
+    forget_lane_order();
+    core_reset_seen = 1;
     rst_core_n = 0;
     for (int edges = 1; edges <= cycles; edges++) begin
       @(negedge clk_core);
@@ -1075,6 +1177,7 @@ module seychelles_sde_tb;
   task automatic reset_all();
     feed_on = 0;
     core_quiet = 1;
+    forget_lane_order();
     rst_core_n = 0;
     rst_cfg_n = 0;
     rst_rd_n = 0;
@@ -1146,7 +1249,19 @@ module seychelles_sde_tb;
     credits_total = 0;
     sent_since_open = 0;
     pad_beats = 0;
+    pad_first = 1;
     credits_kept = 0;
+    feed_limit = MAX_BEATS;
+    segment_order = 0;
+    order_watch_on = 0;
+    have_stream_mark = 0;
+    result_lane.delete();
+    result_key.delete();
+    order_base_lane = -1;
+    order_batches = 0;
+    order_rotations = 0;
+    write_response_due = 0;
+    read_response_due = 0;
     feed_armed = 0;
     feed_on = 0;
     feed_own = 0;
@@ -1455,11 +1570,56 @@ module seychelles_sde_tb;
   // marks of the short case after every reset, and the counters and valid bits after every fourth
   int decodes;
 
+  // Every beat has been taken before these resets, so the flush must issue none again: lane 0's history pointer
+  // and SKIPPED keep their values, or read 0 after rst_core_n. Every lane sees the same beats, so one lane is
+  // enough. The first beats after each recovery are skipped ones, so that a beat issued twice shows in SKIPPED.
+  bit pointers_known;
+  bit core_reset_seen;
+  logic [31:0] pointer_before;
+  logic [31:0] skipped_before;
+
+  task automatic note_pointers();
+    read_lane(0, STATUS, pointer_before);
+    read_lane(0, SKIPPED, skipped_before);
+    pointers_known = 1;
+    core_reset_seen = 0;
+  endtask
+
   task automatic recover_and_decode(string after, bit configure);
+    logic [31:0] value;
     if (configure) apply_config();
     wait_recovery(after);
+    if (pointers_known) begin
+      read_lane(0, STATUS, value);
+      expect_equal($sformatf("lane 0 history pointer after %s, before any new beat", after), value[14:8],
+                   core_reset_seen ? 0 : pointer_before[14:8]);
+      read_lane(0, SKIPPED, value);
+      expect_equal($sformatf("lane 0 SKIPPED after %s, before any new beat", after), value, core_reset_seen ? 0 : skipped_before);
+    end
+    pad_first = 0;
+    pad_beats = 16;
+    wait_issued();
+    pad_first = 1;
     short_decode(after, decodes % 4 == 0);
     decodes++;
+    note_pointers();
+  endtask
+
+  // a write presented with the release of rst_cfg_n waits for the slave and gets one response
+  task automatic write_at_release(string after);
+    logic [31:0] value;
+    fork
+      axi_write(lane_address(0, THRESHOLD), 32'h0000_3C5A, 4'hF, 0, 1);
+      begin
+        for (int edges = 1; edges <= 3; edges++) begin
+          cfg_tick();
+          if (axi_awready !== 1'b0 || axi_wready !== 1'b0)
+            check_failed($sformatf("axi_awready or axi_wready high at clk_cfg edge %0d after %s", edges, after));
+        end
+      end
+    join
+    read_lane(0, THRESHOLD, value);
+    expect_equal($sformatf("THRESHOLD written in the first cycle after %s", after), value, 32'h3C5A);
   endtask
 
   task automatic run_reset_min();
@@ -1472,6 +1632,7 @@ module seychelles_sde_tb;
     names[1] = "rst_core_n";
     names[2] = "rst_cfg_n";
     decodes = 0;
+    pointers_known = 0;
 
     // the resets start at time 0 from the random state and last their minimum; nothing is judged until they have acted
     step = "random start";
@@ -1480,21 +1641,22 @@ module seychelles_sde_tb;
         repeat (4) @(posedge clk_core);
         @(negedge clk_core);
         rst_core_n = 1;
+        monitor_on = 1;
       end
       begin
         repeat (3) @(posedge clk_cfg);
         cfg_tick();
         rst_cfg_n = 1;
+        axi_watch_on = 1;
+        write_at_release("the random start");
       end
       begin
         repeat (3) @(posedge clk_rd);
         @(negedge clk_rd);
         rst_rd_n = 1;
+        feed_armed = 1;
       end
     join
-    feed_armed = 1;
-    monitor_on = 1;
-    axi_watch_on = 1;
     wait_recovery("the resets together");
     read_id();
     axi_read(ADDR_STATUS, value);
@@ -1506,11 +1668,13 @@ module seychelles_sde_tb;
     load_case("short_runs");
     apply_config();
     short_decode("the resets together");
+    note_pointers();
 
     // each alone
     for (int which = 0; which < reset_kinds; which++) begin
       step = {names[which], " alone at its minimum"};
       min_reset(which);
+      if (which == 2) write_at_release(step);
       recover_and_decode(step, which == 2);
     end
 
@@ -2019,6 +2183,167 @@ module seychelles_sde_tb;
     end_plan(1);
   endtask
 
+  // run 11: lane order between lanes, and frames of one lane in consecutive cycles
+  int completion_beats [SEGMENTS][$];
+
+  function automatic int marks_total();
+    int total;
+    total = 0;
+    for (int k = 0; k < lane_slots; k++) total += marks_seen[k];
+    return total;
+  endfunction
+
+  // Beats near an expected frame end are sent one at a time, and the marks that follow one before the next is sent
+  // are its own. Beats are numbered from the segment's replay_first beat.
+  task automatic find_completions(int tag);
+    bit probe [$];
+    logic [47:0] times [$];
+    int start;
+    int marks_then;
+    int settled;
+    int settle;
+    settle = 48;
+    if (tag_instances[tag] != 1 || !beat_first[tag_index[tag][0]]) give_up($sformatf("bench: segment %0d is not one replay from its first beat", tag));
+    for (int b = 0; b < tag_index[tag].size(); b++) probe.push_back(0);
+    for (int i = 0; i < mark_count; i++) begin
+      if (mark_mem[i][55:54] != 0 || mark_mem[i][53:48] != 6'(tag)) continue;
+      if (times.size() > 0 && times[times.size() - 1] == mark_mem[i][47:0]) continue;
+      times.push_back(mark_mem[i][47:0]);
+      start = int'(mark_mem[i][47:0] / 16);
+      for (int b = start + 12; b <= start + 28 && b < probe.size(); b++) probe[b] = 1;
+    end
+
+    step = $sformatf("frame ends of segment %0d", tag);
+    plan.delete();
+    foreach (tag_index[tag][b]) plan.push_back(tag_index[tag][b]);
+    clear_windows();
+    completion_beats[tag].delete();
+    feed_limit = 0;
+    begin_plan();
+    settled = -1;
+    for (int b = 0; b < plan.size(); b++) begin
+      if (!probe[b]) continue;
+      if (settled != b) begin
+        feed_limit = b;
+        wait_sent_in_plan(b);
+        wait_issued_in_plan(b);
+        core_cycles(settle);
+      end
+      marks_then = marks_total();
+      feed_limit = b + 1;
+      wait_sent_in_plan(b + 1);
+      wait_issued_in_plan(b + 1);
+      core_cycles(settle);
+      settled = b + 1;
+      if (marks_total() != marks_then) completion_beats[tag].push_back(b);
+    end
+    feed_limit = MAX_BEATS;
+    end_plan(0);
+    if (completion_beats[tag].size() != times.size())
+      give_up($sformatf("bench: %0d frame ends found in segment %0d, which has %0d matching frames", completion_beats[tag].size(), tag, times.size()));
+    foreach (completion_beats[tag][f]) $display("segment %0d: the frame at time %0d completes in beat %0d", tag, times[f], completion_beats[tag][f]);
+  endtask
+
+  // The runs of the first segment end on a beat that completes a frame, and the runs of the second start on one,
+  // so every lane completes frames in two consecutive cycles at those swaps. No run is shorter than twelve beats,
+  // so no swap is held.
+  function automatic int plan_frame_pairs(int first_tag, int second_tag);
+    int pairs;
+    int first_next;
+    int second_next;
+    int first_end;
+    int second_start;
+    int first_size;
+    int second_size;
+    int minimum;
+    minimum = 12;
+    pairs = 0;
+    first_next = 0;
+    second_next = 0;
+    first_size = tag_index[first_tag].size();
+    second_size = tag_index[second_tag].size();
+    plan.delete();
+    forever begin
+      first_end = -1;
+      second_start = -1;
+      foreach (completion_beats[first_tag][f])
+        if (first_end < 0 && completion_beats[first_tag][f] >= first_next + minimum - 1) first_end = completion_beats[first_tag][f];
+      foreach (completion_beats[second_tag][f])
+        if (second_start < 0 && completion_beats[second_tag][f] >= second_next + minimum) second_start = completion_beats[second_tag][f];
+      if (first_end < 0 || second_start < 0) break;
+      for (int b = second_next; b < second_start; b++) plan.push_back(tag_index[second_tag][b]);
+      for (int b = first_next; b <= first_end; b++) plan.push_back(tag_index[first_tag][b]);
+      second_next = second_start;
+      first_next = first_end + 1;
+      pairs++;
+    end
+    for (int b = second_next; b < second_size; b++) plan.push_back(tag_index[second_tag][b]);
+    for (int b = first_next; b < first_size; b++) plan.push_back(tag_index[first_tag][b]);
+    return pairs;
+  endfunction
+
+  // pattern enables of lane k in bits 4k+3:4k
+  task automatic set_pattern_enables(logic [15:0] enables);
+    for (int k = 0; k < lanes; k++) write_lane(k, CONTROL, (shadow_control[k] & ~32'hF0) | (32'(enables[4 * k +: 4]) << 4));
+  endtask
+
+  task automatic run_arbiter();
+    int tags [$];
+    int pairs;
+    int other;
+    load_case("twin");
+    apply_config();
+    for (int t = 0; t < segment_count; t++) if (tag_index[t].size() > 0) tags.push_back(t);
+    if (tags.size() != 2) give_up("bench: the twin case must hold two segments");
+    order_watch_on = 1;
+
+    // where each frame ends, every pattern enabled, so all lanes give a result for every frame
+    foreach (tags[i]) find_completions(tags[i]);
+    check_lane_order();
+
+    // frames at both sides of a swap
+    step = "frames completing in consecutive cycles at swaps";
+    other = plan_frame_pairs(tags[1], tags[0]);
+    pairs = plan_frame_pairs(tags[0], tags[1]);
+    if (other > pairs) pairs = plan_frame_pairs(tags[1], tags[0]);
+    $display("%0d swaps between frames that complete in consecutive cycles", pairs);
+    if (pairs < 2) give_up("bench: the twin case gives fewer than two swaps between frame ends");
+    clear_windows();
+    segment_order = 1;
+    begin_plan();
+    end_plan(0);
+    segment_order = 0;
+    check_lane_order();
+
+    // two lanes of three: each pattern is enabled in a different pair of lanes
+    step = "lane order with mark_ready held low";
+    set_pattern_enables(16'hFA39);
+    plan_whole_case();
+    ready_mode = READY_LOW;
+    begin_plan();
+    wait_sent();
+    wait_issued();
+    core_cycles(100);
+    if (mark_valid !== 1'b1) check_failed("no mark waiting while mark_ready was held low");
+    ready_mode = READY_HIGH;
+    end_plan(0);
+    check_lane_order();
+
+    step = "lane order with mark_ready random";
+    set_pattern_enables(16'h53A3);
+    plan_whole_case();
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    begin_plan();
+    wait_sent();
+    ready_mode = READY_HIGH;
+    end_plan(0);
+    check_lane_order();
+
+    $display("lane order: %0d frames judged in more than one lane, %0d of them not in ascending lane order", order_batches, order_rotations);
+    if (order_batches < 12 || order_rotations == 0) check_failed("bench: too few frames judged for the lane order");
+  endtask
+
   // test selection and watchdog
   initial begin : main
     real limit;
@@ -2062,6 +2387,7 @@ module seychelles_sde_tb;
       "disable": run_disable();
       "toggles": run_toggles();
       "axi": run_axi();
+      "arbiter": run_arbiter();
       default: give_up($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
