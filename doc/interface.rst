@@ -81,7 +81,9 @@ unchanged until the transfer. One frame gives one mark for each enabled
 pattern that matches, in pattern order, one after another. Marks of one lane
 leave in the order in which the lane completed its frames. Marks of different
 lanes leave in the order in which their frames entered the queue, and frames
-that complete in the same cycle enter in round-robin lane order. Marks are
+that complete in the same cycle enter in round-robin lane order, starting
+with the lane after the one that entered last; the first lane after a reset
+is not specified. Marks are
 never dropped. When ``mark_ready`` is held low, the queue fills and the issue
 unit stops issuing beats, which holds back credits.
 
