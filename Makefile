@@ -321,7 +321,7 @@ clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clock
 cells_case = python3 scripts/check_cells.py --layout tests/cases/check_cells_$(1).def --hold-buffers tests/cases/check_cells_$(2).txt
 clocks_ff_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv --arrivals-ff tests/cases/check_clocks_$(1).tsv \
   --schedule tests/cases/check_clocks_good.csv
-compare_case = python3 scripts/views_compare.py --sessions tests/cases/views_compare_$(1) --corners SS $(2)
+compare_case = python3 scripts/views_compare.py --sessions tests/cases --prefix views_compare_$(1)_ --corners SS $(2)
 
 # each check passes on its good case and fails on every bad one with the item expected
 check-scripts-broken:

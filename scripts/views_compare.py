@@ -73,6 +73,7 @@ def number(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sessions", required=True, help="folder of SIDE_CORNER_MODE.tsv files from flow/views_check.tcl")
+    parser.add_argument("--prefix", default="", help="prefix of the session files' names")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--csv", help="write the table by interface as CSV here")
@@ -83,7 +84,7 @@ def main():
         for corner in arguments.corners:
             for mode in arguments.modes:
                 for side in SIDES:
-                    path = os.path.join(arguments.sessions, f"{side}_{corner}_{mode}.tsv")
+                    path = os.path.join(arguments.sessions, f"{arguments.prefix}{side}_{corner}_{mode}.tsv")
                     sessions[corner, mode, side] = read_session(path, corner, mode, side)
                 block, top = sessions[corner, mode, "block"][0], sessions[corner, mode, "top"][0]
                 if set(block) != set(top):
