@@ -32,4 +32,5 @@ run                                   stage reached   WNS (ps)   TNS (ps)   hold
 :doc:`013-first-signoff`              GDS, sign-off   +57.9      0          +7.7 (FF)        0        0     9,298
 :doc:`014-power-grid`                 GDS, sign-off   +31.3      0          +9.2 (FF)        0        0     9,328; sign-off PASS
 :doc:`015-flush-power-up`             GDS, sign-off   +29.7      0          +9.8 (FF)        0        0     9,255; physical checks pass
+:doc:`016-release-1.0`                release         +29.7      0          +9.8 (FF)        0        0     9,255; SIGNOFF PASS
 ===================================== =============== ========== ========== ================ ======== ===== ===============
