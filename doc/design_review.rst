@@ -328,3 +328,107 @@ and DR23 to DR33 are its findings with their fixes.
        (DR20).
      - ``test=disable``; ``make four-state`` (lanes enabled and a replay
        after the resets)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read against the requirements once it was signed off. Its
+finding DR34 changed the architecture: each lane may take a channel that has
+no lane (specification, section Channel select). The changed sections were
+then read against the requirements and the plan by a reviewer who had no
+part in them, and DR35 onwards are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR34
+     - At three lanes lane ``k`` decoded channel ``k`` only, so a bus probed
+       on channel 3 (``replay_data[511:384]``) could not be searched, while
+       the requirements let fewer lanes decode fewer buses, not fewer
+       channels.
+     - serious
+     - Each lane takes its own channel or a channel without a lane, chosen
+       in its CHANNEL register and applied by the write side at the next
+       flush.
+     - ``test=channel`` (each lane on channel 3, a change between segments
+       after a flush, forbidden writes)
+   * - DR35
+     - The first form took the choice straight from the ``clk_cfg`` register
+       to the write side through a synchronizer on each bit, a new crossing
+       with ``clk_rd`` that nothing constrained (166.7 ps between the
+       nearest edges over more than 100 um) and that the plan does not
+       allow, since ``clk_rd`` crosses only with ``clk_core``.
+     - serious
+     - The choice crosses through ``clk_core``. The read side holds a copy
+       while its flush levels are high, and the write side takes it only at
+       two edges of an exchange, qualified by the synchronized levels, under
+       the crossing bound of 800 ps.
+     - sign-off ``crossings`` and ``slack``; ``test=channel``
+   * - DR36
+     - With two spare channels the one-hot copy could be taken with one bit
+       old and one new, in the last ``clk_rd`` cycles before the write side
+       reopened, leaving a lane on both channels or on neither, and software
+       could not see that the write side was still closed.
+     - serious
+     - The write side takes the read side's copy as one word that is held
+       still (DR35), so it is always a value that the register held. The
+       outcome of a write during an exchange is stated once.
+     - ``test=channel`` (a write during an exchange); at three lanes the
+       choice is one bit, and two lanes are not built
+   * - DR37
+     - After ``rst_cfg_n`` alone a lane that had been moved read its own
+       channel in CHANNEL but still decoded the other one, and a driver
+       that enabled it again took channel 3's marks for channel 0's.
+     - serious
+     - A lane runs only while its chosen and applied channels agree;
+       CHANNEL[9:8] shows the applied one.
+     - ``test=channel`` (``rst_cfg_n`` after a move, the lane enabled
+       before and after a flush)
+   * - DR38
+     - The integration notes still said that channel 3 is unread, untimed
+       and may be tied at the top, which would leave a lane on channel 3
+       with constant samples and no error.
+     - serious
+     - The notes state that all 512 bits are read and timed at the replay
+       budget, the power-up rule for ``rst_cfg_n``, and that software needs
+       control of ``rst_rd_n`` to move a lane.
+     - ``make views-check`` (channel 3's pins timed as inputs)
+   * - DR39
+     - The floorplan text put channel 3's pins in a quarter of their own,
+       while the pin script places a spare channel in lane (channel mod
+       LANES)'s share, beside channel 0; the wire counts and the run that
+       chose the network were missing.
+     - moderate
+     - The text gives the pins in lane 0's third and the wires across each
+       boundary for both networks.
+     - runs/, record 017 (placement and global route of the network)
+   * - DR40
+     - Moving one lane flushes the buffer, which restarts every lane's
+       segments, and the documents did not say so.
+     - moderate
+     - Stated: a channel change restarts the search in every lane.
+     - ``test=channel`` (the other lanes restart at their next
+       ``replay_first`` beat)
+   * - DR41
+     - The outcome of a CHANNEL write during a flush was given three ways.
+     - moderate
+     - One outcome, in the interface manual's table.
+     - ``test=channel``
+   * - DR42
+     - The reset value of CHANNEL did not hold for the applied field.
+     - minor
+     - The applied field has no reset, changes only in an exchange and
+       reads ``k`` after power-up.
+     - ``make four-state``; ``test=channel``
+   * - DR43
+     - The power-up rule for ``rst_cfg_n`` was stricter than needed and
+       differed between the documents.
+     - minor
+     - One rule: ``rst_cfg_n`` overlaps the other two resets.
+     - ``make four-state-skew`` (``rst_cfg_n`` asserted late)

@@ -134,7 +134,8 @@ reset may be asserted in any cycle, alone or with the others.
 At power-up ``rst_core_n`` and ``rst_rd_n`` must overlap: each lasts at least
 eight cycles of its own clock after the later of the two is asserted, with
 both clocks running, and ``rst_cfg_n`` lasts at least three ``clk_cfg``
-cycles. The readout crossing then starts from a known state, and
+cycles and is asserted before both of the others have ended, so that every
+lane's applied channel comes from the CHANNEL register's reset value. The readout crossing then starts from a known state, and
 ``replay_active`` rises about 30 ``clk_core`` cycles after the resets end,
 once both flush exchanges have ended. After a reset of either side alone
 ``replay_active`` falls within the synchronizer latency and rises again with
@@ -144,6 +145,11 @@ must drop its credits at every fall. Because each unit's reset follows its
 pin by two cycles, a port keeps working for two edges after its pin falls,
 so the AXI4-Lite master must start no transfer in the two ``clk_cfg`` cycles
 before ``rst_cfg_n`` falls.
+
+Software moves a lane to another channel with a flush, which it starts by
+asserting ``rst_rd_n`` (or ``rst_core_n``), so the top must give software
+control of one of these pins, for example through a reset register of the
+acquisition ASIC that holds it for at least the minimum length.
 
 Scan
 ----
@@ -204,12 +210,14 @@ about 0.8%.
 Lanes and replay channels
 -------------------------
 
-The block is built with three lanes. Lane k decodes channel k, so channels
-0 to 2 (``replay_data[383:0]``) are decoded and channel 3
-(``replay_data[511:384]``) is not read. Its 128 pins are placed and
-untimed, and the top may tie them. Beats, tags and credits are unchanged by
-the lane count, so the memory controller replays all four channels as
-before.
+The block is built with three lanes. Lane k decodes channel k or channel 3,
+as software chooses in its CHANNEL register, so any three of the four
+channels are searched at once. All 512 bits of ``replay_data`` are read and
+timed at the replay input budget, so the top drives all four channels and
+ties none. Beats, tags and credits are unchanged by the lane count, so the
+memory controller replays all four channels as before. A change of channel
+takes effect at the next flush and restarts the search in every lane
+(interface manual, Channel).
 
 Software reads the lane count from ``ID[3:0]`` at address ``0x000``, which
 reads 3. Lanes 0 to 2 have their registers at ``0x400 + 0x100*k`` and their

@@ -125,7 +125,7 @@ Global
 ======= ========= ====== ==================================================
 address name      access fields
 ======= ========= ====== ==================================================
-0x000   ID        RO     [31:16] 0x5DE5, [15:8] version 0x01, [3:0] LANES
+0x000   ID        RO     [31:16] 0x5DE5, [15:8] version 0x02, [3:0] LANES
 0x004   STATUS    RO     [0] readout read side open, [1] issue held by mark space, [2] every lane disabled
 ======= ========= ====== ==================================================
 
@@ -146,6 +146,7 @@ offset name           access reset       fields
 0x20   SKIPPED        RO     0           beats skipped because their segment was not valid, wrapping
 0x24   VALID_LOW      RO     0           segment valid bits 31 to 0
 0x28   VALID_HIGH     RO     0           segment valid bits 63 to 32
+0x2C   CHANNEL        RW     k, see text [1:0] channel chosen: k or a spare channel (LANES to 3); [9:8] channel applied (RO)
 0x80   PATTERN        RW     0           pattern p, symbol j at 0x80 + 0x20*p + 4*j: [8:0] value, [24:16] mask
 ====== ============== ====== =========== ========================================================================
 
@@ -166,6 +167,24 @@ at a pattern change is compared symbol by symbol with the values current at
 each symbol. Clearing enable disables the lane at once: its beats in flight
 are discarded, its segment valid bits are cleared and its write-back is
 dropped. Other lanes run on.
+
+Channel. CHANNEL[1:0] chooses the channel of ``replay_data`` that the lane
+decodes: its own channel ``k`` or a spare channel, one with no lane
+(``LANES`` to 3; channel 3 at three lanes). Its reset value is ``k``. A write
+is taken only while the lane is disabled (CONTROL[0] at 0) and only for one
+of these channels; any other write leaves the register unchanged, with an
+OKAY response as for every write. CHANNEL[9:8] reads the channel that the
+write side applies to the lane's beats. It has no reset: it changes only in
+a flush exchange, and after power-up reads ``k``. A choice takes effect at
+the next flush, started by ``rst_rd_n`` or ``rst_core_n``, and every flush
+restarts the search of every lane, so a channel change needs the record to
+be replayed from its start. A lane runs only while CHANNEL[1:0] and [9:8]
+agree: an enabled lane whose choice is not yet applied stays stopped, with
+STATUS[0] at 0, until a flush applies it. To move a lane: disable it, write
+CHANNEL, take the write response, assert ``rst_rd_n`` for at least its
+minimum length, and enable the lane. Two lanes may take the same channel.
+``mark_lane`` names the lane, not the channel. ID version 0x02 is the first
+with CHANNEL; version 0x01 decoded channel ``k`` in lane ``k`` only.
 
 History. Entry ``e`` (0 to 127) of lane ``k`` is read as two words: bits 31:0
 at ``0x2000 + 0x400*k + 8*e`` and bits 63:32 at the next word. The entry
@@ -197,6 +216,10 @@ two blocks at a swap in consecutive cycles      the holding FIFO stores all four
 replay_first with an unchanged tag              starts a swap to the reset state
 AXI read and write in the same cycle            independent; the read returns the value before the write
 SEGMENT_CLEAR and a replay_first beat together  the order is free
+CHANNEL write while the lane is enabled         ignored; the register keeps its value
+CHANNEL write of neither k nor a spare channel  ignored; the register keeps its value
+CHANNEL write during a flush exchange           takes effect at the next flush; CHANNEL[9:8] shows the channel applied
+lane enabled with CHANNEL[1:0] not applied      the lane stays stopped (STATUS[0] at 0) until a flush applies the choice
 =============================================== ==============================================================================
 
 Resets
@@ -238,8 +261,11 @@ valid output is 0 and the registers hold their reset values, which disable
 every lane. Disabled lanes discard their beats in flight and clear their
 segment valid bits. With every lane disabled the issue unit stops reading, so
 credits stop while the buffer fills, and ``replay_active`` stays high. Marks
-already in the queue still leave. An AXI request presented in the first cycle
-after the reset ends waits: the slave raises its ready no earlier than the
+already in the queue still leave. Every CHANNEL register reads ``k`` in
+[1:0], while the applied channel in [9:8] is kept until the next flush, so a
+lane that had been moved stays stopped when it is enabled again, until a
+flush applies ``k``. An AXI request presented in the first cycle after the
+reset ends waits: the slave raises its ready no earlier than the
 third edge after the reset ends. A pending SEGMENT_CLEAR toggle does not fire
 in the core while the register file is in reset.
 
@@ -248,10 +274,16 @@ Resets together
 
 Resets that overlap in any order end in the same state as each alone: every
 lane disabled, both flush exchanges ended, ``replay_active`` high once the
-write side reopens, and 128 credits sent.
+write side reopens, and 128 credits sent. The applied channel of a lane that
+had been moved is ``k`` where ``rst_cfg_n`` reached the register before the
+read side's copy was held for the exchange, and the old channel otherwise;
+in the second case the lane stays stopped when enabled, until the next
+flush.
 
 At power-up ``rst_core_n`` and ``rst_rd_n`` must be asserted together and each
 held for at least its minimum length (8 cycles of its clock), and
-``rst_cfg_n`` for at least 3 ``clk_cfg`` cycles. Each side of the readout
+``rst_cfg_n`` asserted before both of them have ended and held for at least
+3 ``clk_cfg`` cycles, so that every lane's applied channel is taken from the
+register's reset value. Each side of the readout
 buffer then sees the other's reset and starts from a known state, and
 ``replay_active`` rises once both flush exchanges have ended.

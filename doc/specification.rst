@@ -4,9 +4,9 @@ Seychelles-SDE specification
 Seychelles-SDE searches replayed oscilloscope records for serial-protocol
 events. The memory controller replays a record as 512-bit beats on
 ``clk_rd``. Each beat carries sixteen 8-bit samples for each of four channels
-and a segment tag. A decode lane for each of the first ``LANES`` channels
-slices the samples,
-recovers the bit clock, aligns and decodes 8b/10b or 64b/66b, and compares the
+and a segment tag. Each of ``LANES`` decode lanes reads one channel, which
+software chooses (section Channel select), slices its samples, recovers the
+bit clock, aligns and decodes 8b/10b or 64b/66b, and compares the
 first eight symbols of every frame with four masked patterns. Each match
 becomes a mark on a valid/ready output. Software configures the lanes and
 reads the decoded symbol history over AXI4-Lite.
@@ -24,7 +24,7 @@ Parameters
 ========== ======= =====================================================
 name       value   meaning
 ========== ======= =====================================================
-LANES      3       decode lanes, 2 to 4; lane k decodes channel k
+LANES      3       decode lanes, 2 to 4; lane k decodes channel k or a channel without a lane
 SEGMENTS   64      segment tags (6 bits)
 DEPTH      128     readout buffer entries for each lane
 QUEUE      64      mark queue entries
@@ -35,9 +35,11 @@ The plan allows 2 to 4 lanes after trial synthesis, and the count that comes
 nearest the planned 50,000 placed cells is taken. Once placed, two lanes
 gave 40,375 cells (19% under) and three 58,408 (17% over), so the block has
 three lanes (runs/, records 006 and 010). It then has 13 macros: six
-readout, three symbol, three carry-state and the mark queue. Channel 3 of
-``replay_data`` is read by no lane. The RTL and the scripts keep every size
-from 2 to 4 lanes.
+readout, three symbol, three carry-state and the mark queue. Release 1.0
+read no lane from channel 3 of ``replay_data``; release 1.1 lets each lane
+take channel 3 in place of its own (section Channel select), so that any
+three of the four channels are searched at once. The RTL and the scripts
+keep every size from 2 to 4 lanes.
 
 Clocks and modes
 ----------------
@@ -58,10 +60,13 @@ because ``clk_cfg`` samples only every other ``clk_core`` edge. Levels that
 only change while the receiver ignores them (lane configuration) cross
 directly.
 
-``clk_rd`` is asynchronous to both. It crosses only at the readout buffer:
-the write and read pointers in Gray code through two-flop synchronizers, the
-four flush levels through two-flop synchronizers, and the tag column and
-readout macros as FIFO storage qualified by the synchronized write pointer.
+``clk_rd`` is asynchronous to both, and crosses only with ``clk_core``, at
+the readout buffer: the write and read pointers in Gray code through
+two-flop synchronizers, the four flush levels and the two unit resets
+through two-flop synchronizers, and the tag column and readout macros as
+FIFO storage qualified by the synchronized write pointer. The lanes' channel
+choice crosses as data qualified by the synchronized flush levels, which
+hold it still while the write side takes it (section Channel select).
 
 Shift mode runs every clock at 100 MHz with ``scan_en`` at 1. No chain mixes
 clock domains, so no shift path crosses clocks.
@@ -561,7 +566,10 @@ Power-up
 
 At power-up ``rst_core_n`` and ``rst_rd_n`` overlap: each stays asserted for
 at least its minimum length (below) after the later of the two has been
-asserted, with both clocks running. Each side then sees the other's unit
+asserted, with both clocks running. ``rst_cfg_n`` overlaps them, asserted
+before both have ended and held for its own minimum length, so that the
+CHANNEL registers hold their reset values while the read side, in reset or
+in PEND, loads its copy of them. Each side then sees the other's unit
 reset before its own ends, takes PEND and clears its pointer, and the
 acknowledges settle low through the synchronizers. After the resets end, both
 sides request an exchange, and the block opens once both exchanges have
@@ -597,6 +605,76 @@ The issue unit stops reading only when every lane is disabled, and credits
 then stop. A lane's clock gate stays open while its unit reset is asserted
 and for sixteen cycles after a disable, so that the synchronous clear
 reaches every flop of the lane. The gate closes only when the clear is done.
+
+Channel select
+~~~~~~~~~~~~~~
+
+Each lane decodes one channel of ``replay_data``, chosen in the lane's
+CHANNEL register: lane ``k`` takes either its own channel ``k`` or a spare
+channel, one that has no lane (``LANES`` to 3). At three lanes lane ``k``
+takes channel ``k`` or channel 3, so any three of the four channels are
+decoded at once, each at the full rate of 16 samples per lane per cycle: to
+leave out channel ``j`` (0 to 2), lane ``j`` takes channel 3. Two lanes may
+take the same channel; each then decodes it on its own and marks with its
+own lane number. At two lanes each lane chooses among three channels, and at
+four lanes every lane keeps its own. The reset value puts lane ``k`` on
+channel ``k``, which is release 1.0's behaviour. ``mark_lane`` always names
+the lane, never the channel.
+
+Network. The write side registers all four channels at their pins. A
+multiplexer for each lane, ahead of the write data of its readout pair,
+chooses between the input registers of its own channel and those of the
+spare channels: two inputs at three lanes, three at two lanes. A spare
+channel's pins share the south edge with lane (channel mod ``LANES``), so at
+three lanes channel 3 lies beside channel 0 in lane 0's third, and its 128
+bits run east to lanes 1 and 2: 256 wires cross the boundary between the
+first and second thirds and 128 the next. Sending the whole bus to every
+lane, with a four-input multiplexer each, would take 768 and 640 wires
+across the same boundaries, 1,024 long wires in all against 256. Placement
+and global route of the chosen network are in runs/, record 017.
+
+Taking effect. The choice crosses to ``clk_rd`` through ``clk_core``, as
+data that the flush handshake holds still:
+
+* The register file keeps the choice that software writes (``clk_cfg``).
+* The read side keeps a copy, which it loads from the register at every
+  ``clk_core`` edge at which its flush request and acknowledge are both low.
+  While either level is high the copy holds.
+* The write side keeps its own copy, which it loads from the read side's at
+  two edges of an exchange only: where it raises its acknowledge to the read
+  side's request, and where, as requester out of reset, it first sees the
+  read side's acknowledge. At both, the synchronized level shows that the
+  read side's copy has held for at least two ``clk_rd`` cycles, and the
+  level cannot fall until the write side has answered, so the copy stays
+  still while it is taken. The write side writes every beat with its copy.
+* The read side also keeps the applied choice, a copy taken at every edge at
+  which its request or acknowledge is high, so that it equals what the write
+  side takes in that exchange. CHANNEL[9:8] reads it.
+
+Every exchange clears both pointers, so the buffer never holds beats written
+with an older choice, and the write side changes its copy only while closed.
+A new choice thus takes effect at the next flush, started by ``rst_rd_n`` or
+``rst_core_n``, and a flush restarts every segment of every lane at its next
+``replay_first`` beat. A channel change therefore restarts the search in
+every lane, and the controller replays the record from its start.
+
+Rule. The register takes a write only while the lane is disabled (its
+CONTROL enable bit at 0) and only for the lane's own or a spare channel; any
+other write leaves it unchanged. A lane runs only while its chosen and
+applied channels agree. An enabled lane whose choice is not yet applied (for
+example after ``rst_cfg_n`` alone, which resets the choice but starts no
+flush) stays stopped as if disabled, with STATUS[0] at 0, until a flush
+applies the choice. To move a lane, software disables it, writes CHANNEL,
+takes the write response, asserts ``rst_rd_n`` for at least its minimum
+length and enables the lane. A write taken while the read side is in an
+exchange takes effect at the next flush; CHANNEL[9:8] shows when it has.
+
+Resets. The copies have no reset. The read side's copy is loaded at every
+edge of its unit reset at which both its levels are low, which the power-up
+sequence gives once the peer reset is seen, and the write side's copy and the
+applied choice are loaded in the exchanges that follow power-up, before any
+lane runs. ``rst_cfg_n`` is asserted at power-up while the other two are, so
+that the register holds its reset value by then (section Power-up).
 
 Cross-domain events
 ~~~~~~~~~~~~~~~~~~~
@@ -700,7 +778,7 @@ when the layout's die or rows differ from the fixed outline.
 ============================ ===========================================================================================
 region                       contents
 ============================ ===========================================================================================
-south band                   a mirrored readout pair under each lane's share of the south edge, with the input registers and C1 in the channel between the pair; ingress control at the centre
+south band                   a mirrored readout pair under each lane's share of the south edge, with the input registers, the channel multiplexer and C1 in the channel between the pair; ingress control at the centre; at three lanes channel 3's input registers in its own quarter, under no readout pair
 west column                  carry-state macros of lane 1 (lower) and lane 0 (upper), pins facing east
 east column                  carry-state macros of lane 2 (lower) and lane 3 (upper), pins facing west
 west and east centre         lanes 0 and 1, and lanes 2 and 3, with H2 and R3 at their carry-state macro's pin edge
