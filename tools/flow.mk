@@ -68,6 +68,13 @@ define run_report
 	$(FLOW_ENV) $(3) $(LAYOUT_TOOL) --no-guess --allow STA-1122 -exit $(1) > $(2) 2>&1
 endef
 
+# The offset report gives clock and data arcs zero delay in its own session,
+# to take the offsets out, so it judges no slack and ends on the
+# clocked-register check alone.
+define run_offsets_report
+	$(FLOW_ENV) $(3) STEP_SCRIPT=$(1) STEP_CHECKS=clocked $(LAYOUT_TOOL) --no-guess --allow STA-1122 -exit tools/step.tcl > $(2) 2>&1
+endef
+
 # The views check reports slack and judges none, so its sessions end on the
 # clocked-register check alone. At the top, which holds only the block's
 # timing view, the constraints' crossing exceptions name registers inside the
