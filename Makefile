@@ -283,7 +283,7 @@ CHECK_SCHEDULE ?= flow/skew_schedule.csv
 CHECK_HOLD_BUFFERS ?= $(FLOW)/route/reports/hold_buffers.txt
 CHECK_GROUPS ?=
 
-.PHONY: check-clocks check-cells check-scripts-broken bump-sources
+.PHONY: check-clocks report-offsets check-cells check-scripts-broken bump-sources
 
 # Clock arrivals of one corner, in a session of its own: corner, layout,
 # parasitics (empty to estimate them from the placement) and output folder.
@@ -303,6 +303,21 @@ check-clocks:
 	$(call clock_arrivals,FF,$(CHECK_DEF),$(CHECK_SPEF_FF),$(CHECKS_DIR))
 	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR)/clock_arrivals_SS.tsv --arrivals-ff $(CHECKS_DIR)/clock_arrivals_FF.tsv \
 	  --schedule $(CHECK_SCHEDULE) $(addprefix --groups ,$(CHECK_GROUPS))
+
+# Slack into, out of and around each lane's R3 phase loop, as built and with
+# the schedule's offset taken out, at each corner in a session of its own.
+define offsets_report
+	$(call run_offsets_report,flow/report_offsets.tcl,$(CHECKS_DIR)/offsets_$(1).log,LAYOUT=$(CHECK_DEF) SPEF=$(2) CORNERS=$(1) \
+	  HOLD_BUFFERS=$(CHECK_HOLD_BUFFERS) OFFSETS=$(CHECKS_DIR)/offsets_$(1).txt) || { tail -5 $(CHECKS_DIR)/offsets_$(1).log; exit 1; }
+endef
+
+report-offsets:
+	mkdir -p $(CHECKS_DIR)
+	for input in $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SPEF_FF) $(CHECK_HOLD_BUFFERS); do \
+	  test -f $$input || { echo "report-offsets: no $$input"; exit 1; }; done
+	$(call offsets_report,SS,$(CHECK_SPEF))
+	$(call offsets_report,FF,$(CHECK_SPEF_FF))
+	cat $(CHECKS_DIR)/offsets_SS.txt
 
 check-cells:
 	python3 scripts/check_cells.py --layout $(CHECK_DEF) $(addprefix --hold-buffers ,$(CHECK_HOLD_BUFFERS))
