@@ -332,7 +332,8 @@ define script_case
 	  echo "NOT AS EXPECTED: $(1) exits $$status, expected $(2) with \"$(3)\""; cat $(CHECKS_DIR)/cases/$(1).txt; exit 1; \
 	fi
 endef
-clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_$(1).tsv --schedule tests/cases/check_clocks_$(2).csv
+clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_$(1).tsv --arrivals-ff tests/cases/check_clocks_good_ff.tsv \
+  --schedule tests/cases/check_clocks_$(2).csv
 cells_case = python3 scripts/check_cells.py --layout tests/cases/check_cells_$(1).def --hold-buffers tests/cases/check_cells_$(2).txt
 clocks_ff_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv --arrivals-ff tests/cases/check_clocks_$(1).tsv \
   --schedule tests/cases/check_clocks_good.csv
@@ -352,13 +353,17 @@ check-scripts-broken:
 	@$(call script_case,clocks_bad_rows_match,1,lanes[3].u_lane.u_r3.phase_q*: matches no clock sink,$(call clocks_case,good,bad_rows))
 	@$(call script_case,clocks_bad_line,2,arrival '2x5.3' is not a number,$(call clocks_case,bad_line,good))
 	@$(call script_case,clocks_no_schedule,2,cannot read the schedule,$(call clocks_case,good,missing))
+	@$(call script_case,clocks_no_ff,2,--arrivals-ff,python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv \
+	  --schedule tests/cases/check_clocks_good.csv)
 	@$(call script_case,cells_good,0,PASS hold buffers:,$(call cells_case,good,good_hold))
 	@$(call script_case,cells_hold_area,1,of the standard-cell area,$(call cells_case,good,hold_area))
 	@$(call script_case,cells_hold_missing,1,hold77 is not in the layout,$(call cells_case,good,hold_missing))
 	@$(call script_case,cells_hold_kind,1,_1235_ is a NAND2xp5_ASAP7_75t_R,$(call cells_case,good,hold_missing))
 	@$(call script_case,cells_slvt,1,FAIL slvt share:,$(call cells_case,slvt,good_hold))
 	@$(call script_case,cells_no_list,2,cannot read the hold-buffer list,$(call cells_case,good,missing))
-	@$(call script_case,clocks_ff_good,0,INFO schedule arrivals at FF:,$(call clocks_ff_case,good_ff))
+	@$(call script_case,clocks_ff_good,0,PASS schedule arrivals at FF:,$(call clocks_ff_case,good_ff))
+	@$(call script_case,clocks_ff_short,1,FAIL schedule arrivals at FF:,$(call clocks_ff_case,ff_misses))
+	@$(call script_case,clocks_ff_macro,1,FAIL unscheduled SRAM clock pins at FF:,$(call clocks_ff_case,ff_misses))
 	@$(call script_case,clocks_ff_missing,2,no line for u_mark_queue.count_q[1],$(call clocks_ff_case,ff_missing))
 	@$(call script_case,clocks_ff_no_arrival,1,has no arrival on clk_core at FF,$(call clocks_ff_case,ff_no_arrival))
 	@$(call script_case,clocks_ff_columns,2,'arrival_ff_ps'],$(call clocks_ff_case,good))

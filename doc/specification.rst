@@ -83,7 +83,7 @@ Offsets are allowed only on the SRAM clock pins and on the loop registers
 and every row of the schedule gives its reason. The flow applies the
 schedule after the tree and before timing repair, with a delay cell and a
 buffer ahead of the scheduled registers on each leaf net, and the routed
-arrivals must land within 25 ps of it.
+arrivals must land within 25 ps of it at SS and at FF.
 
 ========================== ======= =========================================================
 registers                  offset  reason

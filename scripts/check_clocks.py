@@ -126,15 +126,14 @@ def mean(values):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--arrivals", required=True, help="sink arrivals written by the clock report")
-    parser.add_argument("--arrivals-ff", help="the same sinks' arrivals at FF, from a session of their own")
+    parser.add_argument("--arrivals-ff", required=True, help="the same sinks' arrivals at FF, from a session of their own")
     parser.add_argument("--schedule", required=True, help="the skew schedule, instance,offset_ps,reason")
     parser.add_argument("--groups", help="write the schedule's rows against the routed arrivals as CSV here")
     arguments = parser.parse_args()
 
     try:
         sinks = read_arrivals(arguments.arrivals, "ss")
-        if arguments.arrivals_ff:
-            add_fast(sinks, read_arrivals(arguments.arrivals_ff, "ff"), arguments.arrivals_ff)
+        add_fast(sinks, read_arrivals(arguments.arrivals_ff, "ff"), arguments.arrivals_ff)
         schedule = read_schedule(arguments.schedule)
     except InputError as error:
         print(f"clock check: {error}", file=sys.stderr)
@@ -153,7 +152,7 @@ def main():
             problems.append(f"{key[0]}/{key[1]} has no clock")
         elif sink["arrival"] is None:
             problems.append(f"{key[0]}/{key[1]} has no arrival on {sink['clock']}")
-        elif arguments.arrivals_ff and sink["fast"] is None:
+        elif sink["fast"] is None:
             problems.append(f"{key[0]}/{key[1]} has no arrival on {sink['clock']} at FF")
     clocks = sorted({sink["clock"] for sink in sinks if sink["clock"]})
     counts = []
@@ -233,41 +232,56 @@ def main():
                         f"clk_cfg mean {means['clk_cfg']:.1f} ps over {len(unscheduled['clk_cfg'])} registers, "
                         f"{difference:+.1f} ps from clk_core's, within {CFG_BALANCE:.0f} ps")
 
-    # scheduled sinks against their clock's mean and offset
-    problems = []
-    misses = []
-    for row in schedule:
-        for sink in row["sinks"]:
-            if sink["arrival"] is None or sink["clock"] is None:
+    # Arrivals are judged at SS and at FF, because hold is signed off at both.
+    fast_means = {}
+    for clock, group in unscheduled.items():
+        fast = [s["fast"] for s in group if s["fast"] is not None]
+        if fast:
+            fast_means[clock] = mean(fast)
+    corners = [("ss", "arrival", means), ("ff", "fast", fast_means)]
+    for corner, field, corner_means in corners:
+        suffix = "" if corner == "ss" else f" at {corner.upper()}"
+
+        # scheduled sinks against their clock's mean and offset
+        problems = []
+        misses = []
+        for row in schedule:
+            for sink in row["sinks"]:
+                if sink[field] is None or sink["clock"] is None:
+                    continue
+                if sink["clock"] not in corner_means:
+                    problems.append(f"{sink['instance']}/{sink['pin']}: {sink['clock']} has no unscheduled register to measure from")
+                    continue
+                relative = sink[field] - corner_means[sink["clock"]]
+                misses.append(relative - row["offset"])
+                if abs(relative - row["offset"]) > SCHEDULE_TOLERANCE:
+                    problems.append(f"{sink['instance']}/{sink['pin']} at {relative:+.1f} ps from the {sink['clock']} mean, "
+                                    f"planned {row['offset']:+.1f} ps")
+        inside = len([miss for miss in misses if abs(miss) <= SCHEDULE_TOLERANCE])
+        worst = f", worst miss {max(misses, key=abs):+.1f} ps" if misses else ""
+        report.item(f"schedule arrivals{suffix}", problems,
+                    f"{inside} of {len(owner)} scheduled sinks within {SCHEDULE_TOLERANCE:.0f} ps of their clock's mean "
+                    f"plus the offset{worst}")
+
+        # Macro clock pins that the schedule leaves out stay at offset 0, so
+        # they are held to the same tolerance from their clock's mean.
+        problems = []
+        held = 0
+        for sink in sinks:
+            if sink["kind"] != "macro" or id(sink) in owner or sink["clock"] not in ("clk_core", "clk_cfg"):
                 continue
-            if sink["clock"] not in means:
+            if sink[field] is None:
+                continue
+            if sink["clock"] not in corner_means:
                 problems.append(f"{sink['instance']}/{sink['pin']}: {sink['clock']} has no unscheduled register to measure from")
                 continue
-            relative = sink["arrival"] - means[sink["clock"]]
-            misses.append(relative - row["offset"])
-            if abs(relative - row["offset"]) > SCHEDULE_TOLERANCE:
-                problems.append(f"{sink['instance']}/{sink['pin']} at {relative:+.1f} ps from the {sink['clock']} mean, "
-                                f"planned {row['offset']:+.1f} ps")
-    worst = f", worst miss {max(misses, key=abs):+.1f} ps" if misses else ""
-    report.item("schedule arrivals", problems,
-                f"{len(owner)} scheduled sinks within {SCHEDULE_TOLERANCE:.0f} ps of their clock's mean plus the offset{worst}")
-
-    # Macro clock pins that the schedule leaves out stay at offset 0, so they
-    # are held to the same tolerance from their clock's mean.
-    problems = []
-    held = 0
-    for sink in timed:
-        if sink["kind"] != "macro" or id(sink) in owner or sink["clock"] not in ("clk_core", "clk_cfg"):
-            continue
-        if sink["clock"] not in means:
-            problems.append(f"{sink['instance']}/{sink['pin']}: {sink['clock']} has no unscheduled register to measure from")
-            continue
-        held += 1
-        relative = sink["arrival"] - means[sink["clock"]]
-        if abs(relative) > SCHEDULE_TOLERANCE:
-            problems.append(f"{sink['instance']}/{sink['pin']} at {relative:+.1f} ps from the {sink['clock']} mean")
-    report.item("unscheduled SRAM clock pins", problems,
-                f"{held} clk_core and clk_cfg macro clock pins outside the schedule within {SCHEDULE_TOLERANCE:.0f} ps of their clock's mean")
+            held += 1
+            relative = sink[field] - corner_means[sink["clock"]]
+            if abs(relative) > SCHEDULE_TOLERANCE:
+                problems.append(f"{sink['instance']}/{sink['pin']} at {relative:+.1f} ps from the {sink['clock']} mean")
+        report.item(f"unscheduled SRAM clock pins{suffix}", problems,
+                    f"{held} clk_core and clk_cfg macro clock pins outside the schedule within {SCHEDULE_TOLERANCE:.0f} ps "
+                    f"of their clock's mean")
 
     # clk_rd has no limit of its own
     for clock in clocks:
@@ -285,14 +299,6 @@ def main():
                         f"({min(fast):.1f} to {max(fast):.1f} ps) over {len(fast)} registers")
 
     # each row of the schedule by clock, against that clock's mean at each corner
-    corners = [("ss", "arrival", means)]
-    if arguments.arrivals_ff:
-        fast_means = {}
-        for clock, group in unscheduled.items():
-            fast = [s["fast"] for s in group if s["fast"] is not None]
-            if fast:
-                fast_means[clock] = mean(fast)
-        corners.append(("ff", "fast", fast_means))
     groups = []
     for row in schedule:
         for clock in sorted({sink["clock"] for sink in row["sinks"] if sink["clock"]}):
@@ -311,18 +317,6 @@ def main():
                     f"within_{corner}": "-" if worst is None else "yes" if abs(worst) <= SCHEDULE_TOLERANCE else "no",
                 })
             groups.append(entry)
-
-    if arguments.arrivals_ff:
-        fast_misses = []
-        for row in schedule:
-            for sink in row["sinks"]:
-                if sink["fast"] is not None and sink["clock"] in fast_means:
-                    fast_misses.append(sink["fast"] - fast_means[sink["clock"]] - row["offset"])
-        inside = len([miss for miss in fast_misses if abs(miss) <= SCHEDULE_TOLERANCE])
-        worst = f", worst miss {max(fast_misses, key=abs):+.1f} ps" if fast_misses else ""
-        report.info("schedule arrivals at FF", f"{inside} of {len(fast_misses)} scheduled sinks within "
-                    f"{SCHEDULE_TOLERANCE:.0f} ps of their clock's mean plus the offset{worst}; reported, not judged, "
-                    f"since the offsets are set and held at SS")
 
     print()
     print(f"schedule by group: arrivals from the clock's mean over its unscheduled registers, in ps; "
