@@ -283,7 +283,7 @@ CHECK_SCHEDULE ?= flow/skew_schedule.csv
 CHECK_HOLD_BUFFERS ?= $(FLOW)/route/reports/hold_buffers.txt
 CHECK_GROUPS ?=
 
-.PHONY: check-clocks check-cells check-scripts-broken bump-sources
+.PHONY: check-clocks report-offsets check-cells check-scripts-broken bump-sources
 
 # Clock arrivals of one corner, in a session of its own: corner, layout,
 # parasitics (empty to estimate them from the placement) and output folder.
@@ -304,6 +304,21 @@ check-clocks:
 	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR)/clock_arrivals_SS.tsv --arrivals-ff $(CHECKS_DIR)/clock_arrivals_FF.tsv \
 	  --schedule $(CHECK_SCHEDULE) $(addprefix --groups ,$(CHECK_GROUPS))
 
+# Slack into, out of and around each lane's R3 phase loop, as built and with
+# the schedule's offset taken out, at each corner in a session of its own.
+define offsets_report
+	$(call run_offsets_report,flow/report_offsets.tcl,$(CHECKS_DIR)/offsets_$(1).log,LAYOUT=$(CHECK_DEF) SPEF=$(2) CORNERS=$(1) \
+	  HOLD_BUFFERS=$(CHECK_HOLD_BUFFERS) OFFSETS=$(CHECKS_DIR)/offsets_$(1).txt) || { tail -5 $(CHECKS_DIR)/offsets_$(1).log; exit 1; }
+endef
+
+report-offsets:
+	mkdir -p $(CHECKS_DIR)
+	for input in $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SPEF_FF) $(CHECK_HOLD_BUFFERS); do \
+	  test -f $$input || { echo "report-offsets: no $$input"; exit 1; }; done
+	$(call offsets_report,SS,$(CHECK_SPEF))
+	$(call offsets_report,FF,$(CHECK_SPEF_FF))
+	cat $(CHECKS_DIR)/offsets_SS.txt
+
 check-cells:
 	python3 scripts/check_cells.py --layout $(CHECK_DEF) $(addprefix --hold-buffers ,$(CHECK_HOLD_BUFFERS))
 
@@ -317,7 +332,8 @@ define script_case
 	  echo "NOT AS EXPECTED: $(1) exits $$status, expected $(2) with \"$(3)\""; cat $(CHECKS_DIR)/cases/$(1).txt; exit 1; \
 	fi
 endef
-clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_$(1).tsv --schedule tests/cases/check_clocks_$(2).csv
+clocks_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_$(1).tsv --arrivals-ff tests/cases/check_clocks_good_ff.tsv \
+  --schedule tests/cases/check_clocks_$(2).csv
 cells_case = python3 scripts/check_cells.py --layout tests/cases/check_cells_$(1).def --hold-buffers tests/cases/check_cells_$(2).txt
 clocks_ff_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv --arrivals-ff tests/cases/check_clocks_$(1).tsv \
   --schedule tests/cases/check_clocks_good.csv
@@ -337,13 +353,17 @@ check-scripts-broken:
 	@$(call script_case,clocks_bad_rows_match,1,lanes[3].u_lane.u_r3.phase_q*: matches no clock sink,$(call clocks_case,good,bad_rows))
 	@$(call script_case,clocks_bad_line,2,arrival '2x5.3' is not a number,$(call clocks_case,bad_line,good))
 	@$(call script_case,clocks_no_schedule,2,cannot read the schedule,$(call clocks_case,good,missing))
+	@$(call script_case,clocks_no_ff,2,--arrivals-ff,python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv \
+	  --schedule tests/cases/check_clocks_good.csv)
 	@$(call script_case,cells_good,0,PASS hold buffers:,$(call cells_case,good,good_hold))
 	@$(call script_case,cells_hold_area,1,of the standard-cell area,$(call cells_case,good,hold_area))
 	@$(call script_case,cells_hold_missing,1,hold77 is not in the layout,$(call cells_case,good,hold_missing))
 	@$(call script_case,cells_hold_kind,1,_1235_ is a NAND2xp5_ASAP7_75t_R,$(call cells_case,good,hold_missing))
 	@$(call script_case,cells_slvt,1,FAIL slvt share:,$(call cells_case,slvt,good_hold))
 	@$(call script_case,cells_no_list,2,cannot read the hold-buffer list,$(call cells_case,good,missing))
-	@$(call script_case,clocks_ff_good,0,INFO schedule arrivals at FF:,$(call clocks_ff_case,good_ff))
+	@$(call script_case,clocks_ff_good,0,PASS schedule arrivals at FF:,$(call clocks_ff_case,good_ff))
+	@$(call script_case,clocks_ff_short,1,FAIL schedule arrivals at FF:,$(call clocks_ff_case,ff_misses))
+	@$(call script_case,clocks_ff_macro,1,FAIL unscheduled SRAM clock pins at FF:,$(call clocks_ff_case,ff_misses))
 	@$(call script_case,clocks_ff_missing,2,no line for u_mark_queue.count_q[1],$(call clocks_ff_case,ff_missing))
 	@$(call script_case,clocks_ff_no_arrival,1,has no arrival on clk_core at FF,$(call clocks_ff_case,ff_no_arrival))
 	@$(call script_case,clocks_ff_columns,2,'arrival_ff_ps'],$(call clocks_ff_case,good))
