@@ -7,6 +7,11 @@ define run_synthesis
 	LANES=$(LANES) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) full $(RTL_FILES) > $(1)/synth.log 2>&1
 endef
 
+# synthesis of another copy of the RTL: folder, then the files
+define run_synthesis_of
+	LANES=$(LANES) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) full $(2) > $(1)/synth.log 2>&1
+endef
+
 # cell counts by unit, with the units kept as modules
 define run_unit_counts
 	LANES=$(LANES) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) units $(RTL_FILES) > $(1)/units.log 2>&1
@@ -61,6 +66,26 @@ define run_equivalence
 	cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# The same proof for another netlist: folder, the synthesis folder that holds
+# the reference, and the netlist.
+define run_equivalence_of
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2)/reference.v $(2)/reference.v.boxes $(1)/in/
+	cp $(3) $(1)/in/placed.v
+	cp -r $(2)/hints $(1)/in/hints
+	python3 tools/equivalence_job.py $(1)/in > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# The release's functional change: the netlist step links a netlist with no
+# supply connections (ODB-0378 from the scan swap's global_connect). The
+# layout step ends on the route's checks; its scan stitch changes nets whose
+# extracted parasitics are then cut anew by estimates (STA-3192).
+checks_tools/eco_layout.tcl := placement power_grid routed route_violations
+allow_eco/netlist.tcl := --allow ODB-0378
+allow_tools/eco_layout.tcl := --allow STA-1122 --allow DRT-9890 --allow ANT-9700 --allow STA-3192
 
 # A report on a finished layout changes nothing, so it runs without a step's
 # end-of-run checks. The fast corner's STA-1122 passes as in the steps.
