@@ -40,6 +40,28 @@ CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
 ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 EQUIVALENCE_DONE := $(EQUIVALENCE_DIR)/done.$(EQUIVALENCE_KEY)
 
+# Release 1.1 is release 1.0's layout with the change of eco/ made on it
+# (targets below).
+ECO ?= build/eco
+ECO_SRC := $(ECO)/src
+ECO_SYNTH_DIR := $(ECO)/synth
+ECO_NETLIST_DIR := $(ECO)/netlist
+ECO_ROUTE_DIR := $(ECO)/route
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell find rtl tb model tests macros -type f -not -name '*.pyc' | sort) design.json
+ECO_SRC_KEY := $(call key,$(ECO_PATCHES) $(ECO_SOURCES))
+ECO_SYNTH_KEY := $(shell echo $(call key,$(ECO_PATCHES) $(RTL_FILES)) $(SYNTH_KEY) $(call key,eco/gate_names.py eco/hybrid.py eco/endpoints.txt) | sha256sum | cut -c1-16)
+ECO_NETLIST_KEY := $(shell echo $(ECO_SYNTH_KEY) $(PLACE_KEY) $(call key,eco/netlist.tcl flow/setup.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
+ECO_ROUTE_KEY := $(shell echo $(ECO_NETLIST_KEY) $(ROUTE_KEY) $(call key,tools/eco_layout.tcl eco/layout.sdc eco/crossings.sdc eco/place_new.tcl eco/clock_sinks.tcl eco/stitch.tcl flow/report_slack.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
+ECO_SRC_DONE := $(ECO_SRC)/done.$(ECO_SRC_KEY)
+ECO_SYNTH_DONE := $(ECO_SYNTH_DIR)/done.$(ECO_SYNTH_KEY)
+ECO_NETLIST_DONE := $(ECO_NETLIST_DIR)/done.$(ECO_NETLIST_KEY)
+ECO_ROUTE_DONE := $(ECO_ROUTE_DIR)/done.$(ECO_ROUTE_KEY)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef fakeram7_64x256.lef)
+
+
 .PHONY: synth floorplan place cts route equivalence early check-floorplan check-floorplan-broken bench check units picture congestion route-check ci
 
 synth: $(SYNTH_DONE)
@@ -88,24 +110,27 @@ $(ROUTE_DONE): $(CTS_DONE)
 
 # The hand-off folder: the layout and its views, the constraints, the skew
 # schedule with its report on the routed clocks, the hold-buffer report, and
-# a manifest that is written last.
+# a manifest that is written last. It holds the release's layout, which is
+# release 1.0's with the change of eco/ (below).
 VIEWS_DIR := $(FLOW)/views
 .PHONY: views views-check
-views: $(ROUTE_DONE)
+views: $(ECO_ROUTE_DONE)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	for corner in SS TT FF; do \
-	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log,CORNERS=$$corner ROUTED=$(ROUTE_DIR)/seychelles_sde.odb SPEF=$(ROUTE_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
+	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log,CORNERS=$$corner ROUTED=$(ECO_ROUTE_DIR)/seychelles_sde.odb SPEF=$(ECO_ROUTE_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
 	    || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(ROUTE_DIR)/seychelles_sde.gds $(ROUTE_DIR)/seychelles_sde.v $(ROUTE_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
-	cp -r constraints flow/skew_schedule.csv $(VIEWS_DIR)/
-	$(call clock_arrivals,SS,$(ROUTE_DIR)/seychelles_sde.def,$(ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
-	$(call clock_arrivals,FF,$(ROUTE_DIR)/seychelles_sde.def,$(ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
+	cp $(ECO_ROUTE_DIR)/seychelles_sde.gds $(ECO_ROUTE_DIR)/seychelles_sde.v $(ECO_ROUTE_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
+	cp -r constraints $(VIEWS_DIR)/
+	cp eco/crossings.sdc $(VIEWS_DIR)/constraints/channel_crossing.sdc
+	cp eco/skew_schedule.csv $(VIEWS_DIR)/
+	$(call clock_arrivals,SS,$(ECO_ROUTE_DIR)/seychelles_sde.def,$(ECO_ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
+	$(call clock_arrivals,FF,$(ECO_ROUTE_DIR)/seychelles_sde.def,$(ECO_ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
 	python3 scripts/check_clocks.py --arrivals $(VIEWS_DIR)/logs/clock_arrivals_SS.tsv --arrivals-ff $(VIEWS_DIR)/logs/clock_arrivals_FF.tsv \
-	  --schedule flow/skew_schedule.csv --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
-	python3 scripts/check_cells.py --layout $(ROUTE_DIR)/seychelles_sde.def --hold-buffers $(ROUTE_DIR)/reports/hold_buffers.txt \
+	  --schedule eco/skew_schedule.csv --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
+	python3 scripts/check_cells.py --layout $(ECO_ROUTE_DIR)/seychelles_sde.def --hold-buffers $(ECO_ROUTE_DIR)/reports/hold_buffers.txt \
 	  | tee $(VIEWS_DIR)/hold_buffer_report.txt
-	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(ROUTE_KEY) > $(VIEWS_DIR)/manifest.txt \
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(ECO_ROUTE_KEY) > $(VIEWS_DIR)/manifest.txt \
 	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
 
@@ -115,7 +140,7 @@ views: $(ROUTE_DONE)
 VIEWS_CHECK_DIR := $(FLOW)/views_check
 define views_session
 	$(call run_views_check,flow/views_check.tcl,$(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.log,CORNERS=$$corner MODE=$$mode \
-	  VIEWS=$(VIEWS_DIR) TOP_VERILOG=$(VIEWS_CHECK_DIR)/top.v ROUTED=$(ROUTE_DIR)/seychelles_sde.odb SPEF=$(ROUTE_DIR)/seychelles_sde.spef \
+	  VIEWS=$(VIEWS_DIR) TOP_VERILOG=$(VIEWS_CHECK_DIR)/top.v ROUTED=$(ECO_ROUTE_DIR)/seychelles_sde.odb SPEF=$(ECO_ROUTE_DIR)/seychelles_sde.spef \
 	  OUT=$(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.tsv,$(1)) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.log; exit 1; }
 endef
@@ -212,7 +237,11 @@ ci:
 # four-state check after reset
 XSTATE_DIR ?= build/xstate
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/synth.v
-FOUR_STATE_TB := tb/four_state_tb.sv +beats=tests/cases/short_runs/beats.hex +beat_count=300
+# the sources of release 1.0 unless FOUR_STATE_ROOT names release 1.1's copy;
+# FOUR_STATE_RTL_ROOT takes the RTL from elsewhere, under the same bench
+FOUR_STATE_ROOT ?= .
+FOUR_STATE_RTL_ROOT ?= $(FOUR_STATE_ROOT)
+FOUR_STATE_TB := $(FOUR_STATE_ROOT)/tb/four_state_tb.sv +beats=$(FOUR_STATE_ROOT)/tests/cases/short_runs/beats.hex +beat_count=300
 MACRO_MODELS := $(filter-out macros/ICGx1_ASAP7_75t_R.v,$(wildcard macros/*.v))
 
 # one run on the RTL in rtl/ or in a patched copy: folder, RTL root, plusargs
@@ -234,17 +263,19 @@ endef
 
 FOUR_STATE_NETLIST_DONE := $(if $(filter $(SYNTH_DIR)/synth.v,$(FOUR_STATE_NETLIST)),$(SYNTH_DONE))
 
-# power-up with one of rst_core_n and rst_rd_n asserted 4 ns after the other
+# power-up with one of rst_core_n and rst_rd_n asserted 4 ns after the other, or
+# with rst_cfg_n asserted in the last clk_cfg cycle before rst_rd_n is released
 FOUR_STATE_RD_LATE := +rd_reset_at_ns=4
 FOUR_STATE_CORE_LATE := +core_reset_at_ns=4
+FOUR_STATE_CFG_LATE := +cfg_reset_at_ns=6
 
 .PHONY: four-state four-state-rtl four-state-netlist four-state-skew four-state-skew-rtl four-state-skew-netlist
-.PHONY: four-state-broken four-state-broken-flush
+.PHONY: four-state-broken four-state-broken-flush four-state-broken-channel
 
 four-state: four-state-rtl four-state-netlist four-state-skew
 
 four-state-rtl:
-	$(call four_state_rtl,$(XSTATE_DIR)/rtl,.)
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl,$(FOUR_STATE_RTL_ROOT))
 
 four-state-netlist: $(FOUR_STATE_NETLIST_DONE)
 	$(call four_state_netlist,$(XSTATE_DIR)/netlist)
@@ -252,12 +283,14 @@ four-state-netlist: $(FOUR_STATE_NETLIST_DONE)
 four-state-skew: four-state-skew-rtl four-state-skew-netlist
 
 four-state-skew-rtl:
-	$(call four_state_rtl,$(XSTATE_DIR)/rtl-rd-late,.,$(FOUR_STATE_RD_LATE))
-	$(call four_state_rtl,$(XSTATE_DIR)/rtl-core-late,.,$(FOUR_STATE_CORE_LATE))
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl-rd-late,$(FOUR_STATE_ROOT),$(FOUR_STATE_RD_LATE))
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl-core-late,$(FOUR_STATE_ROOT),$(FOUR_STATE_CORE_LATE))
+	$(call four_state_rtl,$(XSTATE_DIR)/rtl-cfg-late,$(FOUR_STATE_ROOT),$(FOUR_STATE_CFG_LATE))
 
 four-state-skew-netlist: $(FOUR_STATE_NETLIST_DONE)
 	$(call four_state_netlist,$(XSTATE_DIR)/netlist-rd-late,$(FOUR_STATE_RD_LATE))
 	$(call four_state_netlist,$(XSTATE_DIR)/netlist-core-late,$(FOUR_STATE_CORE_LATE))
+	$(call four_state_netlist,$(XSTATE_DIR)/netlist-cfg-late,$(FOUR_STATE_CFG_LATE))
 
 # the RTL with one reset taken out must fail and name the output that went unknown
 four-state-broken:
@@ -273,14 +306,23 @@ four-state-broken-flush:
 	patch -s -p1 -d $(XSTATE_DIR)/broken-flush-copy < tests/cases/four_state_no_both_resets.patch
 	$(call four_state_rtl,$(XSTATE_DIR)/broken-flush,$(XSTATE_DIR)/broken-flush-copy)
 
+# Release 1.1's RTL whose read side loads its channel copy only while open
+# must fail on the unknown copies.
+four-state-broken-channel: $(ECO_SRC_DONE)
+	rm -rf $(XSTATE_DIR)/broken-channel-copy && mkdir -p $(XSTATE_DIR)/broken-channel-copy
+	cp -r $(ECO_SRC)/rtl $(XSTATE_DIR)/broken-channel-copy/
+	patch -s -p1 -d $(XSTATE_DIR)/broken-channel-copy < tests/cases/four_state_channel_copy.patch
+	$(MAKE) --no-print-directory four-state-rtl FOUR_STATE_ROOT=$(ECO_SRC) XSTATE_DIR=$(XSTATE_DIR)/broken-channel \
+	  FOUR_STATE_RTL_ROOT=$(XSTATE_DIR)/broken-channel-copy
+
 # clock, schedule and cell checks on a finished layout
 CHECKS_DIR ?= $(FLOW)/checks
-CHECK_DEF ?= $(FLOW)/route/seychelles_sde.def
-CHECK_SPEF ?= $(FLOW)/route/seychelles_sde.spef
+CHECK_DEF ?= $(ECO_ROUTE_DIR)/seychelles_sde.def
+CHECK_SPEF ?= $(ECO_ROUTE_DIR)/seychelles_sde.spef
 # the route step extracts one set of parasitics, which serves every corner
 CHECK_SPEF_FF ?= $(CHECK_SPEF)
-CHECK_SCHEDULE ?= flow/skew_schedule.csv
-CHECK_HOLD_BUFFERS ?= $(FLOW)/route/reports/hold_buffers.txt
+CHECK_SCHEDULE ?= eco/skew_schedule.csv
+CHECK_HOLD_BUFFERS ?= $(ECO_ROUTE_DIR)/reports/hold_buffers.txt
 CHECK_GROUPS ?=
 
 .PHONY: check-clocks report-offsets check-cells check-scripts-broken bump-sources
@@ -383,3 +425,61 @@ bump-sources: place
 	printf 'include = ["signoff/seychelles_sde.limits.toml", "signoff/bump_sources.toml"]\ndesign = "design.json"\n' \
 	  > $(CHECKS_DIR)/bump_sources_only.toml
 	signoff validate $(CHECKS_DIR)/bump_sources_only.toml
+
+# Release 1.1: the channel select, as a functional change of the frozen
+# layout. The frozen RTL and scripts stay as they are and rebuild release
+# 1.0's layout; a copy of the sources with the patches of eco/ applied holds
+# the changed RTL and tests, and the change is made on the routed layout.
+.PHONY: eco-src eco-synth eco-netlist eco-route eco-equivalence eco-bench
+eco-src: $(ECO_SRC_DONE)
+eco-synth: $(ECO_SYNTH_DONE)
+eco-netlist: $(ECO_NETLIST_DONE)
+eco-route: $(ECO_ROUTE_DONE)
+
+# the sources with the change applied, and the cases that its generator writes
+$(ECO_SRC_DONE):
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests macros design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+# The changed RTL's netlist, with its clock gates named as the frozen
+# netlist named the gates of the same registers, and the netlist that the
+# layout takes on: the frozen one with the changed cones of eco/endpoints.txt.
+$(ECO_SYNTH_DONE): $(SYNTH_DONE) | $(ECO_SRC_DONE)
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	$(call run_synthesis_of,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+	python3 eco/gate_names.py $(SYNTH_DIR)/synth.v $(ECO_SYNTH_DIR)/synth.v $(ECO_SYNTH_DIR)/synth_named.v
+	python3 eco/hybrid.py --frozen $(SYNTH_DIR)/synth.v --changed $(ECO_SYNTH_DIR)/synth_named.v \
+	  --endpoints eco/endpoints.txt --lef $(ECO_LEFS) --out $(ECO_SYNTH_DIR)/netlist.v
+	touch $@
+
+$(ECO_NETLIST_DONE): $(ECO_SYNTH_DONE) $(PLACE_DONE)
+	rm -rf $(ECO_NETLIST_DIR) && mkdir -p $(ECO_NETLIST_DIR)
+	$(call run_layout,eco/netlist.tcl,$(ECO_NETLIST_DIR)/netlist.log,NETLIST=$(ECO_SYNTH_DIR)/netlist.v \
+	  CHAINS=$(PLACE_DIR)/reports/chains.json RESULTS=$(ECO_NETLIST_DIR)) \
+	  || { tail -20 $(ECO_NETLIST_DIR)/netlist.log; exit 1; }
+	grep -E '^eco netlist: [0-9]' $(ECO_NETLIST_DIR)/netlist.log
+	touch $@
+
+$(ECO_ROUTE_DONE): $(ECO_NETLIST_DONE) $(ROUTE_DONE)
+	rm -rf $(ECO_ROUTE_DIR) && mkdir -p $(ECO_ROUTE_DIR)
+	$(call run_layout,tools/eco_layout.tcl,$(ECO_ROUTE_DIR)/layout.log,CORNERS="SS FF" FROZEN=$(ROUTE_DIR)/seychelles_sde.odb \
+	  FROZEN_HOLD_BUFFERS=$(ROUTE_DIR)/reports/hold_buffers.txt ECO_NETLIST=$(ECO_NETLIST_DIR)/eco.v \
+	  CHAINS=$(PLACE_DIR)/reports/chains.json RESULTS=$(ECO_ROUTE_DIR)) \
+	  || { tail -20 $(ECO_ROUTE_DIR)/layout.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/gds.py -rd def_file=$(ECO_ROUTE_DIR)/seychelles_sde.def \
+	  -rd gds_file=$(ECO_ROUTE_DIR)/seychelles_sde.gds -rd top=seychelles_sde > $(ECO_ROUTE_DIR)/gds.log 2>&1 \
+	  || { tail -5 $(ECO_ROUTE_DIR)/gds.log; exit 1; }
+	grep -E '^eco:' $(ECO_ROUTE_DIR)/layout.log
+	cat $(ECO_ROUTE_DIR)/reports/slack.txt
+	touch $@
+
+# the routed netlist against the changed RTL
+eco-equivalence: $(ECO_ROUTE_DONE)
+	$(call run_equivalence_of,$(ECO)/equivalence,$(ECO_SYNTH_DIR),$(ECO_ROUTE_DIR)/seychelles_sde.v)
+
+# the changed RTL's bench, coverage and mutants
+eco-bench: $(ECO_SRC_DONE)
+	signoff run signoff/seychelles_sde_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco_bench

@@ -35,20 +35,27 @@ step() {
   fi
 }
 
-make THREADS="$threads" FLOW="$flow" route || { echo "=== the layout did not build"; exit 1; }
+# release 1.0's layout, and release 1.1's change made on it
+make THREADS="$threads" FLOW="$flow" route eco-route || { echo "=== the layout did not build"; exit 1; }
+eco=${ECO:-build/eco}
+src=$eco/src
+routed=$eco/route/seychelles_sde.v
 
-step signoff "sign-off" signoff run signoff/seychelles_sde.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-}
-step floorplan "floorplan and scan targets" make FLOW="$flow" check-floorplan
-step clocks "clock insertion, skew and schedule" make FLOW="$flow" check-clocks
+step signoff "sign-off" signoff run signoff/seychelles_sde_eco.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-}
+step equivalence "equivalence of the routed netlist with the changed RTL" make THREADS="$threads" FLOW="$flow" eco-equivalence
+step floorplan "floorplan and scan targets" python3 scripts/check_floorplan.py --floorplan "$flow/floorplan/floorplan.def" \
+  --placed "$eco/route/seychelles_sde.def" --config flow/config.mk --constraints constraints/interfaces.sdc
+step clocks "clock insertion, skew and schedule at SS and FF" make FLOW="$flow" check-clocks
 step cells "hold-buffer area and SLVT share" make FLOW="$flow" check-cells
-step shift "scan shift on the routed netlist" make FLOW="$flow" shift SHIFT_NETLIST="$flow/route/seychelles_sde.v"
-step four_state_rtl "four-state check on the RTL" make FLOW="$flow" four-state-rtl
-step four_state_synth "four-state check on the synthesized netlist" make FLOW="$flow" four-state-netlist \
-  FOUR_STATE_NETLIST="$flow/synth/synth.v"
+step shift "scan shift on the routed netlist" make FLOW="$flow" shift SHIFT_NETLIST="$routed" \
+  SHIFT_CHAINS="$eco/route/reports/chains.json"
+step four_state_rtl "four-state check on the changed RTL" make FLOW="$flow" four-state-rtl FOUR_STATE_ROOT="$src"
+step four_state_synth "four-state check on the netlist that the layout took on" make FLOW="$flow" four-state-netlist \
+  FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$eco/synth/netlist.v"
 step four_state_netlist "four-state check on the routed netlist" make FLOW="$flow" four-state-netlist \
-  FOUR_STATE_NETLIST="$flow/route/seychelles_sde.v"
+  FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$routed"
 step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make FLOW="$flow" four-state-skew \
-  FOUR_STATE_NETLIST="$flow/route/seychelles_sde.v"
+  FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$routed"
 step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" FLOW="$flow" views
 step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
 

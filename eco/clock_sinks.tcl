@@ -1,0 +1,107 @@
+# Clock pins that the change moved to another clock gate, and those of new
+# cells, are hung on the nearest leaf net of their gate's tree, so that they
+# land near its other sinks. Tree buffers left with nothing to drive go.
+set block [ord::get_db_block]
+
+proc is_clock_buffer {inst} {
+  regexp {^(BUFx|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+# net of the gate output or port at the top of a tree, through buffers alone
+proc tree_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc clock_pin {inst} {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}} { return [$inst findITerm [$mterm getName]] }
+  }
+  return ""
+}
+
+proc sink_sources {} {
+  set sources {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFHx* $master] || [string match ICGx* $master]} {
+      set pin [$inst findITerm CLK]
+    } elseif {[string match clkbuf* [$inst getName]] && [is_clock_buffer $inst]} {
+      set pin [$inst findITerm A]
+    } else {
+      continue
+    }
+    if {[$pin getNet] eq "NULL"} continue
+    dict set sources [$inst getName] [[tree_source [$pin getNet]] getName]
+  }
+  return $sources
+}
+
+proc hang_moved_sinks {frozen_sources} {
+  # Leaf nets of each tree: driven by a tree buffer that hangs where it hung
+  # before the change, and clocking a flop or gate.
+  set sources [sink_sources]
+  set leaves {}
+  foreach net [$::block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    set buffer [[$driver getInst] getName]
+    if {![dict exists $frozen_sources $buffer] || ![dict exists $sources $buffer]
+        || [dict get $frozen_sources $buffer] ne [dict get $sources $buffer]} continue
+    set clocks 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      if {[regexp {^(SDFHx|ICGx)} [[[$pin getInst] getMaster] getName]]} { set clocks 1; break }
+    }
+    if {!$clocks} continue
+    set box [[$driver getInst] getBBox]
+    dict lappend leaves [[tree_source $net] getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  set moved 0
+  dict for {name source} $sources {
+    set inst [$::block findInst $name]
+    if {[is_clock_buffer $inst]} continue
+    if {[dict exists $frozen_sources $name] && [dict get $frozen_sources $name] eq $source} continue
+    if {![dict exists $leaves $source]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach leaf [dict get $leaves $source] {
+      lassign $leaf net lx ly
+      set gap [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $net] }
+    }
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne [lindex $nearest 1]} {
+      $pin disconnect
+      $pin connect [lindex $nearest 1]
+      incr moved
+    }
+  }
+
+  # tree buffers that drive nothing now
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$::block getInsts] {
+      if {![string match clkbuf* [$inst getName]] || ![is_clock_buffer $inst]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "eco: $moved clock pins hung on the nearest leaf of their tree, $removed tree buffers left idle and removed"
+}

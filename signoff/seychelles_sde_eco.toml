@@ -1,0 +1,111 @@
+include = ["signoff/seychelles_sde.limits.toml", "signoff/bump_sources.toml"]
+design = "eco/design.json"
+patience = 3
+
+# clk_cfg is clk_core divided by two in the same PLL, and rises with every
+# other clk_core edge
+related_clocks = [["clk_cfg", "clk_core"]]
+
+[files]
+synth = "build/eco/synth/netlist.v"
+def = "build/eco/route/seychelles_sde.def"
+gds = "build/eco/route/seychelles_sde.gds"
+
+# Release 1.1 is a functional change of release 1.0's routed layout: the
+# outline and the pins stay, and no cell of release 1.0 moves (goal below).
+[frozen]
+start = "build/flow/route/seychelles_sde.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the channel select is made on the frozen layout of release 1.0, in its outline and with its pins"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "eco/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "eco/crossings.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the register file answers every access OKAY (interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are ignored (interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register field reaches above bit 24 (interface, Registers)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 32 chains after global placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_pointer_gray*", "u_issue.read_pointer_gray*"]
+reason = "readout pointers cross in Gray code through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_flush.request*", "u_ingress.u_flush.acknowledge*", "u_issue.u_flush.request*", "u_issue.u_flush.acknowledge*"]
+reason = "the four flush levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_reset.*", "u_issue.u_reset.*"]
+reason = "each side's unit reset reaches the other side of the readout buffer through a two-flop synchronizer, so that both sides in reset start the crossing from a known state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_issue.channel_copy_q*"]
+reason = "the read side holds its copy of the channel choice while its flush request or acknowledge is high, and the write side takes it only where the synchronized level has been seen and cannot fall before the write side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tag_column.*"]
+reason = "the tag column is FIFO storage read under the synchronized write pointer"
+
+# the outline fixed at RTL freeze: 54% of the core less the keep-out, 1.6:1
+[[goal]]
+figure = "core_width_um"
+min = 219.83
+max = 219.84
+
+[[goal]]
+figure = "core_height_um"
+min = 137.42
+max = 137.44
+
+[[goal]]
+figure = "die_width_um"
+min = 221.99
+max = 222.00
+
+[[goal]]
+figure = "die_height_um"
+min = 139.58
+max = 139.60
+
+# the change moves no cell of the frozen layout
+[[goal]]
+figure = "cells_moved"
+max = 0
