@@ -386,8 +386,8 @@ part in them, and DR35 onwards are its findings.
        channel in CHANNEL but still decoded the other one, and a driver
        that enabled it again took channel 3's marks for channel 0's.
      - serious
-     - A lane runs only while its chosen and applied channels agree;
-       CHANNEL[9:8] shows the applied one.
+     - A lane can be enabled only while its chosen and applied channels
+       agree; CHANNEL[9:8] shows the applied one.
      - ``test=channel`` (``rst_cfg_n`` after a move, the lane enabled
        before and after a flush)
    * - DR38

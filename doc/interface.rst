@@ -178,9 +178,9 @@ write side applies to the lane's beats. It has no reset: it changes only in
 a flush exchange, and after power-up reads ``k``. A choice takes effect at
 the next flush, started by ``rst_rd_n`` or ``rst_core_n``, and every flush
 restarts the search of every lane, so a channel change needs the record to
-be replayed from its start. A lane runs only while CHANNEL[1:0] and [9:8]
-agree: an enabled lane whose choice is not yet applied stays stopped, with
-STATUS[0] at 0, until a flush applies it. To move a lane: disable it, write
+be replayed from its start. A lane can be enabled only while CHANNEL[1:0]
+and [9:8] agree: a CONTROL write that sets the enable bit while they differ
+leaves it at 0 and writes the other fields. To move a lane: disable it, write
 CHANNEL, take the write response, assert ``rst_rd_n`` for at least its
 minimum length, and enable the lane. Two lanes may take the same channel.
 ``mark_lane`` names the lane, not the channel. ID version 0x02 is the first
@@ -219,7 +219,7 @@ SEGMENT_CLEAR and a replay_first beat together  the order is free
 CHANNEL write while the lane is enabled         ignored; the register keeps its value
 CHANNEL write of neither k nor a spare channel  ignored; the register keeps its value
 CHANNEL write during a flush exchange           takes effect at the next flush; CHANNEL[9:8] shows the channel applied
-lane enabled with CHANNEL[1:0] not applied      the lane stays stopped (STATUS[0] at 0) until a flush applies the choice
+enable while CHANNEL[1:0] is not yet applied    CONTROL[0] stays 0; the other CONTROL fields are written
 =============================================== ==============================================================================
 
 Resets
@@ -263,8 +263,8 @@ segment valid bits. With every lane disabled the issue unit stops reading, so
 credits stop while the buffer fills, and ``replay_active`` stays high. Marks
 already in the queue still leave. Every CHANNEL register reads ``k`` in
 [1:0], while the applied channel in [9:8] is kept until the next flush, so a
-lane that had been moved stays stopped when it is enabled again, until a
-flush applies ``k``. An AXI request presented in the first cycle after the
+lane that had been moved cannot be enabled again until a flush applies
+``k``. An AXI request presented in the first cycle after the
 reset ends waits: the slave raises its ready no earlier than the
 third edge after the reset ends. A pending SEGMENT_CLEAR toggle does not fire
 in the core while the register file is in reset.
@@ -277,8 +277,7 @@ lane disabled, both flush exchanges ended, ``replay_active`` high once the
 write side reopens, and 128 credits sent. The applied channel of a lane that
 had been moved is ``k`` where ``rst_cfg_n`` reached the register before the
 read side's copy was held for the exchange, and the old channel otherwise;
-in the second case the lane stays stopped when enabled, until the next
-flush.
+in the second case the lane cannot be enabled until the next flush.
 
 At power-up ``rst_core_n`` and ``rst_rd_n`` must be asserted together and each
 held for at least its minimum length (8 cycles of its clock), and

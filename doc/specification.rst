@@ -659,12 +659,14 @@ A new choice thus takes effect at the next flush, started by ``rst_rd_n`` or
 every lane, and the controller replays the record from its start.
 
 Rule. The register takes a write only while the lane is disabled (its
-CONTROL enable bit at 0) and only for the lane's own or a spare channel; any
-other write leaves it unchanged. A lane runs only while its chosen and
-applied channels agree. An enabled lane whose choice is not yet applied (for
-example after ``rst_cfg_n`` alone, which resets the choice but starts no
-flush) stays stopped as if disabled, with STATUS[0] at 0, until a flush
-applies the choice. To move a lane, software disables it, writes CHANNEL,
+CONTROL enable bit at 0) and only for the lane's own or a spare channel; any other write leaves it unchanged. A lane can be enabled only while its
+chosen and applied channels agree: a CONTROL write that sets the enable bit
+while they differ leaves the bit at 0 and writes the other fields. They
+differ after a CHANNEL write until the next flush, and after ``rst_cfg_n``
+alone where a lane had been moved, since that reset sets the choice back
+but starts no flush. The choice changes only while the lane is disabled, and
+the applied channel only to the read side's copy of the choice, so an
+enabled lane's two channels always agree. To move a lane, software disables it, writes CHANNEL,
 takes the write response, asserts ``rst_rd_n`` for at least its minimum
 length and enables the lane. A write taken while the read side is in an
 exchange takes effect at the next flush; CHANNEL[9:8] shows when it has.
@@ -778,7 +780,7 @@ when the layout's die or rows differ from the fixed outline.
 ============================ ===========================================================================================
 region                       contents
 ============================ ===========================================================================================
-south band                   a mirrored readout pair under each lane's share of the south edge, with the input registers, the channel multiplexer and C1 in the channel between the pair; ingress control at the centre; at three lanes channel 3's input registers in its own quarter, under no readout pair
+south band                   a mirrored readout pair under each lane's share of the south edge, with the input registers, the channel multiplexer and C1 in the channel between the pair; ingress control at the centre; at three lanes channel 3's input registers in the gap between lane 0's and lane 1's readout pairs
 west column                  carry-state macros of lane 1 (lower) and lane 0 (upper), pins facing east
 east column                  carry-state macros of lane 2 (lower) and lane 3 (upper), pins facing west
 west and east centre         lanes 0 and 1, and lanes 2 and 3, with H2 and R3 at their carry-state macro's pin edge
