@@ -47,8 +47,10 @@ ECO_SRC := $(ECO)/src
 ECO_SYNTH_DIR := $(ECO)/synth
 ECO_NETLIST_DIR := $(ECO)/netlist
 ECO_ROUTE_DIR := $(ECO)/route
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_PATCHES := $(sort $(wildcard eco/*_rtl.patch))
+# ECO_EXPERIMENT names one more RTL patch, for a trial of another form
+ECO_EXPERIMENT ?=
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(ECO_EXPERIMENT)
+ECO_RTL_PATCHES := $(sort $(wildcard eco/*_rtl.patch)) $(ECO_EXPERIMENT)
 ECO_SOURCES := $(shell find rtl tb model tests macros -type f -not -name '*.pyc' | sort) design.json
 ECO_SRC_KEY := $(call key,$(ECO_PATCHES) $(ECO_SOURCES))
 ECO_SYNTH_KEY := $(shell echo $(call key,$(ECO_RTL_PATCHES) $(RTL_FILES)) $(SYNTH_KEY) $(call key,eco/gate_names.py eco/hybrid.py eco/endpoints.txt) | sha256sum | cut -c1-16)

@@ -44,7 +44,8 @@ proc sink_sources {} {
 
 proc hang_moved_sinks {frozen_sources} {
   # Leaf nets of each tree: driven by a tree buffer that hangs where it hung
-  # before the change, and clocking a flop or gate.
+  # before the change, and clocking a flop. Nets higher in the tree that
+  # clock only gates would put a sink ahead of the rest.
   set sources [sink_sources]
   set leaves {}
   foreach net [$::block getNets] {
@@ -56,7 +57,7 @@ proc hang_moved_sinks {frozen_sources} {
     set clocks 0
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
-      if {[regexp {^(SDFHx|ICGx)} [[[$pin getInst] getMaster] getName]]} { set clocks 1; break }
+      if {[string match SDFHx* [[[$pin getInst] getMaster] getName]]} { set clocks 1; break }
     }
     if {!$clocks} continue
     set box [[$driver getInst] getBBox]

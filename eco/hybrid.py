@@ -17,7 +17,7 @@ HEADER_END = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\(\s*$", re.M)
 
 
 def read_directions(lef_files):
-    """Output pins of each cell and macro."""
+    """Output pins of each cell and macro, a bus by its name alone."""
     outputs = {}
     for path in lef_files:
         macro = None
@@ -30,7 +30,7 @@ def read_directions(lef_files):
                 macro = words[1]
                 outputs.setdefault(macro, set())
             elif words[0] == "PIN" and macro:
-                pin = words[1]
+                pin = words[1].split("[")[0]
             elif words[0] == "DIRECTION" and macro and pin and words[1].startswith("OUTPUT"):
                 outputs[macro].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:

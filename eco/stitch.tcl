@@ -22,19 +22,23 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# the pin fed by net that starts the path to pin, through buffers and
-# inverter pairs alone
+# The pin to move off net so that the new flops come before pin: the start
+# of the path of buffers and inverter pairs that serves pin alone. A repeater
+# that also drives logic stays where it is, and the scan path then leaves it.
 proc feed_pin {net pin} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set through [$pin getNet]
     if {$through eq $net} { return $pin }
     set driver [$through getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUFx|HB|INVx)} [[[$driver getInst] getMaster] getName]]} {
-      break
+    if {$driver eq "NULL" || ![regexp {^(BUFx|HB|INVx)} [[[$driver getInst] getMaster] getName]]} break
+    set loads 0
+    foreach other [$through getITerms] {
+      if {![$other isOutputSignal]} { incr loads }
     }
+    if {$loads != 1} { return $pin }
     set pin [[$driver getInst] findITerm A]
   }
-  error "no path of buffers from [$net getName] to [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  error "no path of repeaters from [$net getName] to [[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
 # frozen chains, one line of the report each

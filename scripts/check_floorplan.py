@@ -414,7 +414,7 @@ def main():
                 gate_enables[instance] = net
             elif instance == "PIN":
                 port_net[pin] = net
-            elif pin == "A" and master_of.get(instance, "").startswith(("BUFx", "INVx")):
+            elif pin == "A" and master_of.get(instance, "").startswith(("BUFx", "INVx", "HB")):
                 repeater_input[instance] = net
     driven_by = {}
     for net, pins in connections.items():
