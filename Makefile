@@ -211,12 +211,12 @@ units:
 	$(call run_unit_counts,$(UNITS_DIR))
 	cat $(UNITS_DIR)/units_summary.txt
 
-# pictures of the routed layout: the README's, and the lanes' floorplan for the specification
-draw_picture = FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd def_file=$(ROUTE_DIR)/seychelles_sde.def \
+# pictures of the release's routed layout: the README's, and the lanes' floorplan for the specification
+draw_picture = FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd def_file=$(ECO_ROUTE_DIR)/seychelles_sde.def \
   -rd kind=$(1) -rd width=800 -rd picture=$(PICTURE_DIR)/$(2) > $(PICTURE_DIR)/$(1).log 2>&1 \
   || { tail -5 $(PICTURE_DIR)/$(1).log; exit 1; }
 
-picture: $(ROUTE_DONE)
+picture: $(ECO_ROUTE_DONE)
 	mkdir -p $(PICTURE_DIR)
 	$(call draw_picture,layout,layout.png)
 	$(call draw_picture,lanes,floorplan_lanes.png)

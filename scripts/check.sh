@@ -46,5 +46,13 @@ step "four-state check fails without the flush rule for both resets" \
   fails_with "u_ingress.u_flush.requester_q is 3'b100 as the write side leaves reset" make four-state-broken-flush
 step "own layout checks fail on their bad inputs" make check-scripts-broken
 
+# release 1.1: the channel select, made on release 1.0's routed layout
+step "release 1.1: bench, coverage and mutants of the changed RTL" make eco-bench
+step "release 1.1: the change made on the routed layout" make eco-route
+step "release 1.1: equivalence of the routed netlist with the changed RTL" make eco-equivalence
+step "release 1.1: four-state check after reset on the changed RTL" make four-state-rtl FOUR_STATE_ROOT=build/eco/src
+step "four-state check fails on an unknown channel copy" \
+  fails_with "u_issue.channel_copy_q is 3'bxxx" make four-state-broken-channel
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
