@@ -90,16 +90,36 @@ schedule after the tree and before timing repair, with a delay cell and a
 buffer ahead of the scheduled registers on each leaf net, and the routed
 arrivals must land within 25 ps of it at SS and at FF.
 
-========================== ======= =========================================================
-registers                  offset  reason
-========================== ======= =========================================================
-R3 ``phase_q``, each lane  +60 ps  paths into the loop had 108 to 118 ps of setup slack after the tree, paths out about 600 ps
-H2 ``level_q``, each lane  0       paths into and out of the loop are within 45 ps of each other
-every SRAM clock pin       0       no path to or from a macro needs an offset (DR13)
-========================== ======= =========================================================
+========================== ============== ==================================================================
+registers                  offset         reason
+========================== ============== ==================================================================
+R3 ``phase_q``, lane 0     +51 ps         see below
+R3 ``phase_q``, lane 1     +46 ps         see below
+R3 ``phase_q``, lane 2     +47 ps         see below
+H2 ``level_q``, each lane  0              paths into and out of the loop are within 45 ps of each other
+every SRAM clock pin       0              no path to or from a macro needs an offset (DR13)
+========================== ============== ==================================================================
 
-The flow's table (``flow/skew_schedule.csv``) holds these rows by instance.
-Timing figures that depend on the macros are estimates for that reason.
+The R3 offset was planned as +60 ps, because the paths into the phase loop
+had 108 to 118 ps of setup slack after the tree and the paths out about
+600 ps. The tree step sized a delay cell and a buffer on each leaf net for
++60 ps at SS. Those cells give +59 to +66 ps at SS and only +32 to +36 ps at
+FF, since every cell of the kit takes 0.5 to 0.62 of its SS delay at FF,
+so no choice of cells lands +60 ps within 25 ps at FF. The offsets of
+release 1.1 lie between what the built cells give at the two corners, so
+every scheduled sink lands within 25 ps at both. Timed on the routed layout
+with the delay cells and buffers taken out (``make report-offsets``), the
+offset gives the paths into the loop 59 to 65 ps of setup slack at SS
+(53.5 to 74.4 ps with it, -5.2 to +12.0 ps without) and takes 69 to 76 ps
+from the paths out, which keep 569 ps or more. Hold repair also put 22 or
+23 hold buffers ahead of each lane's phase registers, which the loop would
+not need without the offset; a rebuilt tree should weigh the offset again.
+
+The flow's table (``flow/skew_schedule.csv``) holds the planned rows by
+instance and builds release 1.0's tree; release 1.1 keeps that tree and is
+judged against its own table (``eco/skew_schedule.csv``). Timing figures
+that depend on the macros rest on their typical-only views and are
+estimates.
 
 Data flow
 ---------
