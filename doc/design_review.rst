@@ -252,7 +252,8 @@ and DR23 to DR33 are its findings with their fixes.
      - The specification gives every move: IDLE, REQ and WAIT to REQ, DROP
        and PEND to PEND, PEND with the peer's reset seen; no other move in
        reset.
-     - model/flush.m (reset rule); ``test=reset_core``
+     - model/flush.m (reset rule); ``test=reset_min`` (a second reset of
+       either side in each cycle of WAIT)
    * - DR25
      - The reset table listed the write pointer and credits among
        ``rst_rd_n``'s effects, while the flush text says the pointers have no
@@ -288,7 +289,8 @@ and DR23 to DR33 are its findings with their fixes.
      - The model covers every synchronizer outcome; the bench adds directed
        resets at the cycles of an exchange that the model's counterexamples
        name.
-     - model/flush.m; ``test=reset_min``
+     - model/flush.m; ``test=reset_min`` (``rst_rd_n`` twice under a held
+       ``rst_core_n``, the second in each cycle of REQ and of DROP)
    * - DR29
      - The minimum lengths and the PEND guard hold only over a range of clock
        ratios, which was not stated.
@@ -312,7 +314,8 @@ and DR23 to DR33 are its findings with their fixes.
      - minor
      - The specification states it; each fall discards what was not written
        and the controller drops its credits.
-     - model/flush.m (credits and beats in flight)
+     - model/flush.m (credits and beats in flight); ``test=reset_min``
+       (``rst_core_n`` ending around the end of a long ``rst_rd_n``)
    * - DR32
      - ``rst_cfg_n`` alone starts no flush, so beats of an aborted replay
        stay in the buffer.

@@ -17,12 +17,14 @@ proc tree_source {net} {
   return $net
 }
 
-proc clock_pin {inst} {
-  set master [$inst getMaster]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}} { return [$inst findITerm [$mterm getName]] }
+# net at the start of a path of buffers, inverters aside
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUFx|HB)} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return ""
+  return $net
 }
 
 proc sink_sources {} {
@@ -64,17 +66,44 @@ proc hang_moved_sinks {frozen_sources} {
     dict lappend leaves [[tree_source $net] getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
+  # A new gate with the enable and clock of a frozen one gates its registers
+  # alike, so they hang on the frozen gate's tree, whose arrivals the tree
+  # step balanced. The new gate is then left without loads and goes.
+  set frozen_gates {}
+  set stand_in {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set enable [[$inst findITerm ENA] getNet]
+    if {$enable eq "NULL"} continue
+    set key [list [[buffered_source $enable] getName] [clock_port_of [[$inst findITerm CLK] getNet]]]
+    set output [[$inst findITerm GCLK] getNet]
+    if {[dict exists $frozen_sources [$inst getName]] && [dict exists $leaves [$output getName]]} {
+      dict lappend frozen_gates $key [$output getName]
+    } elseif {![dict exists $frozen_sources [$inst getName]]} {
+      dict set stand_in [$output getName] $key
+    }
+  }
+
   set moved 0
   dict for {name source} $sources {
     set inst [$::block findInst $name]
     if {[is_clock_buffer $inst]} continue
     if {[dict exists $frozen_sources $name] && [dict get $frozen_sources $name] eq $source} continue
-    if {![dict exists $leaves $source]} continue
+    set candidates {}
+    if {[dict exists $stand_in $source] && [dict exists $frozen_gates [dict get $stand_in $source]]
+        && [string match SDFHx* [[$inst getMaster] getName]]} {
+      foreach gate [dict get $frozen_gates [dict get $stand_in $source]] {
+        lappend candidates {*}[dict get $leaves $gate]
+      }
+    } elseif {[dict exists $leaves $source]} {
+      set candidates [dict get $leaves $source]
+    }
+    if {![llength $candidates]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
-    foreach leaf [dict get $leaves $source] {
+    foreach leaf $candidates {
       lassign $leaf net lx ly
       set gap [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $net] }
@@ -87,14 +116,15 @@ proc hang_moved_sinks {frozen_sources} {
     }
   }
 
-  # tree buffers that drive nothing now
+  # tree buffers and new gates that drive nothing now
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$::block getInsts] {
-      if {![string match clkbuf* [$inst getName]] || ![is_clock_buffer $inst]} continue
-      set output [[$inst findITerm Y] getNet]
+      set new_gate [expr {[string match ICGx* [[$inst getMaster] getName]] && ![dict exists $frozen_sources [$inst getName]]}]
+      if {!$new_gate && (![string match clkbuf* [$inst getName]] || ![is_clock_buffer $inst])} continue
+      set output [[$inst findITerm [expr {$new_gate ? "GCLK" : "Y"}]] getNet]
       if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
       odb::dbInst_destroy $inst
       if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
@@ -104,5 +134,5 @@ proc hang_moved_sinks {frozen_sources} {
       set again 1
     }
   }
-  puts "eco: $moved clock pins hung on the nearest leaf of their tree, $removed tree buffers left idle and removed"
+  puts "eco: $moved clock pins hung on the nearest leaf of their tree, $removed tree buffers and gates left idle and removed"
 }

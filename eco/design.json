@@ -88,7 +88,7 @@
       "+test=disable +cases=build/eco/src/tests/cases/",
       "+test=toggles +cases=build/eco/src/tests/cases/",
       "+test=axi +cases=build/eco/src/tests/cases/",
-      "+test=arbiter +cases=build/eco/src/tests/cases/"
+      "+test=channel +cases=build/eco/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,14 +34,16 @@ proc place_at {inst point} {
 }
 
 # Input registers of a spare channel feed every lane, so they stand in a
-# block in the gap between readout pairs nearest their pins, where the rows
-# are free of macros and their wires east and west need not cross a pair.
+# block in the gap between readout pairs nearest their pins, just above the
+# readout macros. Lower in the gap their wires crowd the rows under the
+# lanes' own logic, whose routes then detour (runs/, record 018).
 set core [$block getCoreArea]
 set pairs {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] || ![regexp {lanes\\?\[(\d+)\\?\]\.u_readout_} [$inst getName] -> lane]} continue
   set box [$inst getBBox]
   dict lappend pairs $lane [$box xMin] [$box xMax]
+  set macro_top [$box yMax]
 }
 set gaps {}
 set lanes [lsort -integer [dict keys $pairs]]
@@ -65,7 +67,8 @@ foreach inst $new_cells {
   dict lappend by_gap [lindex $best 1] [list $x $inst]
 }
 
-# eight to a row, every other row, in the order of their pins
+# eight to a row, every other row, in the order of their pins, from the
+# second row above the readout macros
 set moved 0
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
@@ -78,7 +81,7 @@ dict for {gap members} $by_gap {
     set inst [lindex $member 1]
     set column [expr {$index % 8}]
     set row [expr {$index / 8}]
-    place_at $inst [list [expr {$centre + int(($column - 3.5) * $step)}] [expr {[$core yMin] + (2 * $row + 1) * $row_height}]]
+    place_at $inst [list [expr {$centre + int(($column - 3.5) * $step)}] [expr {$macro_top + (2 * $row + 2) * $row_height}]]
     incr index
     incr moved
   }

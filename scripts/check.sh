@@ -47,6 +47,7 @@ step "four-state check fails without the flush rule for both resets" \
 step "own layout checks fail on their bad inputs" make check-scripts-broken
 
 # release 1.1: the channel select, made on release 1.0's routed layout
+step "release 1.1: reference model" bash -c "make eco-src && cd build/eco/src && /usr/bin/python3 -m pytest -q model/test_model.py"
 step "release 1.1: bench, coverage and mutants of the changed RTL" make eco-bench
 step "release 1.1: the change made on the routed layout" make eco-route
 step "release 1.1: equivalence of the routed netlist with the changed RTL" make eco-equivalence
