@@ -17,6 +17,18 @@ proc tree_source {net} {
   return $net
 }
 
+# buffers between a net and the top of its tree
+proc tree_depth {net} {
+  set depth 0
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $depth
+}
+
 # net at the start of a path of buffers, inverters aside
 proc buffered_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -59,11 +71,21 @@ proc hang_moved_sinks {frozen_sources} {
     set clocks 0
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
-      if {[string match SDFHx* [[[$pin getInst] getMaster] getName]]} { set clocks 1; break }
+      if {[string match SDFHx* [[[$pin getInst] getMaster] getName]]} { incr clocks }
     }
     if {!$clocks} continue
     set box [[$driver getInst] getBBox]
-    dict lappend leaves [[tree_source $net] getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend leaves [[tree_source $net] getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [tree_depth $net] $clocks]
+  }
+
+  # Of each tree's leaves, only those at the depth that clocks most of its
+  # flops take a sink: a leaf higher up would put it ahead of the rest.
+  dict for {source candidates} $leaves {
+    set weight {}
+    foreach leaf $candidates { dict incr weight [lindex $leaf 3] [lindex $leaf 4] }
+    set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $weight] 0]
+    dict set leaves $source [lsearch -all -inline -index 3 -exact $candidates $depth]
   }
 
   # A new gate with the enable and clock of a frozen one gates its registers
