@@ -17,6 +17,16 @@ proc tree_source {net} {
   return $net
 }
 
+# net at the start of a path of buffers, inverters aside
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUFx|HB)} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # buffers between a net and the top of its tree
 proc tree_depth {net} {
   set depth 0
@@ -27,16 +37,6 @@ proc tree_depth {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $depth
-}
-
-# net at the start of a path of buffers, inverters aside
-proc buffered_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUFx|HB)} [[[$driver getInst] getMaster] getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
 }
 
 proc sink_sources {} {
@@ -81,29 +81,32 @@ proc hang_moved_sinks {frozen_sources} {
 
   # Of each tree's leaves, only those at the depth that clocks most of its
   # flops take a sink: a leaf higher up would put it ahead of the rest.
+  # A new gate stands in for a leaf buffer, so its clock pin hangs on the net
+  # that drives the leaf buffers nearest it.
+  set parents {}
   dict for {source candidates} $leaves {
     set weight {}
     foreach leaf $candidates { dict incr weight [lindex $leaf 3] [lindex $leaf 4] }
     set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $weight] 0]
     dict set leaves $source [lsearch -all -inline -index 3 -exact $candidates $depth]
+    foreach leaf [dict get $leaves $source] {
+      lassign $leaf net x y
+      set input [[[$net getFirstOutput] getInst] findITerm A]
+      dict lappend parents $source [list [$input getNet] $x $y]
+    }
   }
 
-  # A new gate with the enable and clock of a frozen one gates its registers
-  # alike, so they hang on the frozen gate's tree, whose arrivals the tree
-  # step balanced. The new gate is then left without loads and goes.
+  # A new gate with the enable and clock of a frozen one hangs where the
+  # nearest such frozen gate hangs, and gets a tree of its own below it.
   set frozen_gates {}
-  set stand_in {}
   foreach inst [$::block getInsts] {
-    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    if {![string match ICGx* [[$inst getMaster] getName]] || ![dict exists $frozen_sources [$inst getName]]} continue
     set enable [[$inst findITerm ENA] getNet]
     if {$enable eq "NULL"} continue
     set key [list [[buffered_source $enable] getName] [clock_port_of [[$inst findITerm CLK] getNet]]]
-    set output [[$inst findITerm GCLK] getNet]
-    if {[dict exists $frozen_sources [$inst getName]] && [dict exists $leaves [$output getName]]} {
-      dict lappend frozen_gates $key [$output getName]
-    } elseif {![dict exists $frozen_sources [$inst getName]]} {
-      dict set stand_in [$output getName] $key
-    }
+    set box [$inst getBBox]
+    dict lappend frozen_gates $key [list [[$inst findITerm CLK] getNet] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
   set moved 0
@@ -112,11 +115,15 @@ proc hang_moved_sinks {frozen_sources} {
     if {[is_clock_buffer $inst]} continue
     if {[dict exists $frozen_sources $name] && [dict get $frozen_sources $name] eq $source} continue
     set candidates {}
-    if {[dict exists $stand_in $source] && [dict exists $frozen_gates [dict get $stand_in $source]]
-        && [string match SDFHx* [[$inst getMaster] getName]]} {
-      foreach gate [dict get $frozen_gates [dict get $stand_in $source]] {
-        lappend candidates {*}[dict get $leaves $gate]
-      }
+    set gate [string match ICGx* [[$inst getMaster] getName]]
+    if {$gate} {
+      set enable [[$inst findITerm ENA] getNet]
+      set key [list [[buffered_source $enable] getName] [clock_port_of [[$inst findITerm CLK] getNet]]]
+    }
+    if {$gate && [dict exists $frozen_gates $key]} {
+      set candidates [dict get $frozen_gates $key]
+    } elseif {$gate && [dict exists $parents $source]} {
+      set candidates [dict get $parents $source]
     } elseif {[dict exists $leaves $source]} {
       set candidates [dict get $leaves $source]
     }
