@@ -70,8 +70,34 @@ remove_fillers
 global_route -start_incremental
 source eco/place_new.tcl
 hang_moved_sinks $frozen_sources
+
+# A spare channel's bits run from its pins to every lane's readout pair: the
+# wires keep to the upper layers, clear of the lanes' own logic below M5.
+set spare_nets {}
+foreach name [dict keys $::eco_new_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDFHx* [[$inst getMaster] getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  if {![llength [$data getBTerms]]} continue
+  lappend spare_nets [$data getName] [[[$inst findITerm QN] getNet] getName]
+}
+set_net_routing -layers M5-M7 [get_nets [lmap name $spare_nets { string map {[ \\[ ] \\]} $name }]]
+puts "eco: [llength $spare_nets] nets of the spare channel kept to M5 to M7"
 source eco/stitch.tcl
 legalise_new
+
+# trees below the new clock gates, as the tree step builds below the frozen ones
+set gated {}
+foreach name [dict keys $::eco_new_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [string match ICGx* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+if {[llength $gated]} {
+  clock_tree_synthesis -clk_nets $gated -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_size 16
+  legalise_new
+}
 clear_new_wires
 global_route -end_incremental
 
@@ -90,7 +116,7 @@ puts "eco: $touched nets meet new cells and are routed anew"
 # detailed route, then repair on extracted wires
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(ROUTE_SEED)
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
