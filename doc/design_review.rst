@@ -426,8 +426,10 @@ part in them, and DR35 onwards are its findings.
    * - DR42
      - The reset value of CHANNEL did not hold for the applied field.
      - minor
-     - The applied field has no reset, changes only in an exchange and
-       reads ``k`` after power-up.
+     - ``rst_core_n`` sets the applied field to ``k``; it changes otherwise
+       only in an exchange and reads ``k`` after power-up. Without that
+       reset, an enable written before the power-up exchanges ended was
+       unknown in the four-state check.
      - ``make four-state``; ``test=channel``
    * - DR43
      - The power-up rule for ``rst_cfg_n`` was stricter than needed and

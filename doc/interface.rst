@@ -174,8 +174,9 @@ decodes: its own channel ``k`` or a spare channel, one with no lane
 is taken only while the lane is disabled (CONTROL[0] at 0) and only for one
 of these channels; any other write leaves the register unchanged, with an
 OKAY response as for every write. CHANNEL[9:8] reads the channel that the
-write side applies to the lane's beats. It has no reset: it changes only in
-a flush exchange, and after power-up reads ``k``. A choice takes effect at
+write side applies to the lane's beats. ``rst_core_n`` sets it to ``k``,
+and it changes otherwise only in a flush exchange, which follows every
+``rst_core_n``, so after power-up it reads ``k``. A choice takes effect at
 the next flush, started by ``rst_rd_n`` or ``rst_core_n``, and every flush
 restarts the search of every lane, so a channel change needs the record to
 be replayed from its start. A lane can be enabled only while CHANNEL[1:0]

@@ -691,11 +691,13 @@ takes the write response, asserts ``rst_rd_n`` for at least its minimum
 length and enables the lane. A write taken while the read side is in an
 exchange takes effect at the next flush; CHANNEL[9:8] shows when it has.
 
-Resets. The copies have no reset. The read side's copy is loaded at every
-edge of its unit reset at which both its levels are low, which the power-up
-sequence gives once the peer reset is seen, and the write side's copy and the
-applied choice are loaded in the exchanges that follow power-up, before any
-lane runs. ``rst_cfg_n`` is asserted at power-up while the other two are, so
+Resets. The read and write sides' copies have no reset. The applied choice
+is set to the lane's own channel by the read side's unit reset, so that the
+enable rule is known from power-up on, and the exchange that follows every
+such reset sets it again. The read side's copy is loaded at every edge of its
+unit reset at which both its levels are low, which the power-up
+sequence gives once the peer reset is seen, and the write side's copy and the applied choice are loaded in the exchanges
+that follow power-up, before any lane runs. ``rst_cfg_n`` is asserted at power-up while the other two are, so
 that the register holds its reset value by then (section Power-up).
 
 Cross-domain events

@@ -101,7 +101,7 @@ index d888edf..fe82496 100644
    assign tag_write_enable = write_beat;
    assign tag_write_addr = write_pointer_q[6:0];
 diff --git a/rtl/sde_issue.sv b/rtl/sde_issue.sv
-index 5d9e704..56883e0 100644
+index 5d9e704..fb2013c 100644
 --- a/rtl/sde_issue.sv
 +++ b/rtl/sde_issue.sv
 @@ -24,7 +24,10 @@ module sde_issue
@@ -126,13 +126,16 @@ index 5d9e704..56883e0 100644
    );
  
    // head of the buffer
-@@ -208,4 +212,25 @@ module sde_issue
+@@ -208,4 +212,30 @@ module sde_issue
    assign held_by_marks = held_by_marks_q;
    assign read_side_open = read_side_open_q;
  
 +  // Channel choice. The copy holds while either flush level is high, so the
 +  // write side can take it under the synchronized level, and the applied
-+  // choice follows it then, so that it equals what the write side took.
++  // choice follows it then, so that it equals what the write side took. The
++  // reset of the applied choice keeps the enable rule in the register file
++  // known from power-up on; every reset of this side is followed by an
++  // exchange that sets it again.
 +  logic [LANES*choice_bits(LANES)-1:0] channel_copy_q;
 +  logic [LANES*choice_bits(LANES)-1:0] channel_applied_q;
 +
@@ -143,7 +146,9 @@ index 5d9e704..56883e0 100644
 +  end
 +
 +  always_ff @(posedge clk_core) begin
-+    if (read_request || read_acknowledge) begin
++    if (!unit_reset_n) begin
++      channel_applied_q <= '0;
++    end else if (read_request || read_acknowledge) begin
 +      channel_applied_q <= channel_copy_q;
 +    end
 +  end
