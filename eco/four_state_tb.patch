@@ -48,8 +48,8 @@ index 251c992..c8196ab 100644
 +                            dut.\u_regfile.channel[0]$_SDFFE_PP0P_ .QN};
 +  assign channel_copy = ~{dut.\u_issue.channel_copy_q[2]$_DFFE_PP_ .QN, dut.\u_issue.channel_copy_q[1]$_DFFE_PP_ .QN,
 +                          dut.\u_issue.channel_copy_q[0]$_DFFE_PP_ .QN};
-+  assign channel_applied = ~{dut.\u_issue.channel_applied_q[2]$_DFFE_PP_ .QN, dut.\u_issue.channel_applied_q[1]$_DFFE_PP_ .QN,
-+                             dut.\u_issue.channel_applied_q[0]$_DFFE_PP_ .QN};
++  assign channel_applied = ~{dut.\u_issue.channel_applied_q[2]$_SDFFE_PP0P_ .QN, dut.\u_issue.channel_applied_q[1]$_SDFFE_PP0P_ .QN,
++                             dut.\u_issue.channel_applied_q[0]$_SDFFE_PP0P_ .QN};
 +  assign write_channel = ~{dut.\u_ingress.channel_q[2]$_DFFE_PP_ .QN, dut.\u_ingress.channel_q[1]$_DFFE_PP_ .QN,
 +                           dut.\u_ingress.channel_q[0]$_DFFE_PP_ .QN};
  `else
