@@ -69,6 +69,7 @@ proc clear_new_wires {} {
 remove_fillers
 global_route -start_incremental
 source eco/place_new.tcl
+source eco/port_buffers.tcl
 hang_moved_sinks $frozen_sources
 
 # A spare channel's bits run from its pins to every lane's readout pair: the
