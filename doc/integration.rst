@@ -293,17 +293,19 @@ file                                        contents
 ``seychelles_sde_ss.lib``, ``_tt``, ``_ff`` timing views, one corner a session
 ``seychelles_sde.v``                        the routed netlist, without taps and fill
 ``seychelles_sde.spef``                     parasitics of the flow's one extraction, which serves every corner
-``constraints/``                            ``func.sdc`` and ``shift.sdc`` with the files that they source
-``skew_schedule.csv``                       the skew schedule, with the reason for each row
-``schedule_report.txt`` and ``.csv``        clock insertion and skew, and each schedule row against the routed arrivals at SS and FF
+``constraints/``                            ``func.sdc`` and ``shift.sdc`` with the files that they source, and ``channel_crossing.sdc``, which each mode reads after them
+``skew_schedule.csv``                       release 1.1's skew schedule, with the reason for each row
+``schedule_report.txt`` and ``.csv``        clock insertion and skew, and each schedule row against the routed arrivals at SS and FF, both judged
 ``hold_buffer_report.txt``                  hold-buffer count and area against the standard-cell area, and the SLVT share
 ``manifest.txt``                            the files, the commit, the run, the reports' results and a note on the constraints
 ``logs/``                                   the sessions' logs and the clock arrivals at SS and FF
 =========================================== ==============================================================================
 
-The route step extracts one set of parasitics, with the kit's one set of
-extraction rules, so there is one SPEF for every corner. The hold buffers
-take 282.9 um2 in 4,002 cells, 3.03% of the 9,328.5 um2 of standard cells,
-against the 10% limit. Each mode's constraints are read from the folder that
+The hand-off folder holds release 1.1's layout: release 1.0's with the
+channel select made on it (runs/, record 018). Release 1.0 is rebuilt by
+``make route`` from the same sources, its hand-off from commit 3584ed0. The
+route step extracts one set of parasitics, with the kit's one set of
+extraction rules, so there is one SPEF for every corner. The hold-buffer
+report gives the hold buffers' area against the 10% limit. Each mode's constraints are read from the folder that
 holds ``constraints/``, because they source each other by that relative
 path.
