@@ -79,7 +79,14 @@ foreach name [dict keys $::eco_new_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![string match SDFHx* [[$inst getMaster] getName]]} continue
   set data [[$inst findITerm D] getNet]
-  if {![llength [$data getBTerms]]} continue
+  set driver [$data getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^(BUFx|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set port_net [[[$driver getInst] findITerm A] getNet]
+    if {![llength [$port_net getBTerms]]} continue
+    lappend spare_nets [$port_net getName]
+  } elseif {![llength [$data getBTerms]]} {
+    continue
+  }
   lappend spare_nets [$data getName] [[[$inst findITerm QN] getNet] getName]
 }
 set_net_routing -layers M5-M7 [get_nets [lmap name $spare_nets { string map {[ \\[ ] \\]} $name }]]
