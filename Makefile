@@ -55,12 +55,13 @@ ECO_SOURCES := $(shell find rtl tb model tests macros -type f -not -name '*.pyc'
 ECO_SRC_KEY := $(call key,$(ECO_PATCHES) $(ECO_SOURCES))
 # The change's routes push some frozen wires aside, which costs frozen paths
 # slack; the last repair holds every path to release 1.0's worst routed
-# setup slack at SS, 30 ps (runs/, record 018).
+# setup slack at SS, 30 ps, and hold at FF to its +9.8 ps (runs/, record 018).
 ECO_SETUP_MARGIN := 30
+ECO_HOLD_MARGIN := 10
 
 ECO_SYNTH_KEY := $(shell echo $(call key,$(ECO_RTL_PATCHES) $(RTL_FILES)) $(SYNTH_KEY) $(call key,eco/gate_names.py eco/hybrid.py eco/endpoints.txt) | sha256sum | cut -c1-16)
 ECO_NETLIST_KEY := $(shell echo $(ECO_SYNTH_KEY) $(PLACE_KEY) $(call key,eco/netlist.tcl flow/setup.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
-ECO_ROUTE_KEY := $(shell echo $(ECO_NETLIST_KEY) $(ROUTE_KEY) margin=$(ECO_SETUP_MARGIN) $(call key,tools/eco_layout.tcl eco/layout.sdc eco/crossings.sdc eco/place_new.tcl eco/port_buffers.tcl eco/clock_sinks.tcl eco/stitch.tcl flow/report_slack.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
+ECO_ROUTE_KEY := $(shell echo $(ECO_NETLIST_KEY) $(ROUTE_KEY) margin=$(ECO_SETUP_MARGIN)/$(ECO_HOLD_MARGIN) $(call key,tools/eco_layout.tcl eco/layout.sdc eco/crossings.sdc eco/place_new.tcl eco/port_buffers.tcl eco/clock_sinks.tcl eco/stitch.tcl flow/report_slack.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
 ECO_SRC_DONE := $(ECO_SRC)/done.$(ECO_SRC_KEY)
 ECO_SYNTH_DONE := $(ECO_SYNTH_DIR)/done.$(ECO_SYNTH_KEY)
 ECO_NETLIST_DONE := $(ECO_NETLIST_DIR)/done.$(ECO_NETLIST_KEY)
@@ -473,7 +474,7 @@ $(ECO_NETLIST_DONE): $(ECO_SYNTH_DONE) $(PLACE_DONE)
 
 $(ECO_ROUTE_DONE): $(ECO_NETLIST_DONE) $(ROUTE_DONE)
 	rm -rf $(ECO_ROUTE_DIR) && mkdir -p $(ECO_ROUTE_DIR)
-	$(call run_layout,tools/eco_layout.tcl,$(ECO_ROUTE_DIR)/layout.log,CORNERS="SS FF" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FROZEN=$(ROUTE_DIR)/seychelles_sde.odb \
+	$(call run_layout,tools/eco_layout.tcl,$(ECO_ROUTE_DIR)/layout.log,CORNERS="SS FF" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FROZEN=$(ROUTE_DIR)/seychelles_sde.odb \
 	  FROZEN_HOLD_BUFFERS=$(ROUTE_DIR)/reports/hold_buffers.txt ECO_NETLIST=$(ECO_NETLIST_DIR)/eco.v \
 	  CHAINS=$(PLACE_DIR)/reports/chains.json RESULTS=$(ECO_ROUTE_DIR)) \
 	  || { tail -20 $(ECO_ROUTE_DIR)/layout.log; exit 1; }
