@@ -123,8 +123,17 @@ puts "eco: $touched nets meet new cells and are routed anew"
 
 # detailed route, then repair on extracted wires
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(ROUTE_SEED)
+# the last repair sizes and adds cells, and moves none of the frozen ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
