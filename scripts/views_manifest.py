@@ -20,6 +20,7 @@ FILES = [
     ("constraints/clocks.sdc", "clocks, uncertainty and OCV derates, sourced by both modes", "checkout"),
     ("constraints/interfaces.sdc", "port drive, load and budgets by interface, sourced by both modes", "checkout"),
     ("constraints/crossings.sdc", "bounds on the clk_rd crossings inside the block, sourced by both modes", "checkout"),
+    ("constraints/channel_crossing.sdc", "release 1.1's bound on the channel choice's crossing, read after either mode", "checkout"),
     ("skew_schedule.csv", "the skew schedule: instance pattern, offset and reason for each group", "checkout"),
     ("schedule_report.txt", "clock insertion, skew, and each schedule row against the routed arrivals at SS and FF",
      "clocks"),
@@ -28,7 +29,7 @@ FILES = [
      "SLVT share", "cells"),
 ]
 MADE_BY = {
-    "route": "route step, key {route_key}",
+    "route": "release 1.1's change on the routed layout, key {route_key}",
     "views SS": "views session at SS (logs/views_SS.log)",
     "views TT": "views session at TT (logs/views_TT.log)",
     "views FF": "views session at FF (logs/views_FF.log)",
@@ -92,7 +93,8 @@ def constraints_note(views):
         f"In func mode clk_core has a period of {core:g} ps, clk_cfg {cfg:g} ps and clk_rd {float(func['rd_period']):g} ps.",
         "clk_core and clk_cfg both rise at 0, so clk_cfg rises with every other clk_core edge and paths between",
         "them are timed as synchronous in both directions. clk_rd is asynchronous to both and crosses only",
-        "through the readout buffer, under the bounds of crossings.sdc.",
+        "through the readout buffer, under the bounds of crossings.sdc, and for release 1.1's channel choice",
+        "under the bound of channel_crossing.sdc, which each mode reads after func.sdc or shift.sdc.",
         "",
         "The func budgets, outside the block and counted from the mean clock arrival at its registers, are",
         f"replay inputs {float(func['replay_input_delay']):g} ps and outputs {float(func['replay_output_delay']):g} ps "
