@@ -61,7 +61,7 @@ ECO_HOLD_MARGIN := 10
 
 ECO_SYNTH_KEY := $(shell echo $(call key,$(ECO_RTL_PATCHES) $(RTL_FILES)) $(SYNTH_KEY) $(call key,eco/gate_names.py eco/hybrid.py eco/endpoints.txt) | sha256sum | cut -c1-16)
 ECO_NETLIST_KEY := $(shell echo $(ECO_SYNTH_KEY) $(PLACE_KEY) $(call key,eco/netlist.tcl flow/setup.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
-ECO_ROUTE_KEY := $(shell echo $(ECO_NETLIST_KEY) $(ROUTE_KEY) margin=$(ECO_SETUP_MARGIN)/$(ECO_HOLD_MARGIN) $(call key,tools/eco_layout.tcl eco/layout.sdc eco/crossings.sdc eco/place_new.tcl eco/port_buffers.tcl eco/clock_sinks.tcl eco/stitch.tcl flow/report_slack.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
+ECO_ROUTE_KEY := $(shell echo $(ECO_NETLIST_KEY) $(ROUTE_KEY) margin=$(ECO_SETUP_MARGIN)/$(ECO_HOLD_MARGIN) $(call key,tools/eco_layout.tcl eco/layout.sdc eco/crossings.sdc eco/frozen_places.tcl eco/place_new.tcl eco/port_buffers.tcl eco/clock_sinks.tcl eco/stitch.tcl flow/report_slack.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
 ECO_SRC_DONE := $(ECO_SRC)/done.$(ECO_SRC_KEY)
 ECO_SYNTH_DONE := $(ECO_SYNTH_DIR)/done.$(ECO_SYNTH_KEY)
 ECO_NETLIST_DONE := $(ECO_NETLIST_DIR)/done.$(ECO_NETLIST_KEY)
