@@ -25,7 +25,10 @@ set ::before [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$ins
 # Timing is repaired only once the new cells stand where they belong and
 # their clock pins hang on their trees; before that the new registers'
 # clocks, and the paths that they start, read far too late.
+source eco/frozen_places.tcl
+set frozen_places [record_places $block]
 update_layout -sdc eco/layout.sdc -skip_repair $::env(ECO_NETLIST)
+restore_places $block $frozen_places
 write_db $::env(RESULTS)/updated.odb
 
 # the cells of the change
