@@ -10,7 +10,7 @@ proc record_places {block} {
 }
 
 proc restore_places {block places} {
-  set restored 0
+  set restored {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places $name]} continue
@@ -19,7 +19,8 @@ proc restore_places {block places} {
     if {$now_x == $x && $now_y == $y && [$inst getOrient] eq $orient} continue
     $inst setOrient $orient
     $inst setLocation $x $y
-    incr restored
+    dict set restored $name 1
   }
-  puts "eco: $restored frozen cells back where they stood"
+  puts "eco: [dict size $restored] frozen cells back where they stood"
+  return $restored
 }
