@@ -28,7 +28,6 @@ set ::before [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$ins
 source eco/frozen_places.tcl
 set frozen_places [record_places $block]
 update_layout -sdc eco/layout.sdc -skip_repair $::env(ECO_NETLIST)
-restore_places $block $frozen_places
 write_db $::env(RESULTS)/updated.odb
 
 # the cells of the change
@@ -56,7 +55,8 @@ proc legalise_new {} {
 proc clear_new_wires {} {
   set touched {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::before [$inst getName]] && ![dict exists $::eco_new_cells [$inst getName]]} continue
+    if {[dict exists $::before [$inst getName]] && ![dict exists $::eco_new_cells [$inst getName]]
+        && ![dict exists $::restored [$inst getName]]} continue
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -71,6 +71,7 @@ proc clear_new_wires {} {
 
 remove_fillers
 global_route -start_incremental
+set ::restored [restore_places $block $frozen_places]
 source eco/place_new.tcl
 source eco/port_buffers.tcl
 hang_moved_sinks $frozen_sources
