@@ -39,18 +39,6 @@ foreach inst [$block getInsts] {
 # New cells to their places and new flops into the chains, then a repair on
 # global routes. The frozen cells stay locked while the new ones are
 # legalised.
-proc legalise_new {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
 # nets that meet a cell that is new or was moved lose their detailed wires
 proc clear_new_wires {} {
   set touched {}
@@ -72,6 +60,15 @@ proc clear_new_wires {} {
 remove_fillers
 global_route -start_incremental
 set ::restored [restore_places $block $frozen_places]
+
+# From here on no step moves a frozen cell: they stay locked until the end.
+set frozen_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen_locked $inst
+  }
+}
 source eco/place_new.tcl
 source eco/port_buffers.tcl
 hang_moved_sinks $frozen_sources
@@ -96,7 +93,7 @@ foreach name [dict keys $::eco_new_cells] {
 set_net_routing -layers M5-M7 [get_nets [lmap name $spare_nets { string map {[ \\[ ] \\]} $name }]]
 puts "eco: [llength $spare_nets] nets of the spare channel kept to M5 to M7"
 source eco/stitch.tcl
-legalise_new
+detailed_placement
 
 # trees below the new clock gates, as the tree step builds below the frozen ones
 set gated {}
@@ -108,7 +105,7 @@ foreach name [dict keys $::eco_new_cells] {
 }
 if {[llength $gated]} {
   clock_tree_synthesis -clk_nets $gated -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_size 16
-  legalise_new
+  detailed_placement
 }
 clear_new_wires
 global_route -end_incremental
@@ -119,7 +116,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-legalise_new
+detailed_placement
 set touched [clear_new_wires]
 global_route -end_incremental
 check_placement -verbose
@@ -127,18 +124,10 @@ puts "eco: $touched nets meet new cells and are routed anew"
 
 # detailed route, then repair on extracted wires
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(ROUTE_SEED)
-# the last repair sizes and adds cells, and moves none of the frozen ones
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
+foreach inst $frozen_locked { $inst setPlacementStatus PLACED }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
