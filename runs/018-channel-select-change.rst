@@ -1,5 +1,5 @@
 018: the channel select made on release 1.0's routed layout
-==========================================================
+===========================================================
 
 Release 1.1 is a functional change of the frozen block. The RTL and the
 flow's scripts stay as release 1.0 left them and rebuild its routed layout;
@@ -73,3 +73,34 @@ lane 1's pair channel               +8.9 ps               +89.1 ps              
 above the macros in the lane 0-1    +29.5 ps              +24.4 ps              the late clock gates (fixed above)
 gap (kept)
 =================================== ===================== ===================== ===================================
+
+Result
+------
+
+The kept change, as ``make eco-route`` makes it from a clean clone of
+9f0dcf6 (the build of record 019; three builds on this machine gave the same
+DEF byte for byte):
+
+=============================================== =====================================
+figure                                          value
+=============================================== =====================================
+frozen cells that taking on the netlist shifted 111, put back where release 1.0 had them
+cells added / removed (sign-off ``frozen``)     3,171 / 1,051; 0 resized, 0 moved
+nets routed anew by the change                  2,234 (sign-off counts 7,726 changed)
+last incremental global route: overflow         38, on edges that all have free tracks
+detailed route                                  0 violations
+flow's slack at SS: clk_core / clk_rd / clk_cfg +32.5 / +113.3 / +210.8 ps
+flow's hold at FF: clk_core / clk_rd / clk_cfg  +12.3 / +13.0 / +16.1 ps
+sign-off's setup at SS, func / shift            +46.5 / +101.7 ps
+sign-off's hold at FF / SS                      +11.9 / +30.9 ps
+standard-cell area                              9,482 um2 (release 1.0: 9,255 um2)
+placed cells                                    65,515 (taps and fill apart)
+=============================================== =====================================
+
+The last repair holds every path to 30 ps of setup and 10 ps of hold on
+the extracted wires, which is why the flow's and sign-off's slack lie above
+release 1.0's. It added 1,938 hold buffers and 5 setup buffers and resized
+70 cells, none of them frozen: sign-off's ``frozen`` check counts 0 frozen
+cells resized and its goal ``cells_moved`` reads 0. The hold buffers are
+3.45% of the cell area (``make check-cells``), against 2.73% in release
+1.0.

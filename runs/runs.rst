@@ -12,7 +12,9 @@ FF. Overflow is that of global routing, where it was run. The DRC count is
 that of the router's checker after detailed routing (before run 013, of a
 trial route of the placed design without a clock tree). Area is standard-cell
 area, macros aside. Runs 001 to 005 have four lanes, runs 006 to 009 two, and
-runs from 010 on three.
+runs from 010 on three. Runs from 017 on make release 1.1's change on release
+1.0's routed layout; their overflow is that of the change's incremental
+global route once the new cells are placed.
 
 ===================================== =============== ========== ========== ================ ======== ===== ===============
 run                                   stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -33,4 +35,7 @@ run                                   stage reached   WNS (ps)   TNS (ps)   hold
 :doc:`014-power-grid`                 GDS, sign-off   +31.3      0          +9.2 (FF)        0        0     9,328; sign-off PASS
 :doc:`015-flush-power-up`             GDS, sign-off   +29.7      0          +9.8 (FF)        0        0     9,255; physical checks pass
 :doc:`016-release-1.0`                release         +29.7      0          +9.8 (FF)        0        0     9,255; SIGNOFF PASS
+:doc:`017-channel-network`            change, route   +29.5      0          +8.1 (FF)        142      0     two-input network kept; four-input +12.1 ps, overflow 5,417
+:doc:`018-channel-select-change`      change, GDS     +32.5      0          +12.3 (FF)       38       0     9,482; frozen cells unmoved
+:doc:`019-release-1.1`                release         +32.5      0          +12.3 (FF)       38       0     9,482; SIGNOFF PASS, lock judged
 ===================================== =============== ========== ========== ================ ======== ===== ===============

@@ -13,3 +13,17 @@ seychelles_sde,setup_slack_ns,0.043681
 seychelles_sde,synth_cells,54687
 seychelles_sde,timed_endpoints,50686
 seychelles_sde,wire_length_um,447183
+seychelles_sde_eco,bench_lane_samples_per_cycle,16
+seychelles_sde_eco,cell_area_um2,9482.28
+seychelles_sde_eco,core_area_um2,30211.8
+seychelles_sde_eco,die_area_um2,30988.1
+seychelles_sde_eco,excepted_endpoints,272
+seychelles_sde_eco,exceptions,10
+seychelles_sde_eco,hold_slack_ns,0.011881
+seychelles_sde_eco,max_delays_ns,0.8
+seychelles_sde_eco,period_ns,1
+seychelles_sde_eco,power_mw,124.105
+seychelles_sde_eco,setup_slack_ns,0.046536
+seychelles_sde_eco,synth_cells,58730
+seychelles_sde_eco,timed_endpoints,51266
+seychelles_sde_eco,wire_length_um,500160
