@@ -5,7 +5,36 @@ THREADS ?= 8
 LANES ?=
 export FLOW_HOME THREADS
 
-include flow/config.mk
+# Release 2.0, the four-lane derivative: release 1.1's sources (rtl/ with the
+# patches of eco/) at LANES = 4 (the patches of four_lanes/), built through the
+# whole flow in its own outline. make four-lanes-TARGET makes TARGET in this
+# configuration; plain targets make releases 1.0 and 1.1.
+FOUR_LANES := build/four_lanes
+FOUR_LANES_SRC := $(FOUR_LANES)/src
+CONFIGURATION ?= release
+ifeq ($(CONFIGURATION),four_lanes)
+FLOW_CONFIG := four_lanes/config.mk
+FLOW := $(FOUR_LANES)/flow
+RTL_ROOT := $(FOUR_LANES_SRC)
+SIGNOFF_CONFIG := signoff/seychelles_sde_four_lanes.toml
+SIGNOFF_OUT := $(FOUR_LANES)/signoff
+XSTATE_DIR := $(FOUR_LANES)/xstate
+FOUR_STATE_ROOT := $(FOUR_LANES_SRC)
+PICTURE_SUFFIX := _four_lanes
+BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
+LIMITS := signoff/seychelles_sde_four_lanes.limits.toml
+SCAN_SDC := four_lanes/func.sdc
+endif
+FLOW_CONFIG ?= flow/config.mk
+RTL_ROOT ?=
+SIGNOFF_CONFIG ?= signoff/seychelles_sde.toml
+PICTURE_SUFFIX ?=
+BUMP_SOURCES ?= signoff/bump_sources.toml
+LIMITS ?= signoff/seychelles_sde.limits.toml
+# the constraints that time the scan chains' ports
+SCAN_SDC ?= constraints/interfaces.sdc
+
+include $(FLOW_CONFIG)
 include tools/flow.mk
 -include model/model.mk
 
@@ -21,15 +50,17 @@ PICTURE_DIR := $(FLOW)/picture
 UNITS_DIR := $(FLOW)/units
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the RTL that synthesis reads: rtl/, or the copy of another configuration
+SYNTH_RTL_FILES := $(if $(RTL_ROOT),$(addprefix $(RTL_ROOT)/,$(RTL_FILES)),$(RTL_FILES))
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 
 # Each stage is keyed on the content of its inputs and of the stage before
 # it, so a stamp named after that key stands for a result that is up to date.
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)) | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,flow/config.mk tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
+SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)) | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) $(LAYOUT_SDC_SOURCES) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
-CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl flow/skew_schedule.csv flow/report_slack.tcl) | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(CTS_KEY) $(call key,flow/route.tcl flow/gds.py) | sha256sum | cut -c1-16)
 EQUIVALENCE_KEY := $(shell echo $(PLACE_KEY) $(call key,tools/equivalence_job.py) | sha256sum | cut -c1-16)
 
@@ -117,29 +148,37 @@ $(ROUTE_DONE): $(CTS_DONE)
 	cat $(ROUTE_DIR)/reports/slack.txt
 	touch $@
 
+# The release's routed layout: release 1.1's change made on release 1.0's
+# layout, or the four-lane derivative's own route. Its skew schedule and the
+# crossing constraints of the channel select go with it.
+FINAL_DIR = $(if $(filter four_lanes,$(CONFIGURATION)),$(ROUTE_DIR),$(ECO_ROUTE_DIR))
+FINAL_DONE = $(if $(filter four_lanes,$(CONFIGURATION)),$(ROUTE_DONE),$(ECO_ROUTE_DONE))
+FINAL_KEY = $(if $(filter four_lanes,$(CONFIGURATION)),$(ROUTE_KEY),$(ECO_ROUTE_KEY))
+FINAL_SCHEDULE = $(if $(filter four_lanes,$(CONFIGURATION)),$(SKEW_SCHEDULE),eco/skew_schedule.csv)
+
 # The hand-off folder: the layout and its views, the constraints, the skew
 # schedule with its report on the routed clocks, the hold-buffer report, and
 # a manifest that is written last. It holds the release's layout, which is
 # release 1.0's with the change of eco/ (below).
 VIEWS_DIR := $(FLOW)/views
 .PHONY: views views-check
-views: $(ECO_ROUTE_DONE)
+views: $(FINAL_DONE)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	for corner in SS TT FF; do \
-	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log,CORNERS=$$corner ROUTED=$(ECO_ROUTE_DIR)/seychelles_sde.odb SPEF=$(ECO_ROUTE_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
+	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log,CORNERS=$$corner ROUTED=$(FINAL_DIR)/seychelles_sde.odb SPEF=$(FINAL_DIR)/seychelles_sde.spef RESULTS=$(VIEWS_DIR)) \
 	    || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(ECO_ROUTE_DIR)/seychelles_sde.gds $(ECO_ROUTE_DIR)/seychelles_sde.v $(ECO_ROUTE_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/seychelles_sde.gds $(FINAL_DIR)/seychelles_sde.v $(FINAL_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
 	cp -r constraints $(VIEWS_DIR)/
 	cp eco/crossings.sdc $(VIEWS_DIR)/constraints/channel_crossing.sdc
-	cp eco/skew_schedule.csv $(VIEWS_DIR)/
-	$(call clock_arrivals,SS,$(ECO_ROUTE_DIR)/seychelles_sde.def,$(ECO_ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
-	$(call clock_arrivals,FF,$(ECO_ROUTE_DIR)/seychelles_sde.def,$(ECO_ROUTE_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
+	cp $(FINAL_SCHEDULE) $(VIEWS_DIR)/skew_schedule.csv
+	$(call clock_arrivals,SS,$(FINAL_DIR)/seychelles_sde.def,$(FINAL_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
+	$(call clock_arrivals,FF,$(FINAL_DIR)/seychelles_sde.def,$(FINAL_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
 	python3 scripts/check_clocks.py --arrivals $(VIEWS_DIR)/logs/clock_arrivals_SS.tsv --arrivals-ff $(VIEWS_DIR)/logs/clock_arrivals_FF.tsv \
-	  --schedule eco/skew_schedule.csv --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
-	python3 scripts/check_cells.py --layout $(ECO_ROUTE_DIR)/seychelles_sde.def --hold-buffers $(ECO_ROUTE_DIR)/reports/hold_buffers.txt \
+	  --schedule $(FINAL_SCHEDULE) --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
+	python3 scripts/check_cells.py --layout $(FINAL_DIR)/seychelles_sde.def --hold-buffers $(FINAL_DIR)/reports/hold_buffers.txt \
 	  | tee $(VIEWS_DIR)/hold_buffer_report.txt
-	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(ECO_ROUTE_KEY) > $(VIEWS_DIR)/manifest.txt \
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(FINAL_KEY) > $(VIEWS_DIR)/manifest.txt \
 	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
 
@@ -149,7 +188,7 @@ views: $(ECO_ROUTE_DONE)
 VIEWS_CHECK_DIR := $(FLOW)/views_check
 define views_session
 	$(call run_views_check,flow/views_check.tcl,$(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.log,CORNERS=$$corner MODE=$$mode \
-	  VIEWS=$(VIEWS_DIR) TOP_VERILOG=$(VIEWS_CHECK_DIR)/top.v ROUTED=$(ECO_ROUTE_DIR)/seychelles_sde.odb SPEF=$(ECO_ROUTE_DIR)/seychelles_sde.spef \
+	  VIEWS=$(VIEWS_DIR) TOP_VERILOG=$(VIEWS_CHECK_DIR)/top.v ROUTED=$(FINAL_DIR)/seychelles_sde.odb SPEF=$(FINAL_DIR)/seychelles_sde.spef \
 	  OUT=$(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.tsv,$(1)) \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/$(1)_$${corner}_$${mode}.log; exit 1; }
 endef
@@ -169,11 +208,11 @@ $(EQUIVALENCE_DONE): $(PLACE_DONE)
 	touch $@
 
 early: place
-	signoff run signoff/seychelles_sde.toml --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/early
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-	  --placed $(PLACE_DIR)/placed.def --config flow/config.mk --constraints constraints/interfaces.sdc
+	  --placed $(PLACE_DIR)/placed.def --config $(FLOW_CONFIG) --constraints $(SCAN_SDC)
 
 # copies of the layouts with the die that a grown netlist would have been given,
 # which the outline item must fail
@@ -182,7 +221,7 @@ check-floorplan-broken: place
 	python3 tests/cases/floorplan_grown_outline.py $(FLOORPLAN_DIR)/floorplan.def $(FLOW)/floorplan-broken/floorplan.def \
 	  $(PLACE_DIR)/placed.def $(FLOW)/floorplan-broken/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/floorplan-broken/floorplan.def \
-	  --placed $(FLOW)/floorplan-broken/placed.def --config flow/config.mk --constraints constraints/interfaces.sdc
+	  --placed $(FLOW)/floorplan-broken/placed.def --config $(FLOW_CONFIG) --constraints $(SCAN_SDC)
 
 # scan shift through every chain, on the placed netlist unless SHIFT_NETLIST
 # names a later one
@@ -202,7 +241,7 @@ shift-broken: $(PLACE_DONE)
 	$(call run_shift,$(SHIFT_DIR)-broken/placed.v,$(SHIFT_CHAINS),$(SHIFT_DIR)-broken/run)
 
 bench:
-	signoff run signoff/seychelles_sde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 check:
 	bash scripts/check.sh
@@ -218,15 +257,15 @@ units:
 	cat $(UNITS_DIR)/units_summary.txt
 
 # pictures of the release's routed layout: the README's, and the lanes' floorplan for the specification
-draw_picture = FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd def_file=$(ECO_ROUTE_DIR)/seychelles_sde.def \
+draw_picture = FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DIR)/seychelles_sde.def \
   -rd kind=$(1) -rd width=800 -rd picture=$(PICTURE_DIR)/$(2) > $(PICTURE_DIR)/$(1).log 2>&1 \
   || { tail -5 $(PICTURE_DIR)/$(1).log; exit 1; }
 
-picture: $(ECO_ROUTE_DONE)
+picture: $(FINAL_DONE)
 	mkdir -p $(PICTURE_DIR)
-	$(call draw_picture,layout,layout.png)
-	$(call draw_picture,lanes,floorplan_lanes.png)
-	cp $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/floorplan_lanes.png doc/
+	$(call draw_picture,layout,layout$(PICTURE_SUFFIX).png)
+	$(call draw_picture,lanes,floorplan_lanes$(PICTURE_SUFFIX).png)
+	cp $(PICTURE_DIR)/layout$(PICTURE_SUFFIX).png $(PICTURE_DIR)/floorplan_lanes$(PICTURE_SUFFIX).png doc/
 
 congestion: place
 	mkdir -p $(FLOW)/congestion
@@ -326,12 +365,12 @@ four-state-broken-channel: $(ECO_SRC_DONE)
 
 # clock, schedule and cell checks on a finished layout
 CHECKS_DIR ?= $(FLOW)/checks
-CHECK_DEF ?= $(ECO_ROUTE_DIR)/seychelles_sde.def
-CHECK_SPEF ?= $(ECO_ROUTE_DIR)/seychelles_sde.spef
+CHECK_DEF ?= $(FINAL_DIR)/seychelles_sde.def
+CHECK_SPEF ?= $(FINAL_DIR)/seychelles_sde.spef
 # the route step extracts one set of parasitics, which serves every corner
 CHECK_SPEF_FF ?= $(CHECK_SPEF)
-CHECK_SCHEDULE ?= eco/skew_schedule.csv
-CHECK_HOLD_BUFFERS ?= $(ECO_ROUTE_DIR)/reports/hold_buffers.txt
+CHECK_SCHEDULE ?= $(FINAL_SCHEDULE)
+CHECK_HOLD_BUFFERS ?= $(FINAL_DIR)/reports/hold_buffers.txt
 CHECK_GROUPS ?=
 
 .PHONY: check-clocks report-offsets check-cells check-scripts-broken bump-sources
@@ -429,9 +468,9 @@ check-scripts-broken:
 # generated: the supply sources for static IR, from the floorplan and the placed grid
 bump-sources: place
 	python3 scripts/bump_sources.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACE_DIR)/placed.def \
-	  --out signoff/bump_sources.toml
+	  --out $(BUMP_SOURCES)
 	mkdir -p $(CHECKS_DIR)
-	printf 'include = ["signoff/seychelles_sde.limits.toml", "signoff/bump_sources.toml"]\ndesign = "design.json"\n' \
+	printf 'include = ["$(LIMITS)", "$(BUMP_SOURCES)"]\ndesign = "design.json"\n' \
 	  > $(CHECKS_DIR)/bump_sources_only.toml
 	signoff validate $(CHECKS_DIR)/bump_sources_only.toml
 
@@ -492,3 +531,28 @@ eco-equivalence: $(ECO_ROUTE_DONE)
 # the changed RTL's bench, coverage and mutants
 eco-bench: $(ECO_SRC_DONE)
 	signoff run signoff/seychelles_sde_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco_bench
+
+# Release 2.0: the four-lane derivative. Its sources are release 1.1's (the
+# copy above) with the patches of four_lanes/, and the cases that its
+# generator writes at four lanes.
+FOUR_LANES_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard four_lanes/*.patch))
+FOUR_LANES_SRC_KEY := $(call key,$(FOUR_LANES_PATCHES) $(ECO_SOURCES))
+FOUR_LANES_SRC_DONE := $(FOUR_LANES_SRC)/done.$(FOUR_LANES_SRC_KEY)
+ifeq ($(CONFIGURATION),four_lanes)
+ifeq ($(wildcard $(FOUR_LANES_SRC_DONE)),)
+$(error the four-lane sources are not made: make four-lanes-TARGET makes them first)
+endif
+endif
+
+.PHONY: four-lanes-src
+four-lanes-src: $(FOUR_LANES_SRC_DONE)
+
+$(FOUR_LANES_SRC_DONE):
+	rm -rf $(FOUR_LANES_SRC) && mkdir -p $(FOUR_LANES_SRC)
+	cp -r rtl tb model tests macros design.json $(FOUR_LANES_SRC)/
+	for patch in $(FOUR_LANES_PATCHES); do patch -s -p1 -d $(FOUR_LANES_SRC) < $$patch || exit 1; done
+	cd $(FOUR_LANES_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+four-lanes-%: $(FOUR_LANES_SRC_DONE)
+	$(MAKE) --no-print-directory CONFIGURATION=four_lanes $*

@@ -33,9 +33,13 @@ set_input_delay {*}$outside -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Each chain's ports are timed on the chain's own clock, at half its period.
-# The ranges must equal SCAN_CHAINS in flow/config.mk, by which the chains
-# are stitched.
-foreach {clock period first last} [list clk_core $core_period 0 21 clk_rd $rd_period 22 25 clk_cfg $cfg_period 26 31] {
+# The ranges must equal SCAN_CHAINS of the flow configuration, by which the
+# chains are stitched; a configuration with other ranges (the four-lane
+# derivative) sets scan_chains before it reads these constraints.
+if {![info exists scan_chains]} {
+  set scan_chains {clk_core $core_period 0 21 clk_rd $rd_period 22 25 clk_cfg $cfg_period 26 31}
+}
+foreach {clock period first last} [subst $scan_chains] {
   set outside [at_mean_arrival $clock]
   for {set index $first} {$index <= $last} {incr index} {
     set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports "scan_in\[$index\]"]

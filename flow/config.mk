@@ -1,3 +1,7 @@
+# the constraints that the layout steps read, and the skew schedule
+export LAYOUT_SDC = constraints/func.sdc
+export SKEW_SCHEDULE = flow/skew_schedule.csv
+
 # floorplan: the outline fixed at RTL freeze, in um, and the utilization of
 # the core less the keep-out that the netlist reached then, in %
 export DIE_AREA = 0 0 221.994 139.590

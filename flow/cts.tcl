@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $::env(PLACED)
 set ::scan_en_free 1
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set reports $::env(RESULTS)/reports
@@ -21,7 +21,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -max_skew $::env(CLOCK_MAX_SKEW)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -50,7 +50,7 @@ proc clock_sinks {clock} {
 
 # the schedule: instance name with * for any text, offset in ps, reason
 set schedule {}
-set rows [split [string trim [read [open flow/skew_schedule.csv]]] "\n"]
+set rows [split [string trim [read [open $::env(SKEW_SCHEDULE)]]] "\n"]
 foreach row [lrange $rows 1 end] {
   lassign [split $row ","] pattern offset
   lappend schedule $pattern $offset

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $::env(FLOORPLAN)
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set reports $::env(RESULTS)/reports

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_def $::env(LAYOUT)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_def $::env(LAYOUT)
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[llength $corners] != 1} {

@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_db $::env(CTS)
 set ::scan_en_free 1
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -4,7 +4,7 @@ source flow/setup.tcl
 read_db $::env(ROUTED)
 set ::clock_tree_built 1
 set ::views_without_drive 1
-read_sdc constraints/func.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $::env(SPEF)

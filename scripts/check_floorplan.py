@@ -21,8 +21,13 @@ PLAIN_FLOPS = re.compile(r"^DFFHQNx\d_ASAP7_75t_(R|L|SL)$")
 
 
 def read_config(path):
+    """The exported settings of a flow configuration, with those of the files
+    that it includes first, as make reads them (paths from the project's root)."""
     settings = {}
     for line in open(path):
+        included = re.match(r"^include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(included.group(1)))
         match = re.match(r"^export\s+(\w+)\s*=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
