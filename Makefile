@@ -58,7 +58,7 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 # it, so a stamp named after that key stands for a result that is up to date.
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)) | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) $(LAYOUT_SDC_SOURCES) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(CTS_KEY) $(call key,flow/route.tcl flow/gds.py) | sha256sum | cut -c1-16)
@@ -170,7 +170,8 @@ views: $(FINAL_DONE)
 	done
 	cp $(FINAL_DIR)/seychelles_sde.gds $(FINAL_DIR)/seychelles_sde.v $(FINAL_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
 	cp -r constraints $(VIEWS_DIR)/
-	cp eco/crossings.sdc $(VIEWS_DIR)/constraints/channel_crossing.sdc
+	$(if $(filter four_lanes,$(CONFIGURATION)),for mode in func shift; do cp four_lanes/$$mode.sdc $(VIEWS_DIR)/constraints/four_lanes_$$mode.sdc; done, \
+	  cp eco/crossings.sdc $(VIEWS_DIR)/constraints/channel_crossing.sdc)
 	cp $(FINAL_SCHEDULE) $(VIEWS_DIR)/skew_schedule.csv
 	$(call clock_arrivals,SS,$(FINAL_DIR)/seychelles_sde.def,$(FINAL_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
 	$(call clock_arrivals,FF,$(FINAL_DIR)/seychelles_sde.def,$(FINAL_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
@@ -178,7 +179,7 @@ views: $(FINAL_DONE)
 	  --schedule $(FINAL_SCHEDULE) --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
 	python3 scripts/check_cells.py --layout $(FINAL_DIR)/seychelles_sde.def --hold-buffers $(FINAL_DIR)/reports/hold_buffers.txt \
 	  | tee $(VIEWS_DIR)/hold_buffer_report.txt
-	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(FINAL_KEY) > $(VIEWS_DIR)/manifest.txt \
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(FINAL_KEY) --configuration $(CONFIGURATION) > $(VIEWS_DIR)/manifest.txt \
 	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
 
@@ -206,6 +207,11 @@ views-check:
 $(EQUIVALENCE_DONE): $(PLACE_DONE)
 	$(call run_equivalence,$(EQUIVALENCE_DIR))
 	touch $@
+
+# the routed netlist against the RTL, where the layout is the configuration's own route
+.PHONY: equivalence-routed
+equivalence-routed: $(ROUTE_DONE)
+	$(call run_equivalence_of,$(FLOW)/equivalence_routed,$(SYNTH_DIR),$(ROUTE_DIR)/seychelles_sde.v)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/early
@@ -249,7 +255,7 @@ check:
 # the layout to GDS, the whole sign-off run and the project's own checks
 .PHONY: signoff
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(CONFIGURATION)
 
 units:
 	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)

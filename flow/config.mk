@@ -1,6 +1,8 @@
 # the constraints that the layout steps read, and the skew schedule
 export LAYOUT_SDC = constraints/func.sdc
 export SKEW_SCHEDULE = flow/skew_schedule.csv
+# the mode constraints of the hand-off folder are constraints/PREFIX(func|shift).sdc
+export VIEWS_SDC_PREFIX =
 
 # floorplan: the outline fixed at RTL freeze, in um, and the utilization of
 # the core less the keep-out that the netlist reached then, in %

@@ -18,7 +18,7 @@ if {$side eq "top"} {
 set ::clock_tree_built 1
 set here [pwd]
 cd $views
-read_sdc constraints/$mode.sdc
+read_sdc constraints/$::env(VIEWS_SDC_PREFIX)$mode.sdc
 cd $here
 set_propagated_clock [all_clocks]
 if {$side eq "block"} {

@@ -2,10 +2,9 @@
 # its own outline, constraints and skew schedule.
 include flow/config.mk
 
-# the layout steps read release 1.1's constraints with the channel crossing
+# the layout steps read the derivative's functional constraints
 export LAYOUT_SDC = four_lanes/func.sdc
-# what it reads beside the block's constraints, which the stages' keys take in
-LAYOUT_SDC_SOURCES = eco/crossings.sdc
+export VIEWS_SDC_PREFIX = four_lanes_
 export SKEW_SCHEDULE = four_lanes/skew_schedule.csv
 
 # floorplan: the outline fixed at the derivative's first synthesis, in um, and
@@ -18,3 +17,13 @@ export FREEZE_UTILIZATION = 54.06
 # scan: 32 chains split by the flops of each domain (11027, 1474 and 2775 at
 # the first synthesis); four_lanes/func.sdc and shift.sdc time the same ranges
 export SCAN_CHAINS = clk_core 0-22 clk_rd 23-25 clk_cfg 26-31
+
+# Timing repair margins, in ps. Hold is repaired at SS and FF against the
+# constraints' 8 ps uncertainty with no margin before the detailed route,
+# since the routed repair corrects what extraction shows; the routed margin
+# covers the difference between the route's extraction and sign-off's (0.4 ps
+# on release 1.1). Margins of 10 and 5 ps added 113 hold buffers to the 4,977
+# that the corners need and bought 2.4 to 2.7 ps of hold at FF (runs/,
+# record 022). The setup margins are the block's.
+export HOLD_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 1

@@ -1,7 +1,8 @@
 #!/bin/bash
 # make signoff: the layout to GDS, the sign-off command, and the project's own
-# checks. A failing own check whose key stands in signoff/pending is reported
-# as open; any other failure fails the run. SIGNOFF_ARGS=--record renews
+# checks, of release 1.1 or, given four_lanes, of the four-lane derivative. A
+# failing own check whose key stands in signoff/pending is reported as open;
+# any other failure fails the run. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,29 +36,61 @@ step() {
   fi
 }
 
-# release 1.0's layout, and release 1.1's change made on it
-make THREADS="$threads" FLOW="$flow" route eco-route || { echo "=== the layout did not build"; exit 1; }
-eco=${ECO:-build/eco}
-src=$eco/src
-routed=$eco/route/seychelles_sde.v
+release() {
+  # release 1.0's layout, and release 1.1's change made on it
+  make THREADS="$threads" FLOW="$flow" route eco-route || { echo "=== the layout did not build"; exit 1; }
+  local eco=${ECO:-build/eco}
+  local src=$eco/src
+  local routed=$eco/route/seychelles_sde.v
 
-step signoff "sign-off" signoff run signoff/seychelles_sde_eco.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-}
-step equivalence "equivalence of the routed netlist with the changed RTL" make THREADS="$threads" FLOW="$flow" eco-equivalence
-step floorplan "floorplan and scan targets" python3 scripts/check_floorplan.py --floorplan "$flow/floorplan/floorplan.def" \
-  --placed "$eco/route/seychelles_sde.def" --config flow/config.mk --constraints constraints/interfaces.sdc
-step clocks "clock insertion, skew and schedule at SS and FF" make FLOW="$flow" check-clocks
-step cells "hold-buffer area and SLVT share" make FLOW="$flow" check-cells
-step shift "scan shift on the routed netlist" make FLOW="$flow" shift SHIFT_NETLIST="$routed" \
-  SHIFT_CHAINS="$eco/route/reports/chains.json"
-step four_state_rtl "four-state check on the changed RTL" make FLOW="$flow" four-state-rtl FOUR_STATE_ROOT="$src"
-step four_state_synth "four-state check on the netlist that the layout took on" make FLOW="$flow" four-state-netlist \
-  FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$eco/synth/netlist.v"
-step four_state_netlist "four-state check on the routed netlist" make FLOW="$flow" four-state-netlist \
-  FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$routed"
-step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make FLOW="$flow" four-state-skew \
-  FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$routed"
-step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" FLOW="$flow" views
-step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
+  step signoff "sign-off" signoff run signoff/seychelles_sde_eco.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-}
+  step equivalence "equivalence of the routed netlist with the changed RTL" make THREADS="$threads" FLOW="$flow" eco-equivalence
+  step floorplan "floorplan and scan targets" python3 scripts/check_floorplan.py --floorplan "$flow/floorplan/floorplan.def" \
+    --placed "$eco/route/seychelles_sde.def" --config flow/config.mk --constraints constraints/interfaces.sdc
+  step clocks "clock insertion, skew and schedule at SS and FF" make FLOW="$flow" check-clocks
+  step cells "hold-buffer area and SLVT share" make FLOW="$flow" check-cells
+  step shift "scan shift on the routed netlist" make FLOW="$flow" shift SHIFT_NETLIST="$routed" \
+    SHIFT_CHAINS="$eco/route/reports/chains.json"
+  step four_state_rtl "four-state check on the changed RTL" make FLOW="$flow" four-state-rtl FOUR_STATE_ROOT="$src"
+  step four_state_synth "four-state check on the netlist that the layout took on" make FLOW="$flow" four-state-netlist \
+    FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$eco/synth/netlist.v"
+  step four_state_netlist "four-state check on the routed netlist" make FLOW="$flow" four-state-netlist \
+    FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$routed"
+  step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make FLOW="$flow" four-state-skew \
+    FOUR_STATE_ROOT="$src" FOUR_STATE_NETLIST="$routed"
+  step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" FLOW="$flow" views
+  step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
+}
+
+# release 2.0: the four-lane derivative's whole flow
+four_lanes() {
+  make THREADS="$threads" four-lanes-route || { echo "=== the layout did not build"; exit 1; }
+  local flow=build/four_lanes/flow
+  local routed=$flow/route/seychelles_sde.v
+
+  step signoff "sign-off" signoff run signoff/seychelles_sde_four_lanes.toml -j "$threads" \
+    --out build/four_lanes/signoff/full ${SIGNOFF_ARGS:-}
+  step equivalence "equivalence of the routed netlist with the RTL" make THREADS="$threads" four-lanes-equivalence-routed
+  step floorplan "floorplan and scan targets" python3 scripts/check_floorplan.py --floorplan "$flow/floorplan/floorplan.def" \
+    --placed "$flow/route/seychelles_sde.def" --config four_lanes/config.mk --constraints four_lanes/func.sdc
+  step clocks "clock insertion, skew and schedule at SS and FF" make four-lanes-check-clocks
+  step cells "hold-buffer area and SLVT share" make four-lanes-check-cells
+  step shift "scan shift on the routed netlist" make four-lanes-shift SHIFT_NETLIST="$routed"
+  step four_state_rtl "four-state check on the RTL" make four-lanes-four-state-rtl
+  step four_state_synth "four-state check on the synthesized netlist" make four-lanes-four-state-netlist
+  step four_state_netlist "four-state check on the routed netlist" make four-lanes-four-state-netlist \
+    FOUR_STATE_NETLIST="$routed"
+  step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make four-lanes-four-state-skew \
+    FOUR_STATE_NETLIST="$routed"
+  step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" four-lanes-views
+  step views_check "timing views read at an empty top" make THREADS="$threads" four-lanes-views-check
+}
+
+if [ "${1:-release}" = four_lanes ]; then
+  four_lanes
+else
+  release
+fi
 
 echo "own checks and sign-off: $failed failed, $open open"
 [ "$failed" -eq 0 ]

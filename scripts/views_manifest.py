@@ -20,7 +20,6 @@ FILES = [
     ("constraints/clocks.sdc", "clocks, uncertainty and OCV derates, sourced by both modes", "checkout"),
     ("constraints/interfaces.sdc", "port drive, load and budgets by interface, sourced by both modes", "checkout"),
     ("constraints/crossings.sdc", "bounds on the clk_rd crossings inside the block, sourced by both modes", "checkout"),
-    ("constraints/channel_crossing.sdc", "release 1.1's bound on the channel choice's crossing, read after either mode", "checkout"),
     ("skew_schedule.csv", "the skew schedule: instance pattern, offset and reason for each group", "checkout"),
     ("schedule_report.txt", "clock insertion, skew, and each schedule row against the routed arrivals at SS and FF",
      "clocks"),
@@ -28,8 +27,22 @@ FILES = [
     ("hold_buffer_report.txt", "hold-buffer count and area against the standard-cell area and the 10% target, "
      "SLVT share", "cells"),
 ]
+# what each configuration adds: release 1.1's crossing bound, or the four-lane
+# derivative's mode files
+ADDED = {
+    "release": [("constraints/channel_crossing.sdc", "release 1.1's bound on the channel choice's crossing, read after "
+                 "either mode", "checkout")],
+    "four_lanes": [("constraints/four_lanes_func.sdc", "the four-lane derivative's functional mode: func.sdc with its "
+                    "own scan chain ranges", "checkout"),
+                   ("constraints/four_lanes_shift.sdc", "the four-lane derivative's shift mode: shift.sdc with its "
+                    "own scan chain ranges", "checkout")],
+}
+LAYOUT = {
+    "release": "release 1.1's change on the routed layout, key {route_key}",
+    "four_lanes": "the four-lane derivative's route step, key {route_key}",
+}
 MADE_BY = {
-    "route": "release 1.1's change on the routed layout, key {route_key}",
+    "route": None,
     "views SS": "views session at SS (logs/views_SS.log)",
     "views TT": "views session at TT (logs/views_TT.log)",
     "views FF": "views session at FF (logs/views_FF.log)",
@@ -64,7 +77,7 @@ def sdc_settings(path):
     return dict(re.findall(r"^set (\w+) ([0-9.]+)\s*$", text, re.M)), text
 
 
-def constraints_note(views):
+def constraints_note(views, configuration):
     func, _ = sdc_settings(os.path.join(views, "constraints/func.sdc"))
     shift, _ = sdc_settings(os.path.join(views, "constraints/shift.sdc"))
     _, clocks = sdc_settings(os.path.join(views, "constraints/clocks.sdc"))
@@ -82,19 +95,29 @@ def constraints_note(views):
     core, cfg = float(func["core_period"]), float(func["cfg_period"])
     if cfg != 2 * core:
         raise InputError(f"clk_cfg's period {cfg:g} ps is not twice clk_core's {core:g} ps")
+    if configuration == "four_lanes":
+        modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
+                 "constraints/four_lanes_func.sdc, or four_lanes_shift.sdc), which set the derivative's scan chain",
+                 "ranges and source func.sdc or shift.sdc, and these source clocks.sdc, interfaces.sdc and",
+                 "crossings.sdc by that relative path. interfaces.sdc"]
+        crossing = "through the readout buffer, under the bounds of crossings.sdc."
+    else:
+        modes = ["Each mode is read from the folder that holds constraints/ (read_sdc constraints/func.sdc, or shift.sdc),",
+                 "because both source clocks.sdc, interfaces.sdc and crossings.sdc by that relative path. interfaces.sdc"]
+        crossing = ("through the readout buffer, under the bounds of crossings.sdc, and for release 1.1's channel choice\n"
+                    "under the bound of channel_crossing.sdc, which each mode reads after func.sdc or shift.sdc.")
     return [
         "Constraints",
         "",
-        "Each mode is read from the folder that holds constraints/ (read_sdc constraints/func.sdc, or shift.sdc),",
-        "because both source clocks.sdc, interfaces.sdc and crossings.sdc by that relative path. interfaces.sdc",
+        *modes[:-1],
+        modes[-1],
         "also sources the sign-off command's helper (/opt/signoff/sdc.tcl), whose at_mean_arrival gives each",
         "port budget its reference: the register nearest the clock's mean arrival at the block's registers.",
         "",
         f"In func mode clk_core has a period of {core:g} ps, clk_cfg {cfg:g} ps and clk_rd {float(func['rd_period']):g} ps.",
         "clk_core and clk_cfg both rise at 0, so clk_cfg rises with every other clk_core edge and paths between",
         "them are timed as synchronous in both directions. clk_rd is asynchronous to both and crosses only",
-        "through the readout buffer, under the bounds of crossings.sdc, and for release 1.1's channel choice",
-        "under the bound of channel_crossing.sdc, which each mode reads after func.sdc or shift.sdc.",
+        *crossing.split("\n"),
         "",
         "The func budgets, outside the block and counted from the mean clock arrival at its registers, are",
         f"replay inputs {float(func['replay_input_delay']):g} ps and outputs {float(func['replay_output_delay']):g} ps "
@@ -124,12 +147,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="the hand-off folder")
     parser.add_argument("--route-key", required=True, help="the key of the route step that made the layout")
+    parser.add_argument("--configuration", choices=sorted(LAYOUT), default="release")
     arguments = parser.parse_args()
+    files = FILES[:12] + ADDED[arguments.configuration] + FILES[12:]
+    made_by = dict(MADE_BY, route=LAYOUT[arguments.configuration])
 
     # every file named, present and not empty, and no other file beside them
     problems = []
-    named = {name for name, _, _ in FILES} | {"manifest.txt"}
-    for name, _, _ in FILES:
+    named = {name for name, _, _ in files} | {"manifest.txt"}
+    for name, _, _ in files:
         path = os.path.join(arguments.views, name)
         if not os.path.isfile(path):
             problems.append(f"{name} is missing")
@@ -152,18 +178,18 @@ def main():
 
     try:
         source = commit()
-        note = constraints_note(arguments.views)
+        note = constraints_note(arguments.views, arguments.configuration)
         judged = results(arguments.views)
     except InputError as error:
         print(f"views manifest: {error}", file=sys.stderr)
         return 2
 
-    width = max(len(name) for name, _, _ in FILES)
+    width = max(len(name) for name, _, _ in files)
     lines = ["seychelles_sde hand-off views", "",
              f"commit {source}, written by make views from the route step with key {arguments.route_key}", "",
              f"{'file':{width}}  contents; made by"]
-    for name, contents, run in FILES:
-        lines.append(f"{name:{width}}  {contents}; {MADE_BY[run].format(route_key=arguments.route_key)}")
+    for name, contents, run in files:
+        lines.append(f"{name:{width}}  {contents}; {made_by[run].format(route_key=arguments.route_key)}")
     lines.append(f"{'logs/':{width}}  the sessions' logs, and the clock arrivals at SS and FF")
     lines += ["", "Results", ""] + judged + [""] + note
     lines += ["", "Parasitics", "",
