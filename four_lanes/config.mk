@@ -20,10 +20,10 @@ export SCAN_CHAINS = clk_core 0-22 clk_rd 23-25 clk_cfg 26-31
 
 # Timing repair margins, in ps. Hold is repaired at SS and FF against the
 # constraints' 8 ps uncertainty with no margin before the detailed route,
-# since the routed repair corrects what extraction shows; the routed margin
-# covers the difference between the route's extraction and sign-off's (0.4 ps
-# on release 1.1). Margins of 10 and 5 ps added 113 hold buffers to the 4,977
-# that the corners need and bought 2.4 to 2.7 ps of hold at FF (runs/,
-# record 022). The setup margins are the block's.
+# since the routed repair corrects what extraction shows. The routed margin
+# covers the 1.1 ps by which sign-off's hold at FF fell short of the route
+# step's. Margins of 10 and 5 ps added 113 hold buffers to the 4,977 that the
+# corners need and bought 2.4 to 2.7 ps of hold at FF (runs/, record 022).
+# The setup margins are the block's.
 export HOLD_MARGIN = 0
-export ROUTED_HOLD_MARGIN = 1
+export ROUTED_HOLD_MARGIN = 2

@@ -12,9 +12,11 @@ FF. Overflow is that of global routing, where it was run. The DRC count is
 that of the router's checker after detailed routing (before run 013, of a
 trial route of the placed design without a clock tree). Area is standard-cell
 area, macros aside. Runs 001 to 005 have four lanes, runs 006 to 009 two, and
-runs from 010 on three. Runs from 017 on make release 1.1's change on release
-1.0's routed layout; their overflow is that of the change's incremental
-global route once the new cells are placed.
+runs from 010 to 019 three. Runs from 017 to 019 make release 1.1's change
+on release 1.0's routed layout; their overflow is that of the change's
+incremental global route once the new cells are placed. Runs from 020 on
+build the four-lane derivative (release 2.0) through the whole flow in its
+own outline; their overflow is that of the route step's global route.
 
 ===================================== =============== ========== ========== ================ ======== ===== ===============
 run                                   stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -38,4 +40,7 @@ run                                   stage reached   WNS (ps)   TNS (ps)   hold
 :doc:`017-channel-network`            change, route   +29.5      0          +8.1 (FF)        142      0     two-input network kept; four-input +12.1 ps, overflow 5,417
 :doc:`018-channel-select-change`      change, GDS     +32.5      0          +12.3 (FF)       38       0     9,482; frozen cells unmoved
 :doc:`019-release-1.1`                release         +32.5      0          +12.3 (FF)       38       0     9,482; SIGNOFF PASS, lock judged
+:doc:`020-four-lanes-first-layout`    GDS             +25.0      0          +6.8 (FF)        0        0     12,135; four lanes, +60 ps on R3
+:doc:`021-four-lanes-schedule`        GDS             +26.7      0          +7.6 (FF)        0        0     12,096; schedule without offsets
+:doc:`022-four-lanes-hold-margins`    GDS, sign-off   +22.2      0          +5.2 (FF)        0        0     12,085; no hold margin before the route
 ===================================== =============== ========== ========== ================ ======== ===== ===============

@@ -1,10 +1,16 @@
 #!/bin/bash
-# the project's test command: each step runs, and the summary counts them
+# The project's test command. The benches with their mutants and the layout
+# steps need about the same time, so they run as two groups side by side, each
+# on part of the threads; the summary counts the steps of both.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
+threads=${THREADS:-8}
+bench_threads=${BENCH_THREADS:-$((threads / 2))}
+layout_threads=$((threads - bench_threads))
+logs=build/check
+rm -rf "$logs" && mkdir -p "$logs"
+
 step() {
   local name=$1
   local start=$SECONDS
@@ -12,10 +18,8 @@ step() {
   echo "=== $name"
   if "$@"; then
     echo "=== $name: passed in $((SECONDS - start)) s"
-    passed=$((passed + 1))
   else
     echo "=== $name: FAILED in $((SECONDS - start)) s"
-    failed=$((failed + 1))
   fi
 }
 
@@ -30,30 +34,61 @@ fails_with() {
   [ "$status" -ne 0 ] && grep -qF -- "$expected" <<< "$output"
 }
 
-step "reference model" /usr/bin/python3 -m pytest -q model/test_model.py
-step "bench, coverage and mutants" make bench
-step "flow through global placement" make place
-step "equivalence of the placed netlist" make equivalence
-step "early sign-off on the placed layout" make early
-step "floorplan and scan targets" make check-floorplan
-step "floorplan check fails on a grown outline" fails_with "not DIE_AREA" make check-floorplan-broken
-step "scan shift through every chain of the placed netlist" make shift
-step "scan shift fails on a broken chain" fails_with "shift: FAIL chain 5" make shift-broken
-step "four-state check after reset on the RTL" make four-state-rtl
-step "four-state check with skewed resets on the RTL" make four-state-skew-rtl
-step "four-state check fails without a reset" fails_with "axi_bvalid is 1'bx" make four-state-broken
-step "four-state check fails without the flush rule for both resets" \
-  fails_with "u_ingress.u_flush.requester_q is 3'b100 as the write side leaves reset" make four-state-broken-flush
-step "own layout checks fail on their bad inputs" make check-scripts-broken
+benches() {
+  step "bench, coverage and mutants" make THREADS="$bench_threads" bench
+  step "release 1.1: bench, coverage and mutants of the changed RTL" make THREADS="$bench_threads" eco-bench
+  step "release 2.0: bench, coverage and mutants at four lanes" make THREADS="$bench_threads" four-lanes-bench
+}
 
-# release 1.1: the channel select, made on release 1.0's routed layout
-step "release 1.1: reference model" bash -c "make eco-src && cd build/eco/src && /usr/bin/python3 -m pytest -q model/test_model.py"
-step "release 1.1: bench, coverage and mutants of the changed RTL" make eco-bench
-step "release 1.1: the change made on the routed layout" make eco-route
-step "release 1.1: equivalence of the routed netlist with the changed RTL" make eco-equivalence
-step "release 1.1: four-state check after reset on the changed RTL" make four-state-rtl FOUR_STATE_ROOT=build/eco/src
-step "four-state check fails on an unknown channel copy" \
-  fails_with "u_issue.channel_copy_q is 3'bxxx" make four-state-broken-channel
+layouts() {
+  export THREADS=$layout_threads
+  step "reference model" /usr/bin/python3 -m pytest -q model/test_model.py
+  step "flow through global placement" make place
+  step "equivalence of the placed netlist" make equivalence
+  step "early sign-off on the placed layout" make early
+  step "floorplan and scan targets" make check-floorplan
+  step "floorplan check fails on a grown outline" fails_with "not DIE_AREA" make check-floorplan-broken
+  step "scan shift through every chain of the placed netlist" make shift
+  step "scan shift fails on a broken chain" fails_with "shift: FAIL chain 5" make shift-broken
+  step "four-state check after reset on the RTL" make four-state-rtl
+  step "four-state check with skewed resets on the RTL" make four-state-skew-rtl
+  step "four-state check fails without a reset" fails_with "axi_bvalid is 1'bx" make four-state-broken
+  step "four-state check fails without the flush rule for both resets" \
+    fails_with "u_ingress.u_flush.requester_q is 3'b100 as the write side leaves reset" make four-state-broken-flush
+  step "own layout checks fail on their bad inputs" make check-scripts-broken
 
+  # release 1.1: the channel select, made on release 1.0's routed layout
+  step "release 1.1: reference model" bash -c "cd build/eco/src && /usr/bin/python3 -m pytest -q model/test_model.py"
+  step "release 1.1: the change made on the routed layout" make eco-route
+  step "release 1.1: equivalence of the routed netlist with the changed RTL" make eco-equivalence
+  step "release 1.1: four-state check after reset on the changed RTL" make four-state-rtl FOUR_STATE_ROOT=build/eco/src
+  step "four-state check fails on an unknown channel copy" \
+    fails_with "u_issue.channel_copy_q is 3'bxxx" make four-state-broken-channel
+
+  # release 2.0: the four-lane derivative through global placement
+  step "release 2.0: reference model at four lanes" \
+    bash -c "cd build/four_lanes/src && /usr/bin/python3 -m pytest -q model/test_model.py"
+  step "release 2.0: flow through global placement" make four-lanes-place
+  step "release 2.0: equivalence of the placed netlist" make four-lanes-equivalence
+  step "release 2.0: early sign-off on the placed layout" make four-lanes-early
+  step "release 2.0: floorplan and scan targets" make four-lanes-check-floorplan
+  step "release 2.0: scan shift through every chain of the placed netlist" make four-lanes-shift
+  step "release 2.0: four-state check after reset on the RTL" make four-lanes-four-state-rtl
+}
+
+# the sources that both groups read are made before they start
+if ! make eco-src four-lanes-src > "$logs/sources.log" 2>&1; then
+  cat "$logs/sources.log"
+  echo "the changed sources were not made"
+  exit 1
+fi
+benches > "$logs/benches.log" 2>&1 &
+bench_group=$!
+layouts > "$logs/layouts.log" 2>&1
+wait "$bench_group"
+cat "$logs/layouts.log" "$logs/benches.log"
+
+passed=$(cat "$logs/layouts.log" "$logs/benches.log" | grep -cE '^=== .*: passed in [0-9]+ s$')
+failed=$(cat "$logs/layouts.log" "$logs/benches.log" | grep -cE '^=== .*: FAILED in [0-9]+ s$')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
