@@ -214,7 +214,7 @@ equivalence-routed: $(ROUTE_DONE)
 	$(call run_equivalence_of,$(FLOW)/equivalence_routed,$(SYNTH_DIR),$(ROUTE_DIR)/seychelles_sde.v)
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \

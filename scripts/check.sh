@@ -1,12 +1,12 @@
 #!/bin/bash
 # The project's test command. The benches with their mutants and the layout
-# steps need about the same time, so they run as two groups side by side, each
-# on part of the threads; the summary counts the steps of both.
+# steps run as two groups side by side, the benches on five eighths of the
+# threads since they take more work; the summary counts the steps of both.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-bench_threads=${BENCH_THREADS:-$((threads / 2))}
+bench_threads=${BENCH_THREADS:-$(((threads * 5 + 4) / 8))}
 layout_threads=$((threads - bench_threads))
 logs=build/check
 rm -rf "$logs" && mkdir -p "$logs"
