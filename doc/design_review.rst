@@ -437,3 +437,132 @@ part in them, and DR35 onwards are its findings.
      - minor
      - One rule: ``rst_cfg_n`` overlaps the other two resets.
      - ``make four-state-skew`` (``rst_cfg_n`` asserted late)
+
+Review of the four-lane derivative
+----------------------------------
+
+The sections that add the four-lane derivative (release 2.0) to the
+specification, the interface manual and the integration notes were read
+against the requirements by a reviewer who had no part in them, and DR44
+onwards are its findings. The fixes were made once the derivative had
+routed layouts (runs/, records 020 to 023).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR44
+     - Lane 0's flags run 74.5 to 97.8 um from C1 to H2, inside the 105 um
+       that the plan allows, and leave the level loop +165.7 ps at
+       placement. The plan takes off the 120 ps that the block's level-loop
+       paths lost up to the tree and stops there (+45 ps), while its R3 rows
+       take off the whole loss up to the routed layout. The block's
+       phase-loop paths lost most of theirs after the tree (+107.8 to
+       +133.6 ps placed, 108 to 118 ps after the tree, -5.2 to +12.0 ps
+       routed). A further 106 to 113 ps after the tree would leave lane 0
+       near -65 ps. The stated fallback, an offset on H2, also delays the
+       registers that launch the paths into R3, which are planned at -10 to
+       -30 ps before their own offsets, so under the +50 ps corner limit H2
+       could take at most +30 ps in lane 0, +20 ps in lane 3 and +10 ps in
+       lane 2. The 105 um limit is derived nowhere.
+     - serious
+     - The loops were timed on the routed layouts, and the documents now
+       judge them by routed slack, not by a length or a placed floor. The
+       specification no longer states the 105 um rule. Routed, the paths
+       into H2 keep +205 ps or more at SS without an offset, so no group
+       was moved and H2 takes no offset.
+     - runs/, records 020, 021 and 023 (loops timed routed, into H2
+       +205 ps or more in 021 and 023); the route step's loop report (``flow/report_loops.tcl``,
+       ``reports/loops.txt``); sign-off ``slack``
+   * - DR45
+     - The sizes table allows offsets up to +65 ps (350 - 260 - 25), while
+       the rule for both corners allows +50 ps, because the delay cells give
+       0.5 to 0.62 of their SS delay at FF. A row set at +60 ps under the
+       table's limit lands 23 to 30 ps short at FF, as release 1.0's +60 ps
+       did (29.5 ps short). The 260 ps mean is called an upper bound from
+       the edge ratio alone, though the ``clk_core`` sinks grow from 8,333 to
+       11,027 flip-flops (1.32 times). The insertion limit is the tighter
+       one only above a mean of 275 ps, and no limit is stated for a tree
+       that lands there.
+     - moderate
+     - Moot for the measured schedule, in which every offset is 0. The
+       specification states one limit: a register may be delayed by at most
+       the smaller of +50 ps and 325 ps less the ``clk_core`` mean at SS
+       after the tree (229.7 ps measured, so +50 ps).
+     - ``make four-lanes-check-clocks`` (offsets within -60 to +90 ps, the
+       mean against 260 ps, arrivals at SS and FF), runs/, records 021 and
+       023
+   * - DR46
+     - The planned drop of 2.2 and 2.3% scales the block's drop by the mean
+       density (1.02 times), but the block's highest VDD drop was at a
+       readout macro beyond the last feed row, and the derivative changes
+       the load and the feeds at the edges. The readout pairs stand
+       62.748 um apart against 73.278 um, so the south band draws 1.17
+       times the power per um of edge. The lowest VSS row moves from 19.8 to
+       29.5 um above the south edge. One rail's outer bump columns move from
+       21.0 to 36.6 um from the west and east edges, so the four 5 mW
+       carry-state macros (x 1.1 to 34.3 and 218.7 to 251.9 um) lie wholly
+       outside them. The 2.3%, and the 0.7% that the integration notes
+       leave to the top, are therefore not bounds.
+     - moderate
+     - The drop is taken from sign-off's static IR check on the routed
+       derivative with its grid and feed points, and the top's share is
+       stated from that figure.
+     - sign-off ``ir`` on the routed derivative: 2.20% on the worse rail on
+       the layout of runs/, record 022; the release record gives the final
+       figure
+   * - DR47
+     - The plan names no CI for the derivative. Scaled from the block (4/3
+       for the lanes, 1.21 for the cells), its bench with mutants and
+       coverage takes about 7.3 min, synthesis and the flow to global
+       placement about 6.1 min, the early sign-off about 2.4 min, and
+       equivalence with the floorplan and scan check about 0.5 min. In
+       series after the block's 18.5 min that is about 35 min against 25.
+     - moderate
+     - ``scripts/check.sh`` runs the benches and the layouts as two groups
+       side by side, each on part of the threads, with the derivative's
+       bench and its flow through global placement among them.
+     - the CI run of the release record
+   * - DR48
+     - At four lanes the plan keeps the register file's choice bit, the read
+       side's copy and the applied choice as 12 flip-flops that always hold
+       0, with the CHANNEL write logic that feeds them, though CHANNEL always
+       reads ``k``. They serve no function, never toggle in the bench, and a
+       mutant of the write rule (one that drops the lane-disabled condition)
+       cannot be seen at any port, since every write that is taken writes
+       the value already held.
+     - minor
+     - Fixed by ``four_lanes/no_spare_channel_rtl.patch``: at ``LANES`` = 4
+       the RTL generates no choice registers. CHANNEL[1:0] and [9:8] read
+       ``k`` from constants, no write changes them, and the enable is never
+       refused for the channel.
+     - runs/, record 023 (15,264 registers, 12 fewer); sign-off ``rtl`` and
+       ``equiv``; ``test=channel`` at four lanes
+   * - DR49
+     - The specification's Parameters section still takes the lane count
+       nearest 50,000 placed cells, which chose three lanes, while release
+       2.0 builds four as a production configuration at 70,715 cells, 41%
+       over the estimate, and neither text gives the reason.
+     - minor
+     - The Parameters section now states that the requirements plan four
+       lanes and 17 macros, that the lane-count rule chose three for the
+       block, and that release 2.0 is the four-lane configuration, at
+       70,825 placed cells, 42% over the estimate.
+     - runs/, record 023 (placed cells); the derivative's floorplan check
+       holds the outline at 54.06%
+   * - DR50
+     - The integration notes (Power and bumps), which the derivative's notes
+       take over, give the block's power density as near 3 W/mm2. Release
+       1.1 drew 4.00 W/mm2 and the derivative is planned at 4.09 W/mm2, the
+       figures on which the grid and the feed points rest.
+     - minor
+     - The notes give about 4.0 W/mm2 for the block, and for the
+       derivative sign-off's 161.1 mW at TT over its 253.152 x 159.030 um
+       die, 4.0 W/mm2, an estimate because the SRAM models are typical
+       only.
+     - sign-off ``power`` on the layout of runs/, record 022

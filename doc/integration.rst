@@ -189,8 +189,9 @@ for the 64x64 and 5 mW for each 64x256. The nine 128x64, one 64x64 and three
 power gives the other 62.8 mW. The static IR drop rests on these figures.
 
 The static IR-drop limit of 3% per rail is judged with the supply fed at
-package bumps, not along whole straps, because the power density is near
-3 W/mm2. The block assumes bumps on a 40 um staggered pitch:
+package bumps, not along whole straps, because the power density is about
+4.0 W/mm2 (123 mW over the 221.994 x 139.590 um die). The block assumes bumps
+on a 40 um staggered pitch:
 
 * rows 20 um apart alternate between VDD and VSS, on a grid centred on the
   core, with rows and bumps at odd multiples of 10 um from the centre;
@@ -309,3 +310,95 @@ extraction rules, so there is one SPEF for every corner. The hold-buffer
 report gives the hold buffers' area against the 10% limit. Each mode's constraints are read from the folder that
 holds ``constraints/``, because they source each other by that relative
 path.
+
+Four-lane derivative
+--------------------
+
+Release 2.0 is the same block at four lanes, built in an outline of its own
+(specification, section Four-lane derivative). Its ports, port budgets,
+clocks, resets and supply are those given above, and
+``make four-lanes-views`` makes its hand-off folder. The sections above stay
+true of release 1.1. Every lane decodes its own channel, so all 512 bits of
+``replay_data`` are read as before. ``ID[3:0]`` reads 4, lane 3 is mapped at
+``0x700`` and ``0x2C00``, and ``mark_lane`` takes the values 0 to 3.
+
+================ ============================================================
+item             value
+================ ============================================================
+die              253.152 x 159.030 um, origin at the lower left corner
+core             250.992 x 156.870 um, 1.08 um inside the die on every side
+monitor keep-out 24 x 24 um at (72.384, 67.515) to (96.384, 91.515) um, closed to cells, macros and M1 to M4
+signal layers    M1 to M7, as in the block
+supply layers    as in the block, M8 and M9 power only
+================ ============================================================
+
+The pins keep their edges and layers. Positions are those of the routed
+layout of runs/, record 023, counted from the die's lower left corner along
+the edge:
+
+========= ============================================================ =================
+edge      pins                                                         position (um)
+========= ============================================================ =================
+south     ``replay_data`` channel 0, 128 pins                          19.4 to 43.7
+south     ``replay_data`` channel 1, 128 pins                          81.6 to 106.6
+south     ``replay_valid``, ``replay_tag``, ``replay_first``,           118.6 to 134.4
+          ``replay_credit``, ``replay_active``, ``clk_rd`` (124.8),
+          ``rst_rd_n`` (126.9)
+south     ``replay_data`` channel 2, 128 pins                          144.6 to 168.9
+south     ``replay_data`` channel 3, 128 pins                          208.3 to 232.7
+north     ``axi_*``, 110 pins                                          4.0 to 118.5
+north     ``rst_cfg_n``, ``clk_core``, ``clk_cfg``, ``rst_core_n``     120.8 to 127.7
+north     ``mark_*``, 60 pins                                          134.6 to 145.9
+west      ``scan_en``                                                  98.3
+west      ``scan_in[31:0]``, each near the first flop of its chain     2.4 to 143.6
+east      ``scan_out[31:0]``, each near the last flop of its chain     12.8 to 155.2
+========= ============================================================ =================
+
+The scan chains split 23, 3 and 6 by clock: ``scan_in`` and ``scan_out``
+bits 22:0 on ``clk_core`` (479 or 480 flops a chain), 25:23 on ``clk_rd``
+(491 or 492) and 31:26 on ``clk_cfg`` (461 or 462). ``scan_in[22]`` and
+``scan_out[22]`` thus belong to a ``clk_core`` chain here and to a
+``clk_rd`` chain in the three-lane block.
+
+The figures below are those of the derivative's layouts in runs/ (records
+022 and 023), and release 2.0's release record and the README give the
+final ones. The insertion delays of the routed layout of record 023, with
+the flow's own extraction, over the registers that the skew schedule does
+not name:
+
+========== ================= ================= =================
+clock      SS mean           SS spread         FF mean (spread)
+========== ================= ================= =================
+clk_core   229.7 ps          20.1 ps           140.6 ps (18.1 ps)
+clk_cfg    239.2 ps          13.5 ps           138.4 ps (12.5 ps)
+clk_rd     138.4 ps          12.7 ps           85.5 ps (12.4 ps)
+========== ================= ================= =================
+
+``clk_cfg`` is 9.5 ps later than ``clk_core``'s mean at SS and 2.2 ps earlier
+at FF. The latest ``clk_core`` sink at SS is 242.0 ps, within the 350 ps
+limit. Every offset of the derivative's skew schedule is 0, so the loop
+registers and the SRAM clock pins are clocked at their clock's mean, and all
+74 scheduled sinks land within 25 ps of it at SS and FF. The timing through
+the macros rests on their typical-only views and is an estimate.
+
+The derivative's constraints are ``four_lanes_func.sdc`` and
+``four_lanes_shift.sdc`` in the hand-off folder's ``constraints/``, which
+source the block's. No channel choice crosses to ``clk_rd`` at four lanes,
+so they carry no channel crossing bound and the folder holds no
+``channel_crossing.sdc``. Read at an empty top
+(``make four-lanes-views-check``), the views of that layout time every port
+as the block does.
+
+The IR drop assumes the same bumps as the block, on a 40 um staggered pitch
+centred on the core at (126.576, 79.515) um. Over this die they give 24 feed
+points for each rail (18 in the three-lane block), in rows at 9.5, 49.5,
+89.5 and 129.5 um for VDD and 29.5, 69.5, 109.5 and 149.5 um for VSS, six
+bumps a row, each moved to the nearest M9 strap of its net.
+``make four-lanes-bump-sources`` writes them from the derivative's layout.
+Sign-off's power report on the routed layout of record 022 gives 161.1 mW at
+TT on the workload, 139.9 mW of it the macros with the requirements' 58 mW
+for the 17 macros added to their Liberty power. Over the die of 253.152 x
+159.030 um that is 4.0 W/mm2, as at three lanes. Sign-off's static IR check
+on the same layout gives a drop of 2.20% on the worse rail, which leaves the
+top about 0.8%. Both figures rest on the typical-only SRAM models and are
+estimates.

@@ -54,6 +54,10 @@ scan_in                  in     32    by chain scan chain inputs: bits 21:0 clk_
 scan_out                 out    32    by chain scan chain outputs, on the same clocks as ``scan_in``
 ======================== ====== ===== ======== =================================================================
 
+The four-lane derivative (release 2.0) has the same ports. Its chains split
+23, 3 and 6, so ``scan_in`` and ``scan_out`` bits 22:0 are on ``clk_core``,
+25:23 on ``clk_rd`` and 31:26 on ``clk_cfg``.
+
 Replay
 ~~~~~~
 
@@ -117,7 +121,10 @@ Registers
 
 Addresses are byte addresses. Lane ``k`` (0 to LANES-1) has its registers at
 ``0x400 + 0x100*k`` and its history at ``0x2000 + 0x400*k``. Addresses of lanes
-at or above LANES are unmapped.
+at or above LANES are unmapped. The three-lane block reads 3 in ID[3:0] and
+leaves lane 3's addresses (``0x700`` and ``0x2C00`` upwards) unmapped. The
+four-lane derivative of release 2.0 reads 4 there (ID 0x5DE50204) and maps
+all four lanes, and its ``mark_lane`` takes the values 0 to 3.
 
 Global
 ~~~~~~
@@ -186,6 +193,12 @@ CHANNEL, take the write response, assert ``rst_rd_n`` for at least its
 minimum length, and enable the lane. Two lanes may take the same channel.
 ``mark_lane`` names the lane, not the channel. ID version 0x02 is the first
 with CHANNEL; version 0x01 decoded channel ``k`` in lane ``k`` only.
+
+At four lanes no channel is spare, and the derivative holds no channel
+choice: CHANNEL[1:0] and [9:8] read ``k`` from constants. A write of ``k``
+while the lane is disabled is accepted and changes nothing, and every other
+write is ignored, each with an OKAY response. A CONTROL write never has its
+enable refused because of the channel. The version stays 0x02.
 
 History. Entry ``e`` (0 to 127) of lane ``k`` is read as two words: bits 31:0
 at ``0x2000 + 0x400*k + 8*e`` and bits 63:32 at the next word. The entry

@@ -12,11 +12,12 @@ becomes a mark on a valid/ready output. Software configures the lanes and
 reads the decoded symbol history over AXI4-Lite.
 
 The block is one flat level, ``seychelles_sde``, in ASAP7. With three lanes
-it holds about 58,000 placed standard cells and 13 SRAM macros; four lanes
-would hold 17 macros. The ports and registers are specified in the interface
-manual. This document gives the
-structure, the algorithms that the reference model and the RTL both
-implement, the floorplan and clocking, and the main sizes and margins.
+it holds about 58,000 placed standard cells and 13 SRAM macros. The
+four-lane derivative of release 2.0 holds about 71,000 cells and 17 macros
+(section Four-lane derivative). The ports and registers are specified in
+the interface manual. This document gives the structure, the algorithms
+that the reference model and the RTL both implement, the floorplan and
+clocking, and the main sizes and margins.
 
 Parameters
 ----------
@@ -40,6 +41,17 @@ read no lane from channel 3 of ``replay_data``; release 1.1 lets each lane
 take channel 3 in place of its own (section Channel select), so that any
 three of the four channels are searched at once. The RTL and the scripts
 keep every size from 2 to 4 lanes.
+
+The requirements plan four lanes, and their list of 17 macros is the
+four-lane one. Their cell count is an estimate, and the rule above, which
+weighs the lane count against it, chose three for the block. Release 2.0 is
+the four-lane configuration that the requirements plan: release 1.1's
+function and register map at ``LANES`` = 4, with 17 macros, built through the
+whole flow in an outline sized from its own netlist (section Four-lane
+derivative). It places 70,825 cells, 42% over the estimate and within the
+locked size limit of 100,000 (runs/, record 023). The table above and the
+figures of the clock, floorplan, size and power sections are the three-lane
+block's, which the derivative leaves unchanged.
 
 Clocks and modes
 ----------------
@@ -66,7 +78,8 @@ two-flop synchronizers, the four flush levels and the two unit resets
 through two-flop synchronizers, and the tag column and readout macros as
 FIFO storage qualified by the synchronized write pointer. The lanes' channel
 choice crosses as data qualified by the synchronized flush levels, which
-hold it still while the write side takes it (section Channel select).
+hold it still while the write side takes it (section Channel select). At
+four lanes there is no choice to cross (section Four-lane derivative).
 
 Shift mode runs every clock at 100 MHz with ``scan_en`` at 1. No chain mixes
 clock domains, so no shift path crosses clocks.
@@ -876,3 +889,346 @@ M9. Each net has an M5 and an M6 strap every 2.7 um, an M7 strap every
 about 4 W/mm2 and is fed only at bumps. For static IR the macros draw 3 mW for each 128x64, 2 mW for the 64x64
 and 5 mW for each 64x256. The drop is judged at sources on a 40 um staggered
 bump pitch, which the integration notes state as an assumption.
+
+Four-lane derivative
+--------------------
+
+Release 2.0 is the block at ``LANES`` = 4, with 17 macros: eight readout,
+four symbol, four carry-state and the mark queue. Its function and register
+map are release 1.1's, without the channel choice registers that four
+lanes leave with nothing to choose. It is built through the whole flow in an
+outline of its own, as a production configuration of the same RTL and not as
+a change of the three-lane layout. ``make four-lanes-TARGET`` builds any
+target of the flow in this configuration, in ``build/four_lanes``, and
+``signoff/seychelles_sde_four_lanes.toml`` signs it off against the
+block's targets, in a locked limits file of its own, and against the outline
+of this section. Release 1.1 stays as it is and is still built by the plain
+targets. Clocks, modes, resets, ports, budgets and the lane pipeline are
+those of the sections above.
+
+The derivative's figures below are measured on its own layouts (runs/,
+records 020 to 023). The outline and the first placement come from the first
+synthesis (record 020). The clock tree, the loops, the cell counts, the pins
+and the route come from the layout of record 023, which the same flow built
+from the sources that are released. Sign-off's timing, IR drop and power come
+from the layout of record 022, built by the same flow before the channel
+choice registers were taken out. The final figures of release 2.0 are in its
+release record and the README. Timing through the macros, the power and the
+IR drop rest on the typical-only SRAM models and are estimates.
+
+Channels and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel has a lane, and lane ``k`` decodes channel ``k``. The
+multiplexer ahead of each readout pair (section Channel select) has no spare
+channel to choose, so each pair is always written from its own channel's
+input registers, and no replay data crosses from one lane's share of the
+south edge into another's.
+
+With no choice to make, the derivative's RTL generates no channel choice
+registers when ``LANES`` is 4 (``four_lanes/no_spare_channel_rtl.patch``,
+design review DR48). The register file's choice, the read side's copy and
+the applied choice are constants that select the lane's own channel:
+
+* CHANNEL[1:0] and CHANNEL[9:8] read ``k`` from constants.
+* A write of ``k`` with byte 0 strobed while the lane is disabled is
+  accepted and changes nothing. Every other write is ignored. Each gets an
+  OKAY response.
+* The enable bit of a CONTROL write is never refused because of the
+  channel.
+* No choice crosses to ``clk_rd``, so the derivative's constraints
+  (``four_lanes/func.sdc`` and ``shift.sdc``) carry no channel crossing
+  bound.
+
+Synthesis of the derivative gives 15,264 registers and 71,550 cells, 12
+registers fewer than with release 1.1's sources (runs/, record 023).
+Release 1.1 keeps its sources, in which the patch would change nothing at
+three lanes.
+
+Software reads the lane count in ID[3:0], which reads 4, so ID reads
+0x5DE50204 (0x5DE50203 at three lanes). The version stays 0x02, because the
+register map is release 1.1's. Lane 3 has its registers at 0x700 and its
+history at 0x2C00, ``mark_lane`` takes the values 0 to 3, and STATUS[2] is
+set while all four lanes are disabled.
+
+The 15,276 flip-flops of the first synthesis are 11,027 on ``clk_core``,
+1,474 on ``clk_rd`` and 2,775 on ``clk_cfg``, so the 32 scan chains are
+split 23, 3 and 6 in proportion (32 x 11,027 / 15,276 = 23.1, then 3.1 and
+5.8). ``scan_in`` and ``scan_out`` bits 22:0 are on ``clk_core``, 25:23 on
+``clk_rd`` and 31:26 on ``clk_cfg``, and the derivative's constraints time
+the same ranges. Without the choice registers the 15,264 flip-flops are
+11,019, 1,474 and 2,771, which keeps the split.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan at the derivative's first
+synthesis (71,526 cells, 15,276 registers) after scan mapping, for 54%
+utilization of cells and macros over the core less the keep-out, in a 1.6:1
+rectangle 1.08 um inside the die. The core height is a whole number of
+0.27 um rows and the width a whole number of 0.054 um sites. One row's
+height times 1.6 is 0.432 um, which is eight sites, so a core of ``n`` rows
+and ``8n`` sites is 1.6:1 to the site, and ``n`` is the row count that comes
+nearest 54%.
+
+=================== ==============================================================================================
+quantity            derivation
+=================== ==============================================================================================
+cells and macros    11,144.5 um2 of scan-mapped cells and 9,829.2 um2 of macros, 20,973.7 um2
+core area           20,973.7 / 0.54 + 24 x 24 = 39,416 um2
+core height         sqrt(39,416 / 1.6) = 156.96 um or 581.3 rows, so 581 rows of 0.27 um: 156.870 um
+core width          8 x 581 = 4,648 sites of 0.054 um: 250.992 um
+utilization reached 20,973.7 / (250.992 x 156.870 - 576) = 54.06% (580 rows give 54.25%, 582 rows 53.87%)
+die                 the core and 1.08 um on each side: 253.152 x 159.030 um
+monitor keep-out    centred at a third of the die width and at mid-height: (72.384, 67.515) to (96.384, 91.515) um
+=================== ==============================================================================================
+
+The edges are 1.14 times as long as the three-lane block's, and the die area
+of 40,259 um2 is 1.30 times as large. The flow takes the die, the core and
+54.06% as fixed settings of the derivative. Once placed, the cells took
+11,517.3 um2, 55.02% of the core less the keep-out with the macros, and the
+routed layout of record 023 reaches 56.52%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The floorplan script derives every position from the outline, the macro
+sizes in the kit's LEF (readout and symbol 8.360 x 33.600 um, carry-state
+33.250 x 46.800 um, mark queue 8.360 x 28.000 um), the 2.0 um halo, the
+18.0 um channel of a pair and the 15.0 um strip that each upper carry-state
+macro keeps for its lane. Each macro is then moved toward the middle of the
+core by less than 0.15 um, so that its pins lie on the routing tracks.
+
+* Readout pair ``k`` is centred in lane ``k``'s quarter of the core width,
+  at x = 1.08 + (k + 0.5) x 62.748 um, on the core's south edge. The low
+  macro stands west of the channel and the high macro east of it, and their
+  pins face the channel.
+* The carry-state columns divide the height above the south band, whose top
+  is at 36.68 um (the readout macros and their halo), into three gaps of
+  9.22 um around two macros. Lane 1's macro is the lower and lane 0's the
+  upper in the west column, and lane 2's the lower and lane 3's the upper in
+  the east column (design review, DR6).
+* The symbol macros stand on the core's north edge in two mirrored pairs
+  between the columns. The outer macro of each pair stays 17 um, the strip
+  and a halo, from its upper carry-state macro's pin edge.
+* The mark queue macro stands on the north edge, centred halfway between
+  the die's centre and lane 2's symbol macro, under the mark pins.
+
+=================== =========== ================ =========
+macro               orientation lower left (um)  pins face
+=================== =========== ================ =========
+lane 0 readout low  MY          15.188, 1.104    east
+lane 0 readout high R0          41.564, 1.104    west
+lane 1 readout low  MY          77.972, 1.104    east
+lane 1 readout high R0          104.204, 1.104   west
+lane 2 readout low  MY          140.468, 1.104   east
+lane 2 readout high R0          166.844, 1.104   west
+lane 3 readout low  MY          203.252, 1.104   east
+lane 3 readout high R0          229.628, 1.104   west
+lane 1 carry-state  MY          1.098, 45.936    east
+lane 0 carry-state  MY          1.098, 101.904   east
+lane 2 carry-state  R0          218.684, 45.936  west
+lane 3 carry-state  R0          218.684, 101.904 west
+lane 0 symbol       MY          51.332, 124.320  east
+lane 1 symbol       R0          77.708, 124.320  west
+lane 2 symbol       MY          166.964, 124.320 east
+lane 3 symbol       R0          193.340, 124.320 west
+mark queue          R0          142.652, 129.936 west
+=================== =========== ================ =========
+
+The keep-out lies 38.0 um east of the west column's pin edge (34.348 um),
+above lane 1's readout pair and 30.8 um above the south band. Lane 1's flags
+run west to its carry-state macro through that gap, below the keep-out. As
+in the block, the north band west of the centre, between lane 1's symbol
+macro and the clock pins, is left to the register file under the AXI pins.
+
+Pins
+~~~~
+
+Channel ``k``'s 128 ``replay_data`` pins lie in lane ``k``'s share of the
+south edge, on M5 and M7, and the other ``replay_*`` pins, ``clk_rd`` and
+``rst_rd_n`` in the 16 um span at the centre (118.58 to 134.58 um). Each
+share is 62.748 um less 2 um at each end, and lanes 1 and 2 also stop 1 um
+short of the centre span. A pin needs 0.36 um, which is eight M5 tracks
+(0.048 um) or six M7 tracks (0.064 um), so 0.384 um on either layer. The
+pin placer packs each channel into 24.3 to 25.0 um over its pair's channel,
+as placed in the layout of record 023:
+
+==== ============================ ====== ========================
+lane share of the south edge (um) places channel pins placed (um)
+==== ============================ ====== ========================
+0    3.08 to 61.83                304    19.4 to 43.7
+1    65.83 to 117.58              268    81.6 to 106.6
+2    135.58 to 187.32             268    144.6 to 168.9
+3    191.32 to 250.07             304    208.3 to 232.7
+==== ============================ ====== ========================
+
+The north edge holds the AXI pins west of the centre (4.0 to 118.5 um), the
+clock and reset pins of ``clk_core`` and ``clk_cfg`` within 6 um of the
+centre, and the mark pins east of it (134.6 to 145.9 um), over the mark
+queue macro. ``scan_en`` and ``scan_in`` lie on the west edge and
+``scan_out`` on the east edge, each moved near its chain's first or last
+flip-flop when the chains are stitched.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's (section Power). Its straps have fixed widths,
+pitches and offsets, so they cover the larger die at the same density. The
+feed points are package bumps on the same 40 um staggered pitch, which the
+bump generator lays over the die, centred on the core at (126.576,
+79.515) um. Rows lie 20 um apart at odd multiples of 10 um from the centre
+and alternate between the rails, each row has a bump every 40 um, and
+alternate rows are shifted by 20 um. Each bump feeds the nearest point of an
+M9 strap of its rail. The die holds 8 rows and 12 columns, so 48 bumps, 24
+for each rail (18 at three lanes):
+
+==== =================================== =====
+rail rows (um from the die's south edge) bumps
+==== =================================== =====
+VDD  9.5, 49.5, 89.5, 129.5              24
+VSS  29.5, 69.5, 109.5, 149.5            24
+==== =================================== =====
+
+The readout macros (1.1 to 34.7 um) lie under a row of each rail. In the
+three-lane block the highest VDD drop was at a readout macro (runs/, record
+014), and the nearest VDD row was at 39.8 um. The derivative's drop is
+therefore taken from sign-off's static IR check on its routed layout, with
+these feed points, and not scaled from the block's (design review, DR46).
+
+Clock tree and skew schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built anew in the derivative's outline, so the schedule was set
+on the derivative's own routed layouts and not taken over from release 1.1.
+The rules are those of section Clock trees and the skew schedule:
+
+* Offsets are set only on the SRAM clock pins and on the loop registers
+  (H2's level, R3's phase), each within -60 to +90 ps of its clock's mean.
+* Every row of the schedule (``four_lanes/skew_schedule.csv``) gives its
+  reason, with the figures that it rests on.
+* The routed arrivals land within 25 ps of the schedule at SS and at FF.
+* Each offset is the smallest that leaves the paths that it serves the
+  flow's setup margin at SS on the routed layout.
+* The hold buffers that each offset costs at FF are counted and stated in
+  its reason.
+
+Inside that window, a register may be delayed by at most the smaller of
++50 ps and 325 ps less the ``clk_core`` mean at SS after the tree. The delay
+cells give 0.5 to 0.62 of their SS delay at FF, so a larger offset than
++50 ps lands more than 25 ps short of its row at FF. The second bound keeps
+a delayed register within the 350 ps insertion limit with the 25 ps routing
+tolerance (design review, DR45).
+
+Every offset of the measured schedule is 0:
+
+========================== ====== =============================================================================
+registers                  offset reason
+========================== ====== =============================================================================
+R3 ``phase_q``, each lane  0      paths into the phase loop keep +98.0 to +109.6 ps routed at SS and need no hold buffer
+H2 ``level_q``, each lane  0      paths into the level loop keep +234.3 to +302.8 ps routed at SS
+every SRAM clock pin       0      no timing report shows a path to or from a macro that needs an offset (DR13)
+========================== ====== =============================================================================
+
+The first routed layouts took the block's +60 ps on the R3 phase registers
+(runs/, record 020). Timed on that layout as built, with the offset taken
+out, and with the hold buffers in front of the phase registers taken out as
+well (``make four-lanes-report-offsets``), the offset bought 51 to 58 ps into
+the phase loop. At FF, though, it left the paths into the phase registers
+short of hold, and repair put 18 to 23 hold buffers in front of them in each
+lane, whose delay left the loop only 30 to 73 ps of setup slack at SS. Routed
+without the offset, the same paths kept 98 to 110 ps and needed no hold
+buffer (record 021). The smallest offset that closes the loop with margin is
+therefore 0, which costs no hold buffer. The +60 ps rows also missed their
+FF arrivals by up to 30.6 ps, while every row at 0 lands within 25 ps at
+both corners.
+
+On the layout of record 023 the paths into the phase loop keep +82 to
++127 ps at SS, and those into the level loop +205 to +454 ps. The least is
+lane 0's, whose flags run up to 103.2 um from C1 to H2 at placement. The
+loops are judged by this routed slack, which the route step reports for
+each lane, and not by the length of the C1-to-H2 routes (design review,
+DR44). All 74 scheduled sinks land within 25 ps of their rows at SS and at
+FF (``make four-lanes-check-clocks``).
+
+Sizes and margins at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - size
+     - derivation
+   * - south edge share 62.748 um
+     - 250.992 / 4. A readout pair with its channel and outer halos
+       takes 2 x 8.36 + 18.0 + 2 x 2.0 = 38.72 um, which leaves 24.03 um
+       between neighbouring pairs (34.56 um at three lanes, where
+       channel 3's input registers also sat). The 16 um centre span lies
+       in the 27.9 um between lane 1's and lane 2's pairs.
+   * - replay pins, 128 a share
+     - one channel in each share, in 2 x int(58.75 / 0.384) = 304 places
+       for lanes 0 and 3 and 2 x int(51.75 / 0.384) = 268 for lanes 1
+       and 2, so at most 48% of the places are used (at three lanes lane
+       0's share held 256 pins in 360 places, 71%)
+   * - C1 to H2 about 90 um
+     - from the top of a pair's channel (36.68 um) to the middle of its
+       carry-state macro's pin edge, 1.9 + 88.6 = 90.5 um for lanes 0
+       and 3 and 60.9 + 32.7 = 93.5 um for lanes 1 and 2. Placed in the
+       layout of record 023, the routes run 4.4 to 103.2 um (median 93.6)
+       in lane 0, 12.8 to 68.4 (50.8) in lane 1, 6.8 to 39.7 (28.0) in
+       lane 2 and 66.1 to 82.2 (72.0) in lane 3, none through the
+       keep-out (DR6). The length is not a limit, because the level loop
+       is judged by its routed slack.
+   * - clk_core insertion 229.7 ps
+     - the mean at SS over the registers that the schedule does not name,
+       with the latest sink at 242.0 ps, against the tree's aim of 260 ps
+       and 350 ps at every sink (DR15). The mean is 140.6 ps at FF.
+       ``clk_cfg`` lands +9.5 ps from it at SS, within 20 ps, and
+       ``clk_rd``'s mean is 138.4 ps at SS.
+   * - skew 20.1 ps
+     - among the unscheduled ``clk_core`` registers at SS, against 80 ps
+   * - schedule, every offset 0
+     - the measured schedule above. A delayed register could take at most
+       +50 ps, the smaller of +50 ps for the two corners and
+       325 - 229.7 = 95.3 ps for the insertion limit.
+   * - hold buffers 2.92%
+     - 4,845 hold buffers against the limit of 10% of the cell area. With
+       every offset at 0 none is needed in front of the phase registers.
+       In record 021 they ended on scan inputs, on other hold buffers, on
+       the macros' data inputs and on the replay input registers, paths
+       that are short at FF on any schedule.
+   * - scan chains of at most 492
+     - 23 chains of 479 or 480 flip-flops on ``clk_core``, 3 of 491 or
+       492 on ``clk_rd`` and 6 of 461 or 462 on ``clk_cfg``. The longest
+       loads in 4.92 us at 100 MHz (380 flip-flops and 3.80 us at three
+       lanes).
+   * - IR drop 2.20%
+     - sign-off's static IR check on the layout of record 022, on the
+       worse rail, 0.80% under the 3% limit. It counts for each macro its
+       Liberty power on the workload, from the typical-only models, with
+       the requirements' figure added, 12 x 3 + 2 + 4 x 5 = 58 mW in all
+       (44 mW at three lanes), so it is an estimate.
+   * - placed cells 70,825
+     - 76,849 placed cells less 6,024 taps and end caps, 42% over the
+       requirements' estimate of about 50,000 and under the locked size
+       limit of 100,000. Three lanes placed 58,408 at the same stage
+       (runs/, record 010), so the fourth lane adds 12,417 cells (21%).
+   * - mark queue reserve 8 of 64
+     - ``LANES`` x k with k at most 2. The arbiter serves every lane
+       within 4 cycles, and a lane completes at most one frame in ten
+       beats.
+
+The derivative closes as follows. Sign-off's figures are from the layout of
+record 022, the others from that of record 023.
+
+====================================== ============================== ====================
+figure                                 measured                       from
+====================================== ============================== ====================
+setup at SS, func and shift            +30.9 ps and +89.9 ps          sign-off, record 022
+hold at FF and SS                      +4.1 ps and +19.3 ps           sign-off, record 022
+``clk_core`` setup at SS               +22.7 ps                       route step, record 023
+hold at FF                             +6.6 ps                        route step, record 023
+power at TT on the workload            161.1 mW (macros 139.9 mW)     sign-off, record 022
+SLVT share                             6.23% of the cells             record 023
+====================================== ============================== ====================

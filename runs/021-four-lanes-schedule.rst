@@ -5,16 +5,16 @@ The schedule was planned again on record 020's figures: every R3 and H2 row
 and every SRAM clock pin at 0. The same flow, with only the schedule
 changed, routed as follows.
 
-=================================== ================ ================
-figure                              +60 ps (020)     0 (kept)
-=================================== ================ ================
-into the R3 loop, routed, SS        +30.3 to +73.1   +98.0 to +109.6
-into the H2 loop, routed, SS        (not taken)      +234.3 to +302.8
-``clk_core`` setup at SS            +25.0 ps         +26.7 ps
-hold at FF                          +6.8 ps          +7.6 ps
-hold buffers                        5,204 (3.03%)    5,090 (2.99%)
-scheduled sinks at FF within 25 ps 40 of 74         74 of 74
-=================================== ================ ================
+================================== ============== ================
+figure                             +60 ps (020)   0 (kept)
+================================== ============== ================
+into the R3 loop, routed, SS       +30.3 to +73.1 +98.0 to +109.6
+into the H2 loop, routed, SS       (not taken)    +234.3 to +302.8
+``clk_core`` setup at SS           +25.0 ps       +26.7 ps
+hold at FF                         +6.8 ps        +7.6 ps
+hold buffers                       5,204 (3.03%)  5,090 (2.99%)
+scheduled sinks at FF within 25 ps 40 of 74       74 of 74
+================================== ============== ================
 
 The loop now closes with 98 ps of margin and no hold buffer in front of the
 phase registers, and the routed arrivals meet the schedule at both corners
