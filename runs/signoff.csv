@@ -27,3 +27,17 @@ seychelles_sde_eco,setup_slack_ns,0.046536
 seychelles_sde_eco,synth_cells,58730
 seychelles_sde_eco,timed_endpoints,51266
 seychelles_sde_eco,wire_length_um,500160
+seychelles_sde_four_lanes,bench_lane_samples_per_cycle,16
+seychelles_sde_four_lanes,cell_area_um2,12098.4
+seychelles_sde_four_lanes,core_area_um2,39373.1
+seychelles_sde_four_lanes,die_area_um2,40258.8
+seychelles_sde_four_lanes,excepted_endpoints,264
+seychelles_sde_four_lanes,exceptions,8
+seychelles_sde_four_lanes,hold_slack_ns,0.005439
+seychelles_sde_four_lanes,max_delays_ns,0.8
+seychelles_sde_four_lanes,period_ns,1
+seychelles_sde_four_lanes,power_mw,161.135
+seychelles_sde_four_lanes,setup_slack_ns,0.034628
+seychelles_sde_four_lanes,synth_cells,71533
+seychelles_sde_four_lanes,timed_endpoints,65510
+seychelles_sde_four_lanes,wire_length_um,576429
