@@ -18,29 +18,31 @@ incremental global route once the new cells are placed. Runs from 020 on
 build the four-lane derivative (release 2.0) through the whole flow in its
 own outline; their overflow is that of the route step's global route.
 
-===================================== =============== ========== ========== ================ ======== ===== ===============
-run                                   stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
-===================================== =============== ========== ========== ================ ======== ===== ===============
-:doc:`001-first-synthesis`            synthesis       -201 (est) n/a        n/a              n/a      n/a   11,373 after scan mapping
-:doc:`002-first-placement`            placement       -34.0      -252.0     n/a              n/a      n/a   13,080
-:doc:`003-placement`                  placement       -28.8      -126.0     -5.6 (366 ends)  n/a      n/a   13,050
-:doc:`004-met-at-placement`           global route    +18.0      0          -4.7 (362 ends)  0        n/a   12,378
-:doc:`005-ci`                         placement       +50.4      0          -4.7 (341 ends)  n/a      n/a   12,933
-:doc:`006-two-lanes`                  trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122
-:doc:`007-scan-placeholders`          placement       +39.6      0          -6.7 (215 ends)  n/a      n/a   6,811 with tied placeholders
-:doc:`008-macro-pins-on-tracks`       trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122; 3 and 4 lanes also route with 0 DRC
-:doc:`009-ci-two-lanes`               placement       +58.7      0          -6.7 (298 ends)  n/a      n/a   6,122
-:doc:`010-three-lanes`                placement       +49.8      0          -6.7 (298 ends)  n/a      n/a   8,799
-:doc:`011-scan-chains`                placement       +56.1      0          +9.4             n/a      n/a   8,847
-:doc:`012-clock-trees`                clock tree      +11.2      0          +10.0 (FF)       n/a      n/a   9,199
-:doc:`013-first-signoff`              GDS, sign-off   +57.9      0          +7.7 (FF)        0        0     9,298
-:doc:`014-power-grid`                 GDS, sign-off   +31.3      0          +9.2 (FF)        0        0     9,328; sign-off PASS
-:doc:`015-flush-power-up`             GDS, sign-off   +29.7      0          +9.8 (FF)        0        0     9,255; physical checks pass
-:doc:`016-release-1.0`                release         +29.7      0          +9.8 (FF)        0        0     9,255; SIGNOFF PASS
-:doc:`017-channel-network`            change, route   +29.5      0          +8.1 (FF)        142      0     two-input network kept; four-input +12.1 ps, overflow 5,417
-:doc:`018-channel-select-change`      change, GDS     +32.5      0          +12.3 (FF)       38       0     9,482; frozen cells unmoved
-:doc:`019-release-1.1`                release         +32.5      0          +12.3 (FF)       38       0     9,482; SIGNOFF PASS, lock judged
-:doc:`020-four-lanes-first-layout`    GDS             +25.0      0          +6.8 (FF)        0        0     12,135; four lanes, +60 ps on R3
-:doc:`021-four-lanes-schedule`        GDS             +26.7      0          +7.6 (FF)        0        0     12,096; schedule without offsets
-:doc:`022-four-lanes-hold-margins`    GDS, sign-off   +22.2      0          +5.2 (FF)        0        0     12,085; no hold margin before the route
-===================================== =============== ========== ========== ================ ======== ===== ===============
+====================================== =============== ========== ========== ================ ======== ===== ===============
+run                                    stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
+====================================== =============== ========== ========== ================ ======== ===== ===============
+:doc:`001-first-synthesis`             synthesis       -201 (est) n/a        n/a              n/a      n/a   11,373 after scan mapping
+:doc:`002-first-placement`             placement       -34.0      -252.0     n/a              n/a      n/a   13,080
+:doc:`003-placement`                   placement       -28.8      -126.0     -5.6 (366 ends)  n/a      n/a   13,050
+:doc:`004-met-at-placement`            global route    +18.0      0          -4.7 (362 ends)  0        n/a   12,378
+:doc:`005-ci`                          placement       +50.4      0          -4.7 (341 ends)  n/a      n/a   12,933
+:doc:`006-two-lanes`                   trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122
+:doc:`007-scan-placeholders`           placement       +39.6      0          -6.7 (215 ends)  n/a      n/a   6,811 with tied placeholders
+:doc:`008-macro-pins-on-tracks`        trial route     +58.7      0          -6.7 (298 ends)  2        0     6,122; 3 and 4 lanes also route with 0 DRC
+:doc:`009-ci-two-lanes`                placement       +58.7      0          -6.7 (298 ends)  n/a      n/a   6,122
+:doc:`010-three-lanes`                 placement       +49.8      0          -6.7 (298 ends)  n/a      n/a   8,799
+:doc:`011-scan-chains`                 placement       +56.1      0          +9.4             n/a      n/a   8,847
+:doc:`012-clock-trees`                 clock tree      +11.2      0          +10.0 (FF)       n/a      n/a   9,199
+:doc:`013-first-signoff`               GDS, sign-off   +57.9      0          +7.7 (FF)        0        0     9,298
+:doc:`014-power-grid`                  GDS, sign-off   +31.3      0          +9.2 (FF)        0        0     9,328; sign-off PASS
+:doc:`015-flush-power-up`              GDS, sign-off   +29.7      0          +9.8 (FF)        0        0     9,255; physical checks pass
+:doc:`016-release-1.0`                 release         +29.7      0          +9.8 (FF)        0        0     9,255; SIGNOFF PASS
+:doc:`017-channel-network`             change, route   +29.5      0          +8.1 (FF)        142      0     two-input network kept; four-input +12.1 ps, overflow 5,417
+:doc:`018-channel-select-change`       change, GDS     +32.5      0          +12.3 (FF)       38       0     9,482; frozen cells unmoved
+:doc:`019-release-1.1`                 release         +32.5      0          +12.3 (FF)       38       0     9,482; SIGNOFF PASS, lock judged
+:doc:`020-four-lanes-first-layout`     GDS             +25.0      0          +6.8 (FF)        0        0     12,135; four lanes, +60 ps on R3
+:doc:`021-four-lanes-schedule`         GDS             +26.7      0          +7.6 (FF)        0        0     12,096; schedule without offsets
+:doc:`022-four-lanes-hold-margins`     GDS, sign-off   +22.2      0          +5.2 (FF)        0        0     12,085; no hold margin before the route
+:doc:`023-four-lanes-no-spare-channel` GDS             +22.7      0          +6.6 (FF)        0        0     12,098; no channel choice registers
+:doc:`024-release-2.0`                 release         +22.7      0          +6.6 (FF)        0        0     12,098; SIGNOFF PASS, faults judged
+====================================== =============== ========== ========== ================ ======== ===== ===============
