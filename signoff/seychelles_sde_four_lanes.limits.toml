@@ -75,3 +75,10 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 16.0
+
+# four-lane outline fixed at its first synthesis: 54% utilization of the core
+# less the monitor keep-out, 1.6:1 (die 253.152 x 159.030 um)
+[[goal]]
+figure = "die_area_um2"
+min = 40258.0
+max = 40259.5
