@@ -4,17 +4,17 @@ EQUIVALENCE_TOOL := eqcheck
 
 # synthesis: the netlist, register hints and the reference for equivalence
 define run_synthesis
-	LANES=$(LANES) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) full $(SYNTH_RTL_FILES) > $(1)/synth.log 2>&1
+	LANES=$(LANES) SYNTH_SDC=$(SYNTH_SDC) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) full $(SYNTH_RTL_FILES) > $(1)/synth.log 2>&1
 endef
 
 # synthesis of another copy of the RTL: folder, then the files
 define run_synthesis_of
-	LANES=$(LANES) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) full $(2) > $(1)/synth.log 2>&1
+	LANES=$(LANES) SYNTH_SDC=$(SYNTH_SDC) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) full $(2) > $(1)/synth.log 2>&1
 endef
 
 # cell counts by unit, with the units kept as modules
 define run_unit_counts
-	LANES=$(LANES) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) units $(SYNTH_RTL_FILES) > $(1)/units.log 2>&1
+	LANES=$(LANES) SYNTH_SDC=$(SYNTH_SDC) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) units $(SYNTH_RTL_FILES) > $(1)/units.log 2>&1
 endef
 
 # Layout steps stop where a constraint names nothing or a list is empty

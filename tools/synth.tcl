@@ -44,7 +44,7 @@ if {$kind eq "units"} {
 # clock gates on wide register banks
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 if {$kind eq "units"} {
   synthesize
