@@ -25,6 +25,26 @@ BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
 LIMITS := signoff/seychelles_sde_four_lanes.limits.toml
 SCAN_SDC := four_lanes/func.sdc
 endif
+
+# Release 2.1, the four-lane derivative's 1.1 GHz grade: release 2.0's sources
+# with the patches of four_lanes_1100mhz/, in release 2.0's outline and pins.
+# make four-lanes-1100mhz-TARGET makes TARGET in this configuration.
+GRADE := build/four_lanes_1100mhz
+GRADE_SRC := $(GRADE)/src
+ifeq ($(CONFIGURATION),four_lanes_1100mhz)
+FLOW_CONFIG := four_lanes_1100mhz/config.mk
+FLOW := $(GRADE)/flow
+RTL_ROOT := $(GRADE_SRC)
+SIGNOFF_CONFIG := signoff/seychelles_sde_four_lanes_1100mhz.toml
+SIGNOFF_OUT := $(GRADE)/signoff
+XSTATE_DIR := $(GRADE)/xstate
+FOUR_STATE_ROOT := $(GRADE_SRC)
+PICTURE_SUFFIX := _four_lanes_1100mhz
+BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
+LIMITS := signoff/seychelles_sde_four_lanes_1100mhz.limits.toml
+SCAN_SDC := four_lanes_1100mhz/func.sdc
+SYNTH_SDC := four_lanes_1100mhz/func.sdc
+endif
 FLOW_CONFIG ?= flow/config.mk
 RTL_ROOT ?=
 SIGNOFF_CONFIG ?= signoff/seychelles_sde.toml
@@ -33,6 +53,8 @@ BUMP_SOURCES ?= signoff/bump_sources.toml
 LIMITS ?= signoff/seychelles_sde.limits.toml
 # the constraints that time the scan chains' ports
 SCAN_SDC ?= constraints/interfaces.sdc
+# the constraints that synthesis reads
+SYNTH_SDC ?= constraints/func.sdc
 
 include $(FLOW_CONFIG)
 include tools/flow.mk
@@ -57,7 +79,7 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 # Each stage is keyed on the content of its inputs and of the stage before
 # it, so a stamp named after that key stands for a result that is up to date.
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)) | sha256sum | cut -c1-16)
+SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc) $(SYNTH_SDC)) | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
@@ -151,10 +173,11 @@ $(ROUTE_DONE): $(CTS_DONE)
 # The release's routed layout: release 1.1's change made on release 1.0's
 # layout, or the four-lane derivative's own route. Its skew schedule and the
 # crossing constraints of the channel select go with it.
-FINAL_DIR = $(if $(filter four_lanes,$(CONFIGURATION)),$(ROUTE_DIR),$(ECO_ROUTE_DIR))
-FINAL_DONE = $(if $(filter four_lanes,$(CONFIGURATION)),$(ROUTE_DONE),$(ECO_ROUTE_DONE))
-FINAL_KEY = $(if $(filter four_lanes,$(CONFIGURATION)),$(ROUTE_KEY),$(ECO_ROUTE_KEY))
-FINAL_SCHEDULE = $(if $(filter four_lanes,$(CONFIGURATION)),$(SKEW_SCHEDULE),eco/skew_schedule.csv)
+OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz,$(CONFIGURATION))
+FINAL_DIR = $(if $(OWN_ROUTE),$(ROUTE_DIR),$(ECO_ROUTE_DIR))
+FINAL_DONE = $(if $(OWN_ROUTE),$(ROUTE_DONE),$(ECO_ROUTE_DONE))
+FINAL_KEY = $(if $(OWN_ROUTE),$(ROUTE_KEY),$(ECO_ROUTE_KEY))
+FINAL_SCHEDULE = $(if $(OWN_ROUTE),$(SKEW_SCHEDULE),eco/skew_schedule.csv)
 
 # The hand-off folder: the layout and its views, the constraints, the skew
 # schedule with its report on the routed clocks, the hold-buffer report, and
@@ -170,7 +193,7 @@ views: $(FINAL_DONE)
 	done
 	cp $(FINAL_DIR)/seychelles_sde.gds $(FINAL_DIR)/seychelles_sde.v $(FINAL_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
 	cp -r constraints $(VIEWS_DIR)/
-	$(if $(filter four_lanes,$(CONFIGURATION)),for mode in func shift; do cp four_lanes/$$mode.sdc $(VIEWS_DIR)/constraints/four_lanes_$$mode.sdc; done, \
+	$(if $(OWN_ROUTE),for mode in func shift; do cp $(CONFIGURATION)/$$mode.sdc $(VIEWS_DIR)/constraints/$(CONFIGURATION)_$$mode.sdc; done, \
 	  cp eco/crossings.sdc $(VIEWS_DIR)/constraints/channel_crossing.sdc)
 	cp $(FINAL_SCHEDULE) $(VIEWS_DIR)/skew_schedule.csv
 	$(call clock_arrivals,SS,$(FINAL_DIR)/seychelles_sde.def,$(FINAL_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
@@ -562,3 +585,27 @@ $(FOUR_LANES_SRC_DONE):
 
 four-lanes-%: $(FOUR_LANES_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes $*
+
+# Release 2.1: the 1.1 GHz grade. Its sources are release 2.0's with the
+# patches of four_lanes_1100mhz/.
+GRADE_PATCHES := $(FOUR_LANES_PATCHES) $(sort $(wildcard four_lanes_1100mhz/*.patch))
+GRADE_SRC_KEY := $(call key,$(GRADE_PATCHES) $(ECO_SOURCES))
+GRADE_SRC_DONE := $(GRADE_SRC)/done.$(GRADE_SRC_KEY)
+ifeq ($(CONFIGURATION),four_lanes_1100mhz)
+ifeq ($(wildcard $(GRADE_SRC_DONE)),)
+$(error the grade's sources are not made: make four-lanes-1100mhz-TARGET makes them first)
+endif
+endif
+
+.PHONY: four-lanes-1100mhz-src
+four-lanes-1100mhz-src: $(GRADE_SRC_DONE)
+
+$(GRADE_SRC_DONE):
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model tests macros design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	cd $(GRADE_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+four-lanes-1100mhz-%: $(GRADE_SRC_DONE)
+	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz $*

@@ -1,5 +1,8 @@
-set core_period 1000
-set cfg_period 2000
+# A speed grade's constraints set the periods first and then read these.
+if {![info exists core_period]} {
+  set core_period 1000
+  set cfg_period 2000
+}
 set rd_period 833.33
 
 source constraints/clocks.sdc

@@ -1,9 +1,9 @@
 #!/bin/bash
 # make signoff: the layout to GDS, the sign-off command, and the project's own
-# checks, of release 1.1 or, given four_lanes, of the four-lane derivative. A
-# failing own check whose key stands in signoff/pending is reported as open;
-# any other failure fails the run. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# checks, of release 1.1, or of the four-lane derivative (four_lanes) or its
+# 1.1 GHz grade (four_lanes_1100mhz). A failing own check whose key stands in
+# signoff/pending is reported as open; any other failure fails the run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -62,35 +62,39 @@ release() {
   step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
 }
 
-# release 2.0: the four-lane derivative's whole flow
-four_lanes() {
-  make THREADS="$threads" four-lanes-route || { echo "=== the layout did not build"; exit 1; }
-  local flow=build/four_lanes/flow
+# releases 2.0 and 2.1: a configuration with a whole flow of its own, given
+# its folder and its make prefix
+own_layout() {
+  local configuration=$1 prefix=$2
+  shift 2
+  make THREADS="$threads" "$@" "$prefix-route" || { echo "=== the layout did not build"; exit 1; }
+  local flow=build/$configuration/flow
   local routed=$flow/route/seychelles_sde.v
 
-  step signoff "sign-off" signoff run signoff/seychelles_sde_four_lanes.toml -j "$threads" \
-    --out build/four_lanes/signoff/full ${SIGNOFF_ARGS:-}
-  step equivalence "equivalence of the routed netlist with the RTL" make THREADS="$threads" four-lanes-equivalence-routed
+  step signoff "sign-off" signoff run "signoff/seychelles_sde_$configuration.toml" -j "$threads" \
+    --out "build/$configuration/signoff/full" ${SIGNOFF_ARGS:-}
+  step equivalence "equivalence of the routed netlist with the RTL" make THREADS="$threads" "$prefix-equivalence-routed"
   step floorplan "floorplan and scan targets" python3 scripts/check_floorplan.py --floorplan "$flow/floorplan/floorplan.def" \
-    --placed "$flow/route/seychelles_sde.def" --config four_lanes/config.mk --constraints four_lanes/func.sdc
-  step clocks "clock insertion, skew and schedule at SS and FF" make four-lanes-check-clocks
-  step cells "hold-buffer area and SLVT share" make four-lanes-check-cells
-  step shift "scan shift on the routed netlist" make four-lanes-shift SHIFT_NETLIST="$routed"
-  step four_state_rtl "four-state check on the RTL" make four-lanes-four-state-rtl
-  step four_state_synth "four-state check on the synthesized netlist" make four-lanes-four-state-netlist
-  step four_state_netlist "four-state check on the routed netlist" make four-lanes-four-state-netlist \
+    --placed "$flow/route/seychelles_sde.def" --config "$configuration/config.mk" --constraints "$configuration/func.sdc"
+  step clocks "clock insertion, skew and schedule at SS and FF" make "$prefix-check-clocks"
+  step cells "hold-buffer area and SLVT share" make "$prefix-check-cells"
+  step shift "scan shift on the routed netlist" make "$prefix-shift" SHIFT_NETLIST="$routed"
+  step four_state_rtl "four-state check on the RTL" make "$prefix-four-state-rtl"
+  step four_state_synth "four-state check on the synthesized netlist" make "$prefix-four-state-netlist"
+  step four_state_netlist "four-state check on the routed netlist" make "$prefix-four-state-netlist" \
     FOUR_STATE_NETLIST="$routed"
-  step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make four-lanes-four-state-skew \
+  step four_state_skew "four-state check with the resets skewed, RTL and routed netlist" make "$prefix-four-state-skew" \
     FOUR_STATE_NETLIST="$routed"
-  step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" four-lanes-views
-  step views_check "timing views read at an empty top" make THREADS="$threads" four-lanes-views-check
+  step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" "$prefix-views"
+  step views_check "timing views read at an empty top" make THREADS="$threads" "$prefix-views-check"
 }
 
-if [ "${1:-release}" = four_lanes ]; then
-  four_lanes
-else
-  release
-fi
+case "${1:-release}" in
+  four_lanes) own_layout four_lanes four-lanes ;;
+  # the grade's [frozen] table compares its layout with release 2.0's
+  four_lanes_1100mhz) own_layout four_lanes_1100mhz four-lanes-1100mhz four-lanes-route ;;
+  *) release ;;
+esac
 
 echo "own checks and sign-off: $failed failed, $open open"
 [ "$failed" -eq 0 ]
