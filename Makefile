@@ -80,7 +80,7 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 # it, so a stamp named after that key stands for a result that is up to date.
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc) $(SYNTH_SDC)) | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl) | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_map.tcl $(PIN_MAP)) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
 CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(CTS_KEY) $(call key,flow/route.tcl flow/gds.py) | sha256sum | cut -c1-16)
@@ -493,6 +493,13 @@ check-scripts-broken:
 	while read -r name; do echo x > $(CHECKS_DIR)/cases/views_partial/$$name; done < tests/cases/views_manifest_partial.txt
 	@$(call script_case,manifest_missing,1,seychelles_sde_tt.lib is missing,python3 scripts/views_manifest.py --views $(CHECKS_DIR)/cases/views_partial --route-key 0)
 	@$(call script_case,manifest_unnamed,1,seychelles_sde_old.lef is not named in the manifest,python3 scripts/views_manifest.py --views $(CHECKS_DIR)/cases/views_partial --route-key 0)
+
+# generated: the pin map of the layout that this configuration replaces, from
+# that layout's routed DEF (make four-lanes-route first)
+.PHONY: pin-map
+pin-map:
+	test -n "$(PIN_MAP)" || { echo "pin-map: this configuration takes no pin map"; exit 1; }
+	python3 scripts/pin_map.py --layout $(PIN_MAP_SOURCE) --out $(PIN_MAP)
 
 # generated: the supply sources for static IR, from the floorplan and the placed grid
 bump-sources: place

@@ -269,8 +269,12 @@ set_io_pin_constraint -region [edge_span top 4 [expr {$centre - 8}]] -pin_names 
   [ports_matching {axi_*}]
 set_io_pin_constraint -region left:* -pin_names [ports_matching {scan_en scan_in*}]
 set_io_pin_constraint -region right:* -pin_names [ports_matching {scan_out*}]
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $vertical_layers \
-  -min_distance $::env(PIN_SPACING)
+if {[info exists ::env(PIN_MAP)] && $::env(PIN_MAP) ne ""} {
+  source flow/pin_map.tcl
+} else {
+  place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $vertical_layers \
+    -min_distance $::env(PIN_SPACING)
+}
 
 source flow/pdn.tcl
 source flow/scan_swap.tcl

@@ -267,8 +267,11 @@ dict for {index chain} $chains {
   dict set starts "scan_in\[$index\]" [lindex [centre_of [lindex $members 0]] 1]
   dict set ends "scan_out\[$index\]" [lindex [centre_of [lindex $members end]] 1]
 }
-place_on_edge left $starts
-place_on_edge right $ends
+# A layout that takes its pins from a pin map keeps them where they are.
+if {![info exists ::env(PIN_MAP)] || $::env(PIN_MAP) eq ""} {
+  place_on_edge left $starts
+  place_on_edge right $ends
+}
 
 # chain description, with each chain's wire length from pin to pin as placed now
 proc pin_centre {name} {

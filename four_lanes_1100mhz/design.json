@@ -75,7 +75,7 @@
       "build/four_lanes_1100mhz/src/tests/cases"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload +cases=build/four_lanes_1100mhz/src/tests/cases/ +rd_period_ns=0.83333",
       "+test=workload_slow +cases=build/four_lanes_1100mhz/src/tests/cases/ +rd_period_ns=0.83333",
