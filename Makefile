@@ -480,6 +480,8 @@ check-scripts-broken:
 	@$(call script_case,cells_hold_kind,1,_1235_ is a NAND2xp5_ASAP7_75t_R,$(call cells_case,good,hold_missing))
 	@$(call script_case,cells_slvt,1,FAIL slvt share:,$(call cells_case,slvt,good_hold))
 	@$(call script_case,cells_no_list,2,cannot read the hold-buffer list,$(call cells_case,good,missing))
+	@$(call script_case,cells_no_nets,2,the layout has no NETS section,$(call cells_case,no_nets,good_hold))
+	@$(call script_case,cells_by_load,0,1 end on macro inputs,$(call cells_case,good,good_hold))
 	@$(call script_case,clocks_ff_good,0,PASS schedule arrivals at FF:,$(call clocks_ff_case,good_ff))
 	@$(call script_case,clocks_ff_short,1,FAIL schedule arrivals at FF:,$(call clocks_ff_case,ff_misses))
 	@$(call script_case,clocks_ff_macro,1,FAIL unscheduled SRAM clock pins at FF:,$(call clocks_ff_case,ff_misses))

@@ -81,7 +81,22 @@ def read_def(path):
             if item.strip().startswith("PLACEMENT"):
                 blockages += [[int(value) for value in rect] for rect in
                               re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)]
-    return int(units.group(1)), components, rows, blockages
+    return int(units.group(1)), components, rows, blockages, text
+
+
+def read_loads(text, drivers):
+    """The pins on each listed cell's output net, other than the output Y."""
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise InputError("the layout has no NETS section")
+    loads = {}
+    for item in re.split(r"^\s*-\s", section.group(1), flags=re.M):
+        connections = [(instance.replace("\\", ""), pin)
+                       for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split(" + ")[0])]
+        for instance, pin in connections:
+            if pin == "Y" and instance in drivers:
+                loads[instance] = [connection for connection in connections if connection != (instance, pin)]
+    return loads
 
 
 def read_names(path):
@@ -110,7 +125,7 @@ def main():
 
     try:
         masters, sites = read_lef([os.path.join(arguments.lef_dir, name) for name in LEF_FILES])
-        units, components, rows, blockages = read_def(arguments.layout)
+        units, components, rows, blockages, text = read_def(arguments.layout)
         listed = []
         for path in arguments.hold_buffers:
             listed += read_names(path)
@@ -155,6 +170,28 @@ def main():
         problems.insert(0, f"{share:.2f}% of the standard-cell area")
     report.item("hold buffers", problems,
                 f"{len(seen)} listed, {hold_area:.2f} um2, {share:.2f}% of {cell_area:.1f} um2 of standard cells, under {HOLD_SHARE:.0f}%")
+
+    # what each hold buffer drives: another hold buffer (a chain), or the end of its path
+    try:
+        loads = read_loads(text, seen)
+    except InputError as error:
+        print(f"cell check: {error}", file=sys.stderr)
+        return 2
+    kinds = {"drive another hold buffer": 0, "end on macro inputs": 0, "end on scan inputs": 0,
+             "end on register data inputs": 0, "end elsewhere": 0}
+    for name in seen:
+        pins = loads.get(name, [])
+        if any(instance in seen for instance, _ in pins):
+            kinds["drive another hold buffer"] += 1
+        elif any(instance in macros for instance, _ in pins):
+            kinds["end on macro inputs"] += 1
+        elif any(pin == "SI" for _, pin in pins):
+            kinds["end on scan inputs"] += 1
+        elif any(pin == "D" for _, pin in pins):
+            kinds["end on register data inputs"] += 1
+        else:
+            kinds["end elsewhere"] += 1
+    report.info("hold buffers by load", ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
 
     # threshold mix by count
     slvt = len([master for master in cells.values() if SLVT.search(master)])

@@ -34,4 +34,8 @@ END COMPONENTS
 BLOCKAGES 1 ;
     - PLACEMENT RECT ( 20000 20000 ) ( 24000 24000 ) ;
 END BLOCKAGES
+NETS 2 ;
+    - hold_net_0 ( hold2 Y ) ( hold1 A ) ;
+    - hold_net_1 ( hold1 Y ) ( u_mark_queue.u_queue_ram.u_macro wd_in[0] ) ;
+END NETS
 END DESIGN
