@@ -148,6 +148,38 @@ report_tree $reports/tree.txt
 set made 0
 foreach {pattern offset} $schedule {
   if {$offset == 0} continue
+
+  # An early group takes no delay cell. Each pin moves up the tree, net by
+  # net toward the root, to the net where its arrival comes nearest the
+  # offset at the slow corner.
+  if {$offset < 0} {
+    foreach pin [scheduled_pins $pattern] {
+      lassign [arrival $pin] clock
+      set target [expr {[mean [unscheduled_arrivals $clock]] + $offset}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      set best [list $net [expr {abs([lindex [arrival $pin] 1] - $target)}]]
+      while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+        if {$driver eq ""} break
+        set upper [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+        if {[llength $upper] != 1} break
+        disconnect_pin $net $pin
+        set net [get_full_name $upper]
+        connect_pin $net $pin
+        estimate_parasitics -placement
+        set miss [expr {abs([lindex [arrival $pin] 1] - $target)}]
+        if {$miss < [lindex $best 1]} {
+          set best [list $net $miss]
+        }
+      }
+      disconnect_pin $net $pin
+      connect_pin [lindex $best 0] $pin
+      estimate_parasitics -placement
+      puts [format "schedule: %s on %s, %.1f ps from its offset" [get_full_name $pin] [lindex $best 0] [lindex $best 1]]
+    }
+    continue
+  }
+
   set nets {}
   foreach pin [scheduled_pins $pattern] {
     dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
@@ -183,6 +215,10 @@ report_tree $reports/schedule.txt
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set before [lmap inst [$block getInsts] {$inst getName}]
+# cells that hold repair leaves out, where a configuration names them
+if {[info exists ::env(HOLD_DONT_USE)] && $::env(HOLD_DONT_USE) ne ""} {
+  set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set existing [dict create {*}[concat {*}[lmap name $before {list $name 1}]]]
 set hold_buffers [open $reports/hold_buffers.txt w]

@@ -15,6 +15,9 @@ set block [ord::get_db_block]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+if {[info exists ::env(HOLD_DONT_USE)] && $::env(HOLD_DONT_USE) ne ""} {
+  set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+}
 
 proc instance_names {} {
   dict create {*}[concat {*}[lmap inst [$::block getInsts] {list [$inst getName] 1}]]
