@@ -38,6 +38,7 @@ benches() {
   step "bench, coverage and mutants" make THREADS="$bench_threads" bench
   step "release 1.1: bench, coverage and mutants of the changed RTL" make THREADS="$bench_threads" eco-bench
   step "release 2.0: bench, coverage and mutants at four lanes" make THREADS="$bench_threads" four-lanes-bench
+  step "release 2.1: bench, coverage and mutants at 1.1 GHz" make THREADS="$bench_threads" four-lanes-1100mhz-bench
 }
 
 layouts() {
@@ -74,10 +75,16 @@ layouts() {
   step "release 2.0: floorplan and scan targets" make four-lanes-check-floorplan
   step "release 2.0: scan shift through every chain of the placed netlist" make four-lanes-shift
   step "release 2.0: four-state check after reset on the RTL" make four-lanes-four-state-rtl
+
+  # release 2.1: the 1.1 GHz grade through global placement, in release 2.0's pins
+  step "release 2.1: flow through global placement" make four-lanes-1100mhz-place
+  step "release 2.1: equivalence of the placed netlist" make four-lanes-1100mhz-equivalence
+  step "release 2.1: early sign-off on the placed layout" make four-lanes-1100mhz-early
+  step "release 2.1: floorplan and scan targets" make four-lanes-1100mhz-check-floorplan
 }
 
 # the sources that both groups read are made before they start
-if ! make eco-src four-lanes-src > "$logs/sources.log" 2>&1; then
+if ! make eco-src four-lanes-src four-lanes-1100mhz-src > "$logs/sources.log" 2>&1; then
   cat "$logs/sources.log"
   echo "the changed sources were not made"
   exit 1
