@@ -20,6 +20,10 @@ export SIGNAL_LAYERS = M2-M7
 export PIN_LAYERS_HORIZONTAL = M4
 export PIN_LAYERS_VERTICAL = M5 M7
 export PIN_SPACING = 0.36
+# a configuration that drops into another layout's place names that layout's
+# pin map; empty here, so that no other configuration inherits one
+export PIN_MAP =
+export PIN_MAP_SOURCE =
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -38,6 +42,8 @@ export SCHEDULE_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_7
 # timing repair, in ps
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+# cells that hold repair leaves out, for trials
+export HOLD_DONT_USE =
 
 # scan: the chains of each clock domain, as ranges of scan_in and scan_out
 # bits in proportion to the domain's flops (the SDC times the same ranges),
