@@ -402,7 +402,7 @@ CHECK_SCHEDULE ?= $(FINAL_SCHEDULE)
 CHECK_HOLD_BUFFERS ?= $(FINAL_DIR)/reports/hold_buffers.txt
 CHECK_GROUPS ?=
 
-.PHONY: check-clocks report-offsets check-cells check-scripts-broken bump-sources
+.PHONY: check-clocks report-offsets report-classes check-cells check-scripts-broken bump-sources
 
 # Clock arrivals of one corner, in a session of its own: corner, layout,
 # parasitics (empty to estimate them from the placement) and output folder.
@@ -437,6 +437,15 @@ report-offsets:
 	$(call offsets_report,SS,$(CHECK_SPEF))
 	$(call offsets_report,FF,$(CHECK_SPEF_FF))
 	cat $(CHECKS_DIR)/offsets_SS.txt
+
+# clk_core endpoints under SLACK_LIMIT ps at SS, by the units that they run
+# between: on the placement with ideal clocks when CHECK_SPEF is empty
+SLACK_LIMIT ?= 100
+report-classes:
+	mkdir -p $(CHECKS_DIR)
+	$(call run_offsets_report,flow/report_classes.tcl,$(CHECKS_DIR)/classes.log,LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=SS \
+	  SLACK_LIMIT=$(SLACK_LIMIT) CLASSES=$(CHECKS_DIR)/classes.txt) || { tail -5 $(CHECKS_DIR)/classes.log; exit 1; }
+	cat $(CHECKS_DIR)/classes.txt
 
 check-cells:
 	python3 scripts/check_cells.py --layout $(CHECK_DEF) $(addprefix --hold-buffers ,$(CHECK_HOLD_BUFFERS))
