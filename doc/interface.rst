@@ -58,6 +58,12 @@ The four-lane derivative (release 2.0) has the same ports. Its chains split
 23, 3 and 6, so ``scan_in`` and ``scan_out`` bits 22:0 are on ``clk_core``,
 25:23 on ``clk_rd`` and 31:26 on ``clk_cfg``.
 
+Its 1.1 GHz grade (release 2.1) runs ``clk_core`` at 909.09 ps and
+``clk_cfg`` at 1818.18 ps, with ``clk_rd`` and every budget unchanged. It has
+release 2.0's ports and registers and behaves as release 2.0 in every
+``clk_core`` cycle: every latency that this manual gives or leaves free is
+the same number of cycles, so each is 9% shorter in time.
+
 Replay
 ~~~~~~
 

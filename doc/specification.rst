@@ -1232,3 +1232,217 @@ hold at FF                             +6.6 ps                        route step
 power at TT on the workload            161.1 mW (macros 139.9 mW)     sign-off, record 022
 SLVT share                             6.23% of the cells             record 023
 ====================================== ============================== ====================
+
+1.1 GHz grade
+-------------
+
+Release 2.1 is the four-lane derivative at a faster speed grade. ``clk_core``
+runs at 1.1 GHz and ``clk_cfg``, still its half, at 550 MHz, so a record is
+searched 10% sooner. ``clk_rd`` belongs to the memory controller and stays
+at 1.2 GHz. Every port budget, uncertainty, corner and mode keeps its figure
+in picoseconds. The grade drops into release 2.0's place in the ASIC. Its
+outline, pins, pin order, macros and register map are release 2.0's, and its
+ports behave cycle for cycle as the interface manual specifies, so release
+2.0's testbench and reference model judge it unchanged. The grade adds no
+cycle of latency anywhere.
+
+``make four-lanes-1100mhz-TARGET`` builds any target in ``build/four_lanes_1100mhz``
+from release 2.0's sources and the patches of ``four_lanes_1100mhz/``, and
+``signoff/seychelles_sde_four_lanes_1100mhz.toml`` signs it off against the
+grade's locked limits. Its ``[frozen]`` table holds the pins, their order
+and the outline to release 2.0's routed layout. Releases 1.1 and 2.0 are
+built as before.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+========= ============ =========== ===============================================
+clock     func period  shift       constraint file
+========= ============ =========== ===============================================
+clk_core  909.09 ps    10 ns       ``four_lanes_1100mhz/func.sdc``, ``shift.sdc``
+clk_cfg   1818.18 ps   10 ns       as above
+clk_rd    833.33 ps    10 ns       as above
+========= ============ =========== ===============================================
+
+The grade's constraints set the two periods and then read the block's, so
+every budget and exception is the same text. Paths from ``clk_cfg`` to
+``clk_core`` and back get one ``clk_core`` period, 909 ps. The readout
+crossing's bound of 800 ps stays below the shorter of ``clk_rd``'s and
+``clk_core``'s periods. The reset and scan inputs keep their rule of half
+their clock's period. Synthesis reads the same constraints, so it maps for
+909 ps.
+
+The locked bench derives ``clk_rd`` from the period that it is given, as
+5/6 of it. The grade's one bench patch (``four_lanes_1100mhz/bench_tb.patch``)
+lets ``+rd_period_ns`` set it instead, and every run of the grade gives
+``+rd_period_ns=0.83333``. The simulator rounds each half period to its
+precision, so at 1 ps the bench's ``clk_core`` came out at 910 ps. The
+workload counts cycles of the nominal period, so 3,387 beats in 3,387
+cycles of 910 ps read as 3,390 cycles, 15.99 samples per lane per cycle. The
+grade's
+design description therefore sets a precision of 1 fs, at which the bench
+reads 16.00.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed layout, timed by sign-off at SS (runs/, record 024),
+has 120 ``clk_core`` endpoints with less than 100 ps of setup slack at
+1.0 GHz. The grade takes 90.9 ps from each, so these classes would fail or
+lie near zero at 909 ps on the same netlist:
+
+=============================== ========= ============ ========== =====================================
+class (start, end)              endpoints worst at 1.0 at 909 ps  path
+=============================== ========= ============ ========== =====================================
+swap register to A5 state       15        +34.6 ps     -56.3 ps   swap slice into the alignment steps
+G4 to A5 state                  78        +36.2 ps     -54.7 ps   new-segment flag and bits into A5
+A5 state to A5 state            15        +50.2 ps     -40.7 ps   seven alignment steps in one cycle
+swap register to M7             3         +69.6 ps     -21.3 ps   match state into the frame flag
+D6 to M7                        5         +77.1 ps     -13.8 ps   symbol count into the frame flag
+lane registers to G4            2         +81.1 ps     -9.8 ps    step offsets into the gather count
+R3 to G4                        1         +92.0 ps     +1.1 ps    edge index into the gathered bits
+H2 to R3 (phase loop)           1         +94.7 ps     +3.8 ps    edge flags into the phase update
+=============================== ========= ============ ========== =====================================
+
+None of them is in a path that the ports see, and none is the segment-swap
+load, which starts at the carry-state macro and keeps more than 350 ps. The
+A5 classes sit in one module whose state is a loop of its own, since each
+beat's seven alignment steps start from the last beat's count. They were
+planned to close, in this order, by synthesis mapped for 909 ps, by the
+flow's sizing and threshold swaps within the 32% SLVT limit, and only then by
+an RTL change of A5 that moves the swap-slice multiplexer ahead of the
+state register. Such a change was to be made only for a class that the
+first placement at 909 ps left short of the placed floor of 5% of the
+period (45.5 ps). The phase loop and the segment-swap load close with the
+schedule below if at all.
+
+The first placement at 909 ps met every class (runs/, record 025). Mapped
+for 909 ps, synthesis gave a netlist of 71,887 cells, 0.5% more than at
+1.0 GHz, whose estimated worst slack was -134 ps against -214 ps for
+release 2.0's netlist at its own period. Placed in release 2.0's outline
+and pins, with ideal clocks, the worst ``clk_core`` path keeps +0.9 ps, in
+A5. No RTL change was needed, so the grade's RTL is release 2.0's. The
+routed layout closes every class with the tree at SS (sign-off, runs/,
+record 025):
+
+=============================== ============ ===========================
+class                           worst routed after
+=============================== ============ ===========================
+G4 to A5 state                  +35.1 ps     synthesis at 909 ps, repair
+R3 to G4                        +39.7 ps     synthesis at 909 ps, repair
+swap register to A5 state       +47.0 ps     synthesis at 909 ps, repair
+A5 state to A5 state            +49.1 ps     synthesis at 909 ps, repair
+H2 to R3 (phase loop)           +64.1 ps     no offset needed
+D6 to M7                        +64.7 ps     synthesis at 909 ps, repair
+swap register to M7             +73.1 ps     synthesis at 909 ps, repair
+lane registers to G4            +94.8 ps     synthesis at 909 ps, repair
+=============================== ============ ===========================
+
+At the ports the grade keeps +163.4 ps on ``mark_ready``, +203.9 ps on the
+mark outputs and +154.8 ps on ``replay_valid`` at SS. The ``clk_cfg`` to
+``clk_core`` paths keep +157.9 ps and those back +415.7 ps. Paths through
+the macros rest on their typical-only views, and those figures are
+estimates.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The grade's own pin placement would follow its netlist, and the first one
+put 712 of the 763 signal pins elsewhere than release 2.0. The grade
+therefore takes every signal pin from a pin map
+(``four_lanes_1100mhz/pins.csv``), which ``scripts/pin_map.py`` writes from
+release 2.0's routed layout (``make four-lanes-1100mhz-pin-map``). The
+floorplan places each pin on its mapped shape, and the scan stitch leaves
+the scan pins where they are, so each chain runs from release 2.0's
+``scan_in`` pin to its own first flop. The outline, the keep-out, the macro
+places, the grid and the feed points are those of section Four-lane
+derivative, from the same settings.
+
+Skew schedule of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the rules of section Clock trees and the skew schedule, and
+the bounds of section Four-lane derivative:
+
+* A late row may take at most +50 ps, the smaller of +50 ps for the two
+  corners and 325 ps less the ``clk_core`` mean at SS (262.6 ps after the
+  grade's tree, so 62.4 ps).
+* An early row (an SRAM clock pin only) takes no delay cell. Each pin is
+  moved up its tree to the net where its arrival at SS comes nearest the
+  row, and it can go no further up than its clock gate.
+* Each offset must buy slack on paths that need it, and the hold buffers
+  that it costs at FF count against it.
+
+The schedule was set from the first routed layout at 909 ps, before any
+offset, and each offset was then tried on its own route (runs/, record
+026). Every offset stays 0:
+
+========================== ====== ==================================================================================
+registers                  offset reason
+========================== ====== ==================================================================================
+R3 ``phase_q``, each lane  0      paths into the phase loop keep +53.0 to +117.5 ps routed; +30 ps bought 40 ps, but its hold buffers left 26.5 to 41.9 ps
+H2 ``level_q``, each lane  0      paths into the level loop keep +165.0 to +285.1 ps routed
+every SRAM clock pin       0      40 ps early took the hold buffers from 5,290 to 14,229, since the read data then arrives early
+========================== ====== ==================================================================================
+
+With +30 ps on the phase registers the tree gave them 40 ps at SS. Timed as
+built and with the offset taken out (``make four-lanes-1100mhz-report-offsets``),
+the offset bought 39.5 to 41.8 ps into the loop and took 45.5 to 48.0 ps
+from the paths out of it, which kept 499.6 ps or more. At FF, though, repair
+put 5 to 10 hold buffers in front of each lane's phase registers, and with
+their delay the paths into the loop kept only 26.5 to 41.9 ps, against
++53.0 ps or more without the offset. The SRAM clock pins 40 ps early took
+the hold buffers on the macros' data inputs from 1,791 to 984. The macros'
+read data then reaches the registers after them 40 ps early, and repair
+padded those paths and their fan-out, 14,229 hold buffers in all (9.29% of
+the cell area, against 3.06%). The moves up the tree also landed 0.9 to
+76.9 ps from the row.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at SS and FF against the constraints' 8 ps uncertainty,
+with no margin after the tree and global route and 2 ps after the
+detailed route, as in release 2.0. Repair pads a path only where its setup
+slack allows (it is not allowed to break setup), so with every offset at 0
+no hold buffer stands in front of a loop register, and the loops keep their
+setup slack. Hold buffers are expected to take about 3% of the cell area.
+The first route at 909 ps placed 5,290, 371.5 um2 or 3.06%.
+
+Release 2.0's signed-off layout has 1,217 hold buffers that drive another
+hold buffer and 1,831 that end on macro data inputs (``make
+four-lanes-check-cells``, which counts them by what they drive). Repair
+already uses only the kit's delay cells, HB1 to HB4, so the chains are
+chains of delay cells, and most links are the smallest, HB1 (3,295 of
+5,290). Without HB1 the repair chained 922 instead of 1,428, but with BUFx2
+in its place it took the same area, 375.4 um2 against 371.5 um2, and gained
+1.1 ps of hold at FF (runs/, record 027). An early clock on the SRAM clock
+pins serves the macro inputs but moves their need to the read paths, as
+above. Neither serves better than the chains, so the grade keeps release
+2.0's repair. Its first route has 1,428 chained hold buffers and 1,791 on
+macro inputs.
+
+The flow's timer and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 2.0's layout the route step reported ``clk_core`` setup +22.7 ps
+at SS where sign-off reported +34.6 ps, and on the grade's first route
++19.2 ps against +35.1 ps. Both read the same constraints, so the 5% OCV,
+the 10% on the macros, the uncertainties, the port budgets and the
+typical-only SRAM views are the same. They differ in the wires and the
+corners:
+
+* The route step repairs on working parasitics, priced exactly on the 7,400
+  or so nets that can decide timing or a limit and estimated on the rest
+  (about 2% off, with couplings to ground). Its final report reads its own
+  extraction.
+* Sign-off extracts the layout afresh, with couplings above 0.1 fF, and
+  times each mode and corner in a session of its own. The route step loads
+  SS and FF together.
+
+The flow's steps therefore repair to their own timer, with setup margins of
+10 ps after the tree and 5 ps after the route. That timer reads 12 to 16 ps
+pessimistic on these layouts, which is margin in hand. Sign-off decides.
+A scripted ECO stage on the routed database would read sign-off's own
+parasitics for each corner. The grade's routed layout met every target
+without one, so none was run.
