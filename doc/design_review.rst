@@ -566,3 +566,118 @@ routed layouts (runs/, records 020 to 023).
        die, 4.0 W/mm2, an estimate because the SRAM models are typical
        only.
      - sign-off ``power`` on the layout of runs/, record 022
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The section that adds the 1.1 GHz grade (release 2.1) to the specification
+was read against the requirements by a reviewer who had no part in it, once
+its first layouts and trials were in (runs/, records 025 to 027). DR51
+onwards are its findings, and the section was fixed as the table gives.
+The reviewer also worked through, and found sound, the loss of 90.9 ps on
+each ``clk_core`` endpoint, the phase loop at 0 and at +30 ps, the
+insertion bound of 325 - 262.6 = 62.4 ps, the replay, mark and AXI time
+left inside the block, the ``clk_cfg`` paths at one ``clk_core`` period, the
+crossing bound of 800 ps, the supply of beats, and the bench's rounding at
+1 ps and 1 fs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR51
+     - The plan made the A5 RTL change depend on a class being "short of the
+       placed floor of 5% (45.5 ps)". Read as a margin, the first
+       placement's +0.9 ps in A5 is 44.6 ps short of it, yet no change was
+       made.
+     - medium
+     - The floor is a lower bound on placed slack, -45.5 ps, which the
+       flow's placement report uses; the section now says so and gives the
+       A5 figure. The routed A5 classes keep +35.1 to +49.1 ps at sign-off.
+     - runs/, record 025; sign-off ``slack``
+   * - DR52
+     - The screen of release 2.0's slack took 90.9 ps from ``clk_core``
+       endpoints only. ``clk_cfg`` paths lose 181.8 ps, and the AXI time
+       inside the block falls from 1040 to 858.2 ps, with no figure given.
+     - medium
+     - The section gives release 2.0's worst ``clk_cfg`` capture, +424.6 ps,
+       so none lies within 181.8 ps, and the grade's AXI inputs (+627.7 ps),
+       AXI outputs (+656.8 ps) and ``clk_cfg`` internal paths (+661.8 ps).
+     - sign-off ``slack`` on the grade's first route (record 025)
+   * - DR53
+     - The plan argued that no hold buffer stands in front of a loop register
+       because repair pads only within setup slack. The +30 ps trial padded
+       those inputs from about 93 ps of setup slack down to 26.5 ps, so
+       setup slack is not what keeps buffers off them.
+     - low
+     - The section now gives the cause, hold slack at FF (+28.2 ps on the
+       phase registers, +44.9 ps on the level registers), and the count, one
+       hold buffer in front of a phase register and none at a level register.
+     - sign-off ``slack`` at FF; runs/, record 026
+   * - DR54
+     - The phase loop is given +53.0 ps in the schedule and +64.1 ps in the
+       class table for the same layout, without saying that the first is the
+       route step's and the second sign-off's.
+     - low
+     - Each figure names its timer.
+     - runs/, record 025
+   * - DR55
+     - The +50 ps bound for late rows was derived as if a larger row always
+       missed at FF, which release 1.1's +51 ps rows disprove; early rows had
+       no corner bound, and a -60 ps row matched at SS lands 23 to 30 ps
+       short at FF.
+     - low
+     - +50 ps is kept as the safe bound for a row matched at SS, and early
+       rows are bounded at -50 ps. Every row of the grade is 0.
+     - ``make four-lanes-1100mhz-check-clocks`` (arrivals at SS and FF)
+   * - DR56
+     - The early-SRAM trial landed 0.9 to 76.9 ps from its -40 ps row, so its
+       14,229 hold buffers describe that build, not a -40 ps schedule.
+     - low
+     - The section and record 026 say so. The choice of 0 rests also on the
+       read paths, which any early SRAM clock shortens.
+     - runs/, record 026
+   * - DR57
+     - The tree's mean of 262.6 ps at the tree step exceeds the 260 ps aim,
+       and the plan gave no latest sink, skew, ``clk_cfg`` landing or check
+       of the 0 rows' arrivals for the grade.
+     - low
+     - The grade's routed figures are measured by the own clock check and
+       given in the release record and the README.
+     - ``make four-lanes-1100mhz-check-clocks``; runs/, record 028
+   * - DR58
+     - "Searched 10% sooner" is 9.1% less time; "every port budget keeps its
+       figure" conflicts with the reset inputs' half-period rule; "judge it
+       unchanged" conflicts with the bench patch and the precision.
+     - low
+     - Reworded. The reset budgets at 909 ps (454.5 and 909.1 ps) are given.
+     - sign-off ``sdc`` and ``constrained``
+   * - DR59
+     - The chains are stitched on the grade's own placement, so their flop
+       order differs from release 2.0's, and release 2.0's scan patterns do
+       not apply.
+     - low
+     - The specification and the integration notes say that the grade needs
+       its own patterns. Chains, domains and lengths are unchanged.
+     - ``make four-lanes-1100mhz-shift``
+   * - DR60
+     - The ``clk_rd`` to ``clk_core`` synchronizers lose 90.9 ps of
+       resolution time, and the plan states no MTBF.
+     - low
+     - The section gives the factor, 1.1 e^(90.9/tau), about 100 at tau =
+       20 ps. The kit gives no time constant, so no absolute MTBF is stated
+       for either release.
+     - not covered by a run: an open item
+   * - DR61
+     - The claim that the flow's timer is pessimistic rests on setup alone;
+       the paired hold figures run the other way.
+     - low
+     - The claim is limited to setup. Hold is given from both: +7.4 ps at the
+       route step and +7.6 ps at sign-off on the grade's first route, and
+       the 2 ps routed hold margin covers the 1.1 ps seen in release 2.0.
+     - sign-off ``slack`` at FF

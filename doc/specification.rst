@@ -1237,14 +1237,14 @@ SLVT share                             6.23% of the cells             record 023
 -------------
 
 Release 2.1 is the four-lane derivative at a faster speed grade. ``clk_core``
-runs at 1.1 GHz and ``clk_cfg``, still its half, at 550 MHz, so a record is
-searched 10% sooner. ``clk_rd`` belongs to the memory controller and stays
-at 1.2 GHz. Every port budget, uncertainty, corner and mode keeps its figure
-in picoseconds. The grade drops into release 2.0's place in the ASIC. Its
+runs at 1.1 GHz and ``clk_cfg``, still its half, at 550 MHz. ``clk_rd`` belongs to the memory controller and stays
+at 1.2 GHz. A record therefore takes 9% less time. The replay, mark and AXI
+budgets, the uncertainties, the corners and the modes keep their figures in
+picoseconds. The grade drops into release 2.0's place in the ASIC. Its
 outline, pins, pin order, macros and register map are release 2.0's, and its
 ports behave cycle for cycle as the interface manual specifies, so release
-2.0's testbench and reference model judge it unchanged. The grade adds no
-cycle of latency anywhere.
+2.0's testbench and reference model judge it, with one bench patch that
+sets the ``clk_rd`` period. The grade adds no cycle of latency anywhere.
 
 ``make four-lanes-1100mhz-TARGET`` builds any target in ``build/four_lanes_1100mhz``
 from release 2.0's sources and the patches of ``four_lanes_1100mhz/``, and
@@ -1269,8 +1269,15 @@ every budget and exception is the same text. Paths from ``clk_cfg`` to
 ``clk_core`` and back get one ``clk_core`` period, 909 ps. The readout
 crossing's bound of 800 ps stays below the shorter of ``clk_rd``'s and
 ``clk_core``'s periods. The reset and scan inputs keep their rule of half
-their clock's period. Synthesis reads the same constraints, so it maps for
-909 ps.
+their clock's period, so ``rst_core_n`` is budgeted 454.5 ps and
+``rst_cfg_n`` 909.1 ps outside the block (500 and 1000 ps in release 2.0).
+Synthesis reads the same constraints, so it maps for 909 ps.
+
+The two-flop synchronizers from ``clk_rd`` into ``clk_core`` have 90.9 ps
+less to resolve in, so their mean time between failures falls by a factor
+of 1.1 e^(90.9/tau), about 100 at a flip-flop time constant tau of 20 ps
+and about 10,000 at 10 ps. The kit gives no time constant for its
+flip-flops, so no absolute figure is stated for either release.
 
 The locked bench derives ``clk_rd`` from the period that it is given, as
 5/6 of it. The grade's one bench patch (``four_lanes_1100mhz/bench_tb.patch``)
@@ -1311,12 +1318,19 @@ beat's seven alignment steps start from the last beat's count. They were
 planned to close, in this order, by synthesis mapped for 909 ps, by the
 flow's sizing and threshold swaps within the 32% SLVT limit, and only then by
 an RTL change of A5 that moves the swap-slice multiplexer ahead of the
-state register. Such a change was to be made only for a class that the
-first placement at 909 ps left short of the placed floor of 5% of the
-period (45.5 ps). The phase loop and the segment-swap load close with the
-schedule below if at all.
+state register. Such a change was to be made only for a class whose worst
+slack at the first placement at 909 ps fell below the placed floor, -5% of
+the period or -45.5 ps, which the flow allows a placement because the tree
+and the route's repair are expected to recover it. The phase loop and the
+segment-swap load close with the schedule below if at all.
 
-The first placement at 909 ps met every class (runs/, record 025). Mapped
+The ``clk_cfg`` paths lose twice as much, 181.8 ps. Release 2.0's worst
+path captured by ``clk_cfg`` kept +424.6 ps at 2000 ps (``clk_core`` into
+the register file's samples), so no ``clk_cfg`` endpoint lies within
+181.8 ps, and the AXI paths, with 900 ps outside the block, kept more.
+
+The first placement at 909 ps left every class above the floor (runs/,
+record 025), the least at +0.9 ps in A5. Mapped
 for 909 ps, synthesis gave a netlist of 71,887 cells, 0.5% more than at
 1.0 GHz, whose estimated worst slack was -134 ps against -214 ps for
 release 2.0's netlist at its own period. Placed in release 2.0's outline
@@ -1339,8 +1353,10 @@ lane registers to G4            +94.8 ps     synthesis at 909 ps, repair
 =============================== ============ ===========================
 
 At the ports the grade keeps +163.4 ps on ``mark_ready``, +203.9 ps on the
-mark outputs and +154.8 ps on ``replay_valid`` at SS. The ``clk_cfg`` to
-``clk_core`` paths keep +157.9 ps and those back +415.7 ps. Paths through
+mark outputs, +154.8 ps on ``replay_valid``, +627.7 ps on the AXI inputs and
++656.8 ps on the AXI outputs at SS. The ``clk_cfg`` to ``clk_core`` paths
+keep +157.9 ps, those back +415.7 ps, and those within ``clk_cfg``
++661.8 ps. Paths through
 the macros rest on their typical-only views, and those figures are
 estimates.
 
@@ -1354,7 +1370,9 @@ therefore takes every signal pin from a pin map
 release 2.0's routed layout (``make four-lanes-1100mhz-pin-map``). The
 floorplan places each pin on its mapped shape, and the scan stitch leaves
 the scan pins where they are, so each chain runs from release 2.0's
-``scan_in`` pin to its own first flop. The outline, the keep-out, the macro
+``scan_in`` pin to its own first flop. The chains keep their clock domains
+and lengths, but their order of flip-flops is the grade's own, so scan
+patterns must be generated for the grade. The outline, the keep-out, the macro
 places, the grid and the feed points are those of section Four-lane
 derivative, from the same settings.
 
@@ -1366,10 +1384,15 @@ the bounds of section Four-lane derivative:
 
 * A late row may take at most +50 ps, the smaller of +50 ps for the two
   corners and 325 ps less the ``clk_core`` mean at SS (262.6 ps after the
-  grade's tree, so 62.4 ps).
+  grade's tree, so 62.4 ps). A delay cell sized at SS gives 0.5 to 0.62 of
+  its delay at FF, so +50 ps is a safe bound: a row matched at SS misses
+  its FF arrival by at most 25 ps. A row between the corners' figures, as
+  release 1.1's, can go somewhat higher.
 * An early row (an SRAM clock pin only) takes no delay cell. Each pin is
   moved up its tree to the net where its arrival at SS comes nearest the
-  row, and it can go no further up than its clock gate.
+  row, and it can go no further up than its clock gate. The tree scales
+  between the corners as the delay cells do, so an early row may take at
+  most -50 ps.
 * Each offset must buy slack on paths that need it, and the hold buffers
   that it costs at FF count against it.
 
@@ -1380,8 +1403,8 @@ offset, and each offset was then tried on its own route (runs/, record
 ========================== ====== ==================================================================================
 registers                  offset reason
 ========================== ====== ==================================================================================
-R3 ``phase_q``, each lane  0      paths into the phase loop keep +53.0 to +117.5 ps routed; +30 ps bought 40 ps, but its hold buffers left 26.5 to 41.9 ps
-H2 ``level_q``, each lane  0      paths into the level loop keep +165.0 to +285.1 ps routed
+R3 ``phase_q``, each lane  0      paths into the phase loop keep +53.0 to +117.5 ps routed (route step); +30 ps bought 40 ps, but its hold buffers left 26.5 to 41.9 ps
+H2 ``level_q``, each lane  0      paths into the level loop keep +165.0 to +285.1 ps routed (route step)
 every SRAM clock pin       0      40 ps early took the hold buffers from 5,290 to 14,229, since the read data then arrives early
 ========================== ====== ==================================================================================
 
@@ -1396,17 +1419,22 @@ the hold buffers on the macros' data inputs from 1,791 to 984. The macros'
 read data then reaches the registers after them 40 ps early, and repair
 padded those paths and their fan-out, 14,229 hold buffers in all (9.29% of
 the cell area, against 3.06%). The moves up the tree also landed 0.9 to
-76.9 ps from the row.
+76.9 ps from the row, so that trial shows an early SRAM clock of
+varying size rather than exactly -40 ps.
 
 Hold repair
 ~~~~~~~~~~~
 
 Hold is repaired at SS and FF against the constraints' 8 ps uncertainty,
 with no margin after the tree and global route and 2 ps after the
-detailed route, as in release 2.0. Repair pads a path only where its setup
-slack allows (it is not allowed to break setup), so with every offset at 0
-no hold buffer stands in front of a loop register, and the loops keep their
-setup slack. Hold buffers are expected to take about 3% of the cell area.
+detailed route, as in release 2.0. Repair pads a path that is short of
+hold at FF, and never further than its setup slack allows (it is not
+allowed to break setup). With every offset at 0 the paths into the loop
+registers are not short: sign-off gives the phase registers' data inputs
++28.2 ps of hold at FF and the level registers' +44.9 ps, and the first
+route put one hold buffer in front of a phase register and none in front of
+a level register. Hold buffers are expected to take about 3% of the cell
+area.
 The first route at 909 ps placed 5,290, 371.5 um2 or 3.06%.
 
 Release 2.0's signed-off layout has 1,217 hold buffers that drive another
@@ -1441,8 +1469,13 @@ corners:
   SS and FF together.
 
 The flow's steps therefore repair to their own timer, with setup margins of
-10 ps after the tree and 5 ps after the route. That timer reads 12 to 16 ps
-pessimistic on these layouts, which is margin in hand. Sign-off decides.
+10 ps after the tree and 5 ps after the route. For setup that timer reads
+12 to 16 ps pessimistic on these layouts, which is margin in hand. For hold
+it is not: on the grade's first route it gave +7.4 ps at FF and sign-off
++7.6 ps, and in release 2.0 (record 022) sign-off's hold was 1.1 ps short
+of the route step's, which the 2 ps routed hold margin covers. The route
+step's figures in this section are marked as such, and the others are
+sign-off's. Sign-off decides.
 A scripted ECO stage on the routed database would read sign-off's own
 parasitics for each corner. The grade's routed layout met every target
 without one, so none was run.
