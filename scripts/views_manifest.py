@@ -27,8 +27,8 @@ FILES = [
     ("hold_buffer_report.txt", "hold-buffer count and area against the standard-cell area and the 10% target, "
      "SLVT share", "cells"),
 ]
-# what each configuration adds: release 1.1's crossing bound, or the four-lane
-# derivative's mode files
+# what each configuration adds: release 1.1's crossing bound, or the mode files
+# of the four-lane derivative and its grade
 ADDED = {
     "release": [("constraints/channel_crossing.sdc", "release 1.1's bound on the channel choice's crossing, read after "
                  "either mode", "checkout")],
@@ -36,10 +36,15 @@ ADDED = {
                     "own scan chain ranges", "checkout"),
                    ("constraints/four_lanes_shift.sdc", "the four-lane derivative's shift mode: shift.sdc with its "
                     "own scan chain ranges", "checkout")],
+    "four_lanes_1100mhz": [("constraints/four_lanes_1100mhz_func.sdc", "the 1.1 GHz grade's functional mode: its "
+                            "periods and scan chain ranges, then func.sdc", "checkout"),
+                           ("constraints/four_lanes_1100mhz_shift.sdc", "the 1.1 GHz grade's shift mode: shift.sdc "
+                            "with its scan chain ranges", "checkout")],
 }
 LAYOUT = {
     "release": "release 1.1's change on the routed layout, key {route_key}",
     "four_lanes": "the four-lane derivative's route step, key {route_key}",
+    "four_lanes_1100mhz": "the 1.1 GHz grade's route step, key {route_key}",
 }
 MADE_BY = {
     "route": None,
@@ -74,11 +79,14 @@ def sdc_settings(path):
         text = open(path).read()
     except OSError as error:
         raise InputError(f"cannot read the constraints: {error}")
-    return dict(re.findall(r"^set (\w+) ([0-9.]+)\s*$", text, re.M)), text
+    return dict(re.findall(r"^\s*set (\w+) ([0-9.]+)\s*$", text, re.M)), text
 
 
 def constraints_note(views, configuration):
     func, _ = sdc_settings(os.path.join(views, "constraints/func.sdc"))
+    # a configuration's own func constraints set their figures before the block's
+    if configuration == "four_lanes_1100mhz":
+        func.update(sdc_settings(os.path.join(views, "constraints/four_lanes_1100mhz_func.sdc"))[0])
     shift, _ = sdc_settings(os.path.join(views, "constraints/shift.sdc"))
     _, clocks = sdc_settings(os.path.join(views, "constraints/clocks.sdc"))
     needed = ["core_period", "cfg_period", "rd_period", "replay_input_delay", "replay_output_delay",
@@ -100,6 +108,12 @@ def constraints_note(views, configuration):
                  "constraints/four_lanes_func.sdc, or four_lanes_shift.sdc), which set the derivative's scan chain",
                  "ranges and source func.sdc or shift.sdc, and these source clocks.sdc, interfaces.sdc and",
                  "crossings.sdc by that relative path. interfaces.sdc"]
+        crossing = "through the readout buffer, under the bounds of crossings.sdc."
+    elif configuration == "four_lanes_1100mhz":
+        modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
+                 "constraints/four_lanes_1100mhz_func.sdc, or four_lanes_1100mhz_shift.sdc), which set the grade's",
+                 "periods and scan chain ranges and source func.sdc or shift.sdc, and these source clocks.sdc,",
+                 "interfaces.sdc and crossings.sdc by that relative path. interfaces.sdc"]
         crossing = "through the readout buffer, under the bounds of crossings.sdc."
     else:
         modes = ["Each mode is read from the folder that holds constraints/ (read_sdc constraints/func.sdc, or shift.sdc),",
