@@ -17,6 +17,8 @@ on release 1.0's routed layout; their overflow is that of the change's
 incremental global route once the new cells are placed. Runs from 020 on
 build the four-lane derivative (release 2.0) through the whole flow in its
 own outline; their overflow is that of the route step's global route.
+Runs from 025 on build release 2.1, the four-lane derivative at 1.1 GHz
+(``clk_core`` at 909.09 ps), in release 2.0's outline and pins.
 
 ====================================== =============== ========== ========== ================ ======== ===== ===============
 run                                    stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -45,4 +47,8 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`022-four-lanes-hold-margins`     GDS, sign-off   +22.2      0          +5.2 (FF)        0        0     12,085; no hold margin before the route
 :doc:`023-four-lanes-no-spare-channel` GDS             +22.7      0          +6.6 (FF)        0        0     12,098; no channel choice registers
 :doc:`024-release-2.0`                 release         +22.7      0          +6.6 (FF)        0        0     12,098; SIGNOFF PASS, faults judged
+:doc:`025-grade-first-layout`          GDS, timing     +19.2      0          +7.4 (FF)        0        0     12,157; 1.1 GHz, release 2.0's pins
+:doc:`026-grade-schedule`              GDS             +19.4      0          +6.4 (FF)        0        0     12,112; phase registers +30 ps
+:doc:`026-grade-schedule`              GDS             +14.8      0          +8.7 (FF)        0        0     13,041; SRAM clock pins 40 ps early
+:doc:`027-grade-hold-repair`           GDS             +19.5      0          +8.5 (FF)        0        0     12,149; hold repair without HB1
 ====================================== =============== ========== ========== ================ ======== ===== ===============
