@@ -402,3 +402,57 @@ for the 17 macros added to their Liberty power. Over the die of 253.152 x
 on the same layout gives a drop of 2.20% on the worse rail, which leaves the
 top about 0.8%. Both figures rest on the typical-only SRAM models and are
 estimates.
+
+1.1 GHz grade
+-------------
+
+Release 2.1 is the four-lane derivative at 1.1 GHz (specification, section
+1.1 GHz grade). It takes release 2.0's place without any change that the
+top can see outside its clocks: the same die, core, keep-out, macros, supply
+pins, signal pins on the same shapes in the same order (sign-off's
+``frozen`` check holds them to release 2.0's routed layout), the same
+register map and the same latencies in cycles. ``make
+four-lanes-1100mhz-views`` makes its hand-off folder.
+
+========= ============================== ==================================
+clock     release 2.0                    release 2.1
+========= ============================== ==================================
+clk_core  1000 ps                        909.09 ps
+clk_cfg   2000 ps, half of clk_core      1818.18 ps, half of clk_core
+clk_rd    833.33 ps, asynchronous        833.33 ps, asynchronous
+========= ============================== ==================================
+
+The replay, mark and AXI budgets are unchanged in picoseconds. The reset,
+``scan_en`` and scan ports keep half their clock's period, so
+``rst_core_n`` is budgeted 454.5 ps and ``rst_cfg_n`` 909.1 ps outside the
+block. Shift mode still runs every clock at 100 MHz. The scan chains keep
+their clocks and lengths and their pins, but their flops are stitched in the
+grade's own order, so scan patterns are generated for the grade and
+release 2.0's do not apply.
+
+The grade's constraints are ``four_lanes_1100mhz_func.sdc`` and
+``four_lanes_1100mhz_shift.sdc`` in the folder's ``constraints/``. They set
+the two periods and then source the block's files.
+
+The insertion delays of the grade's routed layout at SS, with the flow's
+own extraction, over the registers that the skew schedule does not name
+(runs/, record 028):
+
+========== ================= ================= =================
+clock      SS mean           SS spread         FF mean (spread)
+========== ================= ================= =================
+clk_core   250.4 ps          14.7 ps           156.3 ps (15.3 ps)
+clk_cfg    261.5 ps          16.8 ps           145.0 ps (13.4 ps)
+clk_rd     152.0 ps          10.2 ps           92.5 ps (7.0 ps)
+========== ================= ================= =================
+
+The latest ``clk_core`` sink at SS is 259.0 ps. Every offset of the grade's
+schedule is 0, and all 74 scheduled sinks land within 8.6 ps of their
+clock's mean at SS and FF. Read at an empty top
+(``make four-lanes-1100mhz-views-check``), the views time every port as the
+block does, within -21.7 to +21.8 ps. Sign-off's power report gives
+168.3 mW at TT on the workload, 145.2 mW of it the macros, and its static IR
+check a drop of 1.95% on VDD and 2.27% on VSS with the same 48 feed points as
+release 2.0 (``signoff/bump_sources_four_lanes.toml``). The timing through
+the macros, the power and the drop rest on the typical-only SRAM models and
+are estimates.
