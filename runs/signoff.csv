@@ -41,3 +41,17 @@ seychelles_sde_four_lanes,setup_slack_ns,0.034628
 seychelles_sde_four_lanes,synth_cells,71533
 seychelles_sde_four_lanes,timed_endpoints,65510
 seychelles_sde_four_lanes,wire_length_um,576429
+seychelles_sde_four_lanes_1100mhz,bench_lane_samples_per_cycle,16
+seychelles_sde_four_lanes_1100mhz,cell_area_um2,12157.3
+seychelles_sde_four_lanes_1100mhz,core_area_um2,39373.1
+seychelles_sde_four_lanes_1100mhz,die_area_um2,40258.8
+seychelles_sde_four_lanes_1100mhz,excepted_endpoints,264
+seychelles_sde_four_lanes_1100mhz,exceptions,8
+seychelles_sde_four_lanes_1100mhz,hold_slack_ns,0.007567
+seychelles_sde_four_lanes_1100mhz,max_delays_ns,0.8
+seychelles_sde_four_lanes_1100mhz,period_ns,0.90909
+seychelles_sde_four_lanes_1100mhz,power_mw,168.263
+seychelles_sde_four_lanes_1100mhz,setup_slack_ns,0.03507
+seychelles_sde_four_lanes_1100mhz,synth_cells,71870
+seychelles_sde_four_lanes_1100mhz,timed_endpoints,65510
+seychelles_sde_four_lanes_1100mhz,wire_length_um,580676
