@@ -1237,8 +1237,9 @@ SLVT share                             6.23% of the cells             record 023
 -------------
 
 Release 2.1 is the four-lane derivative at a faster speed grade. ``clk_core``
-runs at 1.1 GHz and ``clk_cfg``, still its half, at 550 MHz. ``clk_rd`` belongs to the memory controller and stays
-at 1.2 GHz. A record therefore takes 9% less time. The replay, mark and AXI
+runs at 1.1 GHz and ``clk_cfg``, still its half, at 550 MHz, so a record
+takes 9% less time. ``clk_rd`` belongs to the memory controller and stays at
+1.2 GHz. The replay, mark and AXI
 budgets, the uncertainties, the corners and the modes keep their figures in
 picoseconds. The grade drops into release 2.0's place in the ASIC. Its
 outline, pins, pin order, macros and register map are release 2.0's, and its
@@ -1246,8 +1247,8 @@ ports behave cycle for cycle as the interface manual specifies, so release
 2.0's testbench and reference model judge it, with one bench patch that
 sets the ``clk_rd`` period. The grade adds no cycle of latency anywhere.
 
-``make four-lanes-1100mhz-TARGET`` builds any target in ``build/four_lanes_1100mhz``
-from release 2.0's sources and the patches of ``four_lanes_1100mhz/``, and
+``make four-lanes-1100mhz-TARGET`` builds any target in
+``build/four_lanes_1100mhz`` from release 2.0's sources and the patches of ``four_lanes_1100mhz/``, and
 ``signoff/seychelles_sde_four_lanes_1100mhz.toml`` signs it off against the
 grade's locked limits. Its ``[frozen]`` table holds the pins, their order
 and the outline to release 2.0's routed layout. Releases 1.1 and 2.0 are
@@ -1285,10 +1286,9 @@ lets ``+rd_period_ns`` set it instead, and every run of the grade gives
 ``+rd_period_ns=0.83333``. The simulator rounds each half period to its
 precision, so at 1 ps the bench's ``clk_core`` came out at 910 ps. The
 workload counts cycles of the nominal period, so 3,387 beats in 3,387
-cycles of 910 ps read as 3,390 cycles, 15.99 samples per lane per cycle. The
-grade's
-design description therefore sets a precision of 1 fs, at which the bench
-reads 16.00.
+cycles of 910 ps read as 3,390 cycles, 15.99 samples per lane per cycle.
+The grade's design description therefore sets a precision of 1 fs, at which
+the bench reads 16.00.
 
 Budgets at 909 ps
 ~~~~~~~~~~~~~~~~~
