@@ -51,4 +51,5 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`026-grade-schedule`              GDS             +19.4      0          +6.4 (FF)        0        0     12,112; phase registers +30 ps
 :doc:`026-grade-schedule`              GDS             +14.8      0          +8.7 (FF)        0        0     13,041; SRAM clock pins 40 ps early
 :doc:`027-grade-hold-repair`           GDS             +19.5      0          +8.5 (FF)        0        0     12,149; hold repair without HB1
+:doc:`028-release-2.1`                 release         +19.2      0          +7.4 (FF)        0        0     12,157; SIGNOFF PASS, frozen judged
 ====================================== =============== ========== ========== ================ ======== ===== ===============
