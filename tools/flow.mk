@@ -23,6 +23,7 @@ endef
 # (slack before the clock tree is reported, not judged); the congestion and
 # trial route steps on placement alone.
 checks_flow/place.tcl := placement power_grid
+checks_flow/spares.tcl := placement power_grid
 checks_flow/cts.tcl := placement power_grid
 checks_flow/route.tcl := placement power_grid routed route_violations
 checks_flow/congestion.tcl := placement
