@@ -45,6 +45,25 @@ LIMITS := signoff/seychelles_sde_four_lanes_1100mhz.limits.toml
 SCAN_SDC := four_lanes_1100mhz/func.sdc
 SYNTH_SDC := four_lanes_1100mhz/func.sdc
 endif
+# Release 2.2: the grade's layout built again with spare-cell groups, from the
+# grade's sources. make four-lanes-1100mhz-spares-TARGET makes TARGET in this
+# configuration.
+SPARES := build/four_lanes_1100mhz_spares
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_spares)
+FLOW_CONFIG := four_lanes_1100mhz_spares/config.mk
+FLOW := $(SPARES)/flow
+RTL_ROOT := $(GRADE_SRC)
+SIGNOFF_CONFIG := signoff/seychelles_sde_four_lanes_1100mhz_spares.toml
+SIGNOFF_OUT := $(SPARES)/signoff
+XSTATE_DIR := $(SPARES)/xstate
+FOUR_STATE_ROOT := $(GRADE_SRC)
+PICTURE_SUFFIX := _four_lanes_1100mhz_spares
+BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
+LIMITS := signoff/seychelles_sde_four_lanes_1100mhz.limits.toml
+SCAN_SDC := four_lanes_1100mhz/func.sdc
+SYNTH_SDC := four_lanes_1100mhz/func.sdc
+MODE_SDC_DIR := four_lanes_1100mhz
+endif
 FLOW_CONFIG ?= flow/config.mk
 RTL_ROOT ?=
 SIGNOFF_CONFIG ?= signoff/seychelles_sde.toml
@@ -55,6 +74,8 @@ LIMITS ?= signoff/seychelles_sde.limits.toml
 SCAN_SDC ?= constraints/interfaces.sdc
 # the constraints that synthesis reads
 SYNTH_SDC ?= constraints/func.sdc
+# the folder of the mode constraints that a configuration with its own route hands off
+MODE_SDC_DIR ?= $(CONFIGURATION)
 
 include $(FLOW_CONFIG)
 include tools/flow.mk
@@ -65,6 +86,7 @@ SIGNOFF_OUT ?= build/signoff
 SYNTH_DIR := $(FLOW)/synth
 FLOORPLAN_DIR := $(FLOW)/floorplan
 PLACE_DIR := $(FLOW)/place
+SPARES_DIR := $(FLOW)/spares
 CTS_DIR := $(FLOW)/cts
 ROUTE_DIR := $(FLOW)/route
 EQUIVALENCE_DIR := $(FLOW)/equivalence
@@ -82,13 +104,17 @@ key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc) $(SYNTH_SDC)) | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_map.tcl $(PIN_MAP)) | sha256sum | cut -c1-16)
 PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
-CTS_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
+# A configuration with a spare plan places its spares between placement and the tree.
+SPARES_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/spares.tcl $(SPARE_PLAN)) | sha256sum | cut -c1-16)
+TREE_INPUT_KEY := $(if $(SPARE_PLAN),$(SPARES_KEY),$(PLACE_KEY))
+CTS_KEY := $(shell echo $(TREE_INPUT_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(CTS_KEY) $(call key,flow/route.tcl flow/gds.py) | sha256sum | cut -c1-16)
 EQUIVALENCE_KEY := $(shell echo $(PLACE_KEY) $(call key,tools/equivalence_job.py) | sha256sum | cut -c1-16)
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
 PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
+SPARES_DONE := $(SPARES_DIR)/done.$(SPARES_KEY)
 CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
 ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 EQUIVALENCE_DONE := $(EQUIVALENCE_DIR)/done.$(EQUIVALENCE_KEY)
@@ -124,11 +150,12 @@ ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_22
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef fakeram7_64x256.lef)
 
 
-.PHONY: synth floorplan place cts route equivalence early check-floorplan check-floorplan-broken bench check units picture congestion route-check ci
+.PHONY: synth floorplan place spares cts route equivalence early check-floorplan check-floorplan-broken bench check units picture congestion route-check ci
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
+spares: $(SPARES_DONE)
 cts: $(CTS_DONE)
 route: $(ROUTE_DONE)
 equivalence: $(EQUIVALENCE_DONE)
@@ -153,9 +180,23 @@ $(PLACE_DONE): $(FLOORPLAN_DONE)
 	cat $(PLACE_DIR)/reports/slack.txt
 	touch $@
 
-$(CTS_DONE): $(PLACE_DONE)
+# the spares of the plan, fixed on its sites, with the cells that they
+# displace moved aside; placed slack before and after
+$(SPARES_DONE): $(PLACE_DONE)
+	test -n "$(SPARE_PLAN)" || { echo "spares: this configuration has no spare plan"; exit 1; }
+	rm -rf $(SPARES_DIR) && mkdir -p $(SPARES_DIR)
+	$(call run_layout,flow/spares.tcl,$(SPARES_DIR)/spares.log,PLACED=$(PLACE_DIR)/placed.odb RESULTS=$(SPARES_DIR)) \
+	  || { tail -20 $(SPARES_DIR)/spares.log; exit 1; }
+	grep -E '^spares:|DPL-' $(SPARES_DIR)/spares.log
+	cat $(PLACE_DIR)/reports/slack.txt $(SPARES_DIR)/reports/slack.txt
+	touch $@
+
+TREE_INPUT_DONE := $(if $(SPARE_PLAN),$(SPARES_DONE),$(PLACE_DONE))
+TREE_INPUT := $(if $(SPARE_PLAN),$(SPARES_DIR)/spared.odb,$(PLACE_DIR)/placed.odb)
+
+$(CTS_DONE): $(TREE_INPUT_DONE)
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
-	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log,CORNERS="SS FF" PLACED=$(PLACE_DIR)/placed.odb RESULTS=$(CTS_DIR)) \
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log,CORNERS="SS FF" PLACED=$(TREE_INPUT) RESULTS=$(CTS_DIR)) \
 	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	cat $(CTS_DIR)/reports/repaired_tree.txt $(CTS_DIR)/reports/slack.txt
 	touch $@
@@ -173,7 +214,7 @@ $(ROUTE_DONE): $(CTS_DONE)
 # The release's routed layout: release 1.1's change made on release 1.0's
 # layout, or the four-lane derivative's own route. Its skew schedule and the
 # crossing constraints of the channel select go with it.
-OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz,$(CONFIGURATION))
+OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz four_lanes_1100mhz_spares,$(CONFIGURATION))
 FINAL_DIR = $(if $(OWN_ROUTE),$(ROUTE_DIR),$(ECO_ROUTE_DIR))
 FINAL_DONE = $(if $(OWN_ROUTE),$(ROUTE_DONE),$(ECO_ROUTE_DONE))
 FINAL_KEY = $(if $(OWN_ROUTE),$(ROUTE_KEY),$(ECO_ROUTE_KEY))
@@ -193,7 +234,7 @@ views: $(FINAL_DONE)
 	done
 	cp $(FINAL_DIR)/seychelles_sde.gds $(FINAL_DIR)/seychelles_sde.v $(FINAL_DIR)/seychelles_sde.spef $(VIEWS_DIR)/
 	cp -r constraints $(VIEWS_DIR)/
-	$(if $(OWN_ROUTE),for mode in func shift; do cp $(CONFIGURATION)/$$mode.sdc $(VIEWS_DIR)/constraints/$(CONFIGURATION)_$$mode.sdc; done, \
+	$(if $(OWN_ROUTE),for mode in func shift; do cp $(MODE_SDC_DIR)/$$mode.sdc $(VIEWS_DIR)/constraints/$(MODE_SDC_DIR)_$$mode.sdc; done, \
 	  cp eco/crossings.sdc $(VIEWS_DIR)/constraints/channel_crossing.sdc)
 	cp $(FINAL_SCHEDULE) $(VIEWS_DIR)/skew_schedule.csv
 	$(call clock_arrivals,SS,$(FINAL_DIR)/seychelles_sde.def,$(FINAL_DIR)/seychelles_sde.spef,$(VIEWS_DIR)/logs)
@@ -627,3 +668,21 @@ $(GRADE_SRC_DONE):
 
 four-lanes-1100mhz-%: $(GRADE_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz $*
+
+# Release 2.2: the grade with spare-cell groups, from the grade's sources.
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_spares)
+ifeq ($(wildcard $(GRADE_SRC_DONE)),)
+$(error the grade's sources are not made: make four-lanes-1100mhz-spares-TARGET makes them first)
+endif
+endif
+
+four-lanes-1100mhz-spares-%: $(GRADE_SRC_DONE)
+	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_spares $*
+
+# generated: the spare plan, from release 2.1's placed layout (make
+# four-lanes-1100mhz-place first)
+.PHONY: spare-plan
+spare-plan:
+	test -n "$(SPARE_PLAN)" || { echo "spare-plan: this configuration has no spare plan"; exit 1; }
+	python3 scripts/spare_plan.py --placed $(GRADE)/flow/place/placed.def --reach $(SPARE_REACH) \
+	  --source "release 2.1's placed layout (make four-lanes-1100mhz-spares-spare-plan)" --out $(SPARE_PLAN)

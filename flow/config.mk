@@ -25,6 +25,10 @@ export PIN_SPACING = 0.36
 export PIN_MAP =
 export PIN_MAP_SOURCE =
 
+# spares: a configuration with spare-cell groups names its plan and their reach
+export SPARE_PLAN =
+export SPARE_REACH =
+
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
