@@ -219,6 +219,37 @@ def try_place(x_centre, heights, widths, rows, obstacles):
     return slots
 
 
+def lay_out(name, group, cells, sizes, rows, fixed, forbidden, taken, lines):
+    """Writes one group's rows of the plan and returns the centre of its cells."""
+    if any(box[0] <= group["x"] <= box[2] and box[1] <= group["y"] <= box[3] for box in forbidden):
+        raise InputError(f"group {name} of the {group['unit']} lies in a macro's halo or the keep-out")
+    widths = [sizes[master][0] for _, master in cells]
+    slots = legal_slots((group["x"], group["y"]), widths, rows, fixed + forbidden, taken)
+    ties = [f"spare_{name}_tie_lo_{index}" for index in range(sum(1 for kind, _ in cells if kind == "tie_lo"))]
+    tied_pins = 0
+    kind_index = {}
+    boxes = []
+    for (kind, master), (x, y, orient) in zip(cells, slots):
+        index = kind_index.get(kind, 0)
+        kind_index[kind] = index + 1
+        instance = f"spare_{name}_{kind}_{index}"
+        boxes.append((x, y, x + sizes[master][0], y + 0.27))
+        if kind.startswith("tie"):
+            connection = ""
+        else:
+            tie = ties[tied_pins // TIE_FANOUT]
+            tied_pins += len(INPUTS[master.split("_")[0]])
+            connection = tie
+            if tied_pins > TIE_FANOUT * len(ties):
+                raise InputError(f"group {name} has more inputs than its tie cells drive")
+        clock = {"flop_core": "clk_core", "flop_cfg": "clk_cfg"}.get(kind, "")
+        lines.append(f"{name},{group['unit']},{group['x']:.3f},{group['y']:.3f},{instance},{kind},{master},"
+                     f"{x:.3f},{y:.3f},{orient},{connection},{clock}")
+    taken.extend(boxes)
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True, help="the placed DEF that the groups are planned on")
@@ -258,34 +289,26 @@ def main():
         groups.sort(key=lambda group: (group["y"], group["x"]))
 
         cells = [(kind, master) for kind, master, count in GROUP for _ in range(count)]
-        widths = [sizes[master][0] for _, master in cells]
         taken = []
         lines = []
+        realized = []
         for number, group in enumerate(groups):
-            name = f"g{number:02d}"
-            if any(box[0] <= group["x"] <= box[2] and box[1] <= group["y"] <= box[3] for box in forbidden):
-                raise InputError(f"group {name} of the {group['unit']} lies in a macro's halo or the keep-out")
-            slots = legal_slots((group["x"], group["y"]), widths, rows, fixed + forbidden, taken)
-            ties = [f"spare_{name}_tie_lo_{index}" for index in range(sum(1 for kind, _ in cells if kind == "tie_lo"))]
-            tied_pins = 0
-            kind_index = {}
-            for (kind, master), (x, y, orient) in zip(cells, slots):
-                index = kind_index.get(kind, 0)
-                kind_index[kind] = index + 1
-                instance = f"spare_{name}_{kind}_{index}"
-                taken.append((x, y, x + sizes[master][0], y + 0.27))
-                if kind.startswith("tie"):
-                    connection = ""
-                else:
-                    pins = INPUTS[master.split("_")[0]]
-                    tie = ties[tied_pins // TIE_FANOUT]
-                    tied_pins += len(pins)
-                    connection = tie
-                    if tied_pins > TIE_FANOUT * len(ties):
-                        raise InputError(f"group {name} has more inputs than its tie cells drive")
-                clock = {"flop_core": "clk_core", "flop_cfg": "clk_cfg"}.get(kind, "")
-                lines.append(f"{name},{group['unit']},{group['x']:.3f},{group['y']:.3f},{instance},{kind},{master},"
-                             f"{x:.3f},{y:.3f},{orient},{connection},{clock}")
+            realized.append(lay_out(f"g{number:02d}", group, cells, sizes, rows, fixed, forbidden, taken, lines))
+
+        # A group's cells lie up to a few um from the point it was aimed at, so
+        # a register that the placed groups leave out of reach gets a group of
+        # its own, numbered after the others.
+        for _ in range(10):
+            far = [register for register in registers
+                   if min(abs(register[1] - x) + abs(register[2] - y) for x, y in realized) > arguments.reach]
+            if not far:
+                break
+            for x, y in cover(far, arguments.reach - 4.0, forbidden, core, 2.0):
+                group = {"x": x, "y": y, "unit": unit_of(min(far, key=lambda r: abs(r[1] - x) + abs(r[2] - y))[0])}
+                groups.append(group)
+                realized.append(lay_out(f"g{len(groups) - 1:02d}", group, cells, sizes, rows, fixed, forbidden, taken, lines))
+        else:
+            raise InputError(f"{len(far)} registers stay out of reach of the placed groups")
     except InputError as error:
         print(f"spare plan: {error}", file=sys.stderr)
         return 2
