@@ -243,6 +243,8 @@ views: $(FINAL_DONE)
 	  --schedule $(FINAL_SCHEDULE) --groups $(VIEWS_DIR)/schedule_report.csv | tee $(VIEWS_DIR)/schedule_report.txt
 	python3 scripts/check_cells.py --layout $(FINAL_DIR)/seychelles_sde.def --hold-buffers $(FINAL_DIR)/reports/hold_buffers.txt \
 	  | tee $(VIEWS_DIR)/hold_buffer_report.txt
+	$(if $(SPARE_PLAN),python3 scripts/check_spares.py --layout $(FINAL_DIR)/seychelles_sde.def --plan $(SPARE_PLAN) \
+	  --reach $(SPARE_REACH) --map $(VIEWS_DIR)/spare_map.csv | tee $(VIEWS_DIR)/spare_report.txt)
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(FINAL_KEY) --configuration $(CONFIGURATION) > $(VIEWS_DIR)/manifest.txt \
 	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
@@ -277,12 +279,12 @@ $(EQUIVALENCE_DONE): $(PLACE_DONE)
 equivalence-routed: $(ROUTE_DONE)
 	$(call run_equivalence_of,$(FLOW)/equivalence_routed,$(SYNTH_DIR),$(ROUTE_DIR)/seychelles_sde.v)
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+early: $(TREE_INPUT_DONE)
+	signoff run $(SIGNOFF_CONFIG) --early $(basename $(TREE_INPUT)).def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-check-floorplan: place
+check-floorplan: $(TREE_INPUT_DONE)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-	  --placed $(PLACE_DIR)/placed.def --config $(FLOW_CONFIG) --constraints $(SCAN_SDC)
+	  --placed $(basename $(TREE_INPUT)).def --config $(FLOW_CONFIG) --constraints $(SCAN_SDC) $(if $(SPARE_PLAN),--spares $(SPARE_PLAN))
 
 # copies of the layouts with the die that a grown netlist would have been given,
 # which the outline item must fail
@@ -337,9 +339,9 @@ picture: $(FINAL_DONE)
 	$(call draw_picture,lanes,floorplan_lanes$(PICTURE_SUFFIX).png)
 	cp $(PICTURE_DIR)/layout$(PICTURE_SUFFIX).png $(PICTURE_DIR)/floorplan_lanes$(PICTURE_SUFFIX).png doc/
 
-congestion: place
+congestion: $(TREE_INPUT_DONE)
 	mkdir -p $(FLOW)/congestion
-	$(call run_layout,flow/congestion.tcl,$(FLOW)/congestion/congestion.log,PLACED=$(PLACE_DIR)/placed.odb RESULTS=$(FLOW)/congestion)
+	$(call run_layout,flow/congestion.tcl,$(FLOW)/congestion/congestion.log,PLACED=$(TREE_INPUT) RESULTS=$(FLOW)/congestion)
 	$(call congestion_summary,$(FLOW)/congestion/congestion.log)
 	cat $(FLOW)/congestion/pin_edges.txt
 
@@ -491,6 +493,11 @@ report-classes:
 check-cells:
 	python3 scripts/check_cells.py --layout $(CHECK_DEF) $(addprefix --hold-buffers ,$(CHECK_HOLD_BUFFERS))
 
+.PHONY: check-spares
+check-spares:
+	test -n "$(SPARE_PLAN)" || { echo "check-spares: this configuration has no spare plan"; exit 1; }
+	python3 scripts/check_spares.py --layout $(CHECK_DEF) --plan $(SPARE_PLAN) --reach $(SPARE_REACH)
+
 # one case of a check script: name, exit status, a line that its output
 # must hold, and the command
 define script_case
@@ -507,6 +514,13 @@ cells_case = python3 scripts/check_cells.py --layout tests/cases/check_cells_$(1
 clocks_ff_case = python3 scripts/check_clocks.py --arrivals tests/cases/check_clocks_good.tsv --arrivals-ff tests/cases/check_clocks_$(1).tsv \
   --schedule tests/cases/check_clocks_good.csv
 compare_case = python3 scripts/views_compare.py --sessions tests/cases --prefix views_compare_$(1)_ --corners SS $(2)
+comma := ,
+spares_case = python3 scripts/check_spares.py --layout tests/cases/check_spares_$(1).def --plan tests/cases/check_spares_$(2).csv $(3)
+# The spare check's small layouts serve the floorplan check's scan items too,
+# although they fail its outline, macro and pin items.
+floorplan_spares_case = python3 scripts/check_floorplan.py --floorplan tests/cases/check_spares_$(1).def \
+  --placed tests/cases/check_spares_$(1).def --config four_lanes_1100mhz_spares/config.mk --constraints four_lanes_1100mhz/func.sdc \
+  --spares tests/cases/check_spares_good.csv
 
 # each check passes on its good case and fails on every bad one with the item expected
 check-scripts-broken:
@@ -545,6 +559,24 @@ check-scripts-broken:
 	while read -r name; do echo x > $(CHECKS_DIR)/cases/views_partial/$$name; done < tests/cases/views_manifest_partial.txt
 	@$(call script_case,manifest_missing,1,seychelles_sde_tt.lib is missing,python3 scripts/views_manifest.py --views $(CHECKS_DIR)/cases/views_partial --route-key 0)
 	@$(call script_case,manifest_unnamed,1,seychelles_sde_old.lef is not named in the manifest,python3 scripts/views_manifest.py --views $(CHECKS_DIR)/cases/views_partial --route-key 0)
+	@$(call script_case,spares_good,0,PASS reach:,$(call spares_case,good,good,--reach 8 --map $(CHECKS_DIR)/cases/spares_good_map.csv))
+	@$(call script_case,spares_good_map,0,spare_g01_nand2_0$(comma)nand2$(comma)NAND2x1_ASAP7_75t_L$(comma)20.250$(comma)1.350$(comma)unused,\
+	  cat $(CHECKS_DIR)/cases/spares_good_map.csv)
+	@$(call script_case,spares_missing,1,spare_g01_nand2_0 is not in the layout,$(call spares_case,missing,good,--reach 8))
+	@$(call script_case,spares_loaded,1,spare_g00_buf_0/Y drives _0006_ with _0101_/B,\
+	  $(call spares_case,loaded,good,--reach 8 --map $(CHECKS_DIR)/cases/spares_loaded_map.csv))
+	@$(call script_case,spares_loaded_map,0,spare_g00_buf_0$(comma)buf$(comma)BUFx2_ASAP7_75t_L$(comma)5.454$(comma)1.350$(comma)used,\
+	  cat $(CHECKS_DIR)/cases/spares_loaded_map.csv)
+	@$(call script_case,spares_untied,1,spare_g01_flop_core_0/SE is on scan_en$(comma) driven by port scan_en,$(call spares_case,untied,good,--reach 8))
+	@$(call script_case,spares_clock,1,spare_g00_flop_cfg_0/CLK traces back to port clk_core$(comma) not clk_cfg,$(call spares_case,clock,good,--reach 8))
+	@$(call script_case,spares_reach,1,lies 5.643 um from g01$(comma) the nearest complete group,$(call spares_case,good,good,--reach 5))
+	@$(call script_case,spares_resized,1,spare_g00_nand2_0 is a NAND2x2_ASAP7_75t_L$(comma) planned NAND2x1_ASAP7_75t_L,\
+	  $(call spares_case,resized,good,--reach 8))
+	@$(call script_case,spares_bad_row,2,line 12: x_um '20.5.74' is not a number,$(call spares_case,good,bad_row,--reach 8))
+	@$(call script_case,spares_no_plan,2,cannot read the plan,$(call spares_case,good,missing,--reach 8))
+	@$(call script_case,floorplan_spares_good,1,PASS scan cells:,$(call floorplan_spares_case,good))
+	@$(call script_case,floorplan_spares_untied,1,spare flop spare_g01_flop_core_0 has SE on scan_en$(comma) not on a low tie of group g01,\
+	  $(call floorplan_spares_case,untied))
 
 # generated: the pin map of the layout that this configuration replaces, from
 # that layout's routed DEF (make four-lanes-route first)

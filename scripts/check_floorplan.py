@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import math
 import os
 import re
@@ -152,6 +153,25 @@ def wires(items, special):
     return found
 
 
+def read_spare_plan(path):
+    """Each planned spare flop's group, and each group's low ties."""
+    try:
+        lines = [line for line in open(path, newline="").read().splitlines() if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise ValueError(f"cannot read the spare plan: {error}")
+    rows = list(csv.DictReader(lines))
+    if not rows or not {"group", "instance", "master"} <= set(rows[0]):
+        raise ValueError(f"{path}: no group, instance and master columns, or no rows")
+    flops = {}
+    ties = {}
+    for row in rows:
+        if SCAN_TWINS.match(row["master"] or ""):
+            flops[row["instance"]] = row["group"]
+        elif (row["master"] or "").startswith("TIELO"):
+            ties.setdefault(row["group"], set()).add(row["instance"])
+    return {"flops": flops, "ties": ties}
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -174,7 +194,15 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--constraints", required=True, help="the SDC that times the scan ports")
+    parser.add_argument("--spares", help="the spare plan, whose flops are tied off and stand on no chain")
     arguments = parser.parse_args()
+    spare_plan = None
+    if arguments.spares:
+        try:
+            spare_plan = read_spare_plan(arguments.spares)
+        except ValueError as error:
+            print(f"floorplan check: {error}", file=sys.stderr)
+            return 2
 
     settings = read_config(arguments.config)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -406,6 +434,10 @@ def main():
     cells = [component for component in placed["components"] if not is_macro(component) and not is_tap(component)]
     plain = [c["name"] for c in cells if PLAIN_FLOPS.match(c["master"])]
     scan = [c for c in cells if SCAN_TWINS.match(c["master"])]
+    spare_flops = []
+    if spare_plan:
+        spare_flops = [c for c in scan if unescape(c["name"]) in spare_plan["flops"]]
+        scan = [c for c in scan if unescape(c["name"]) not in spare_plan["flops"]]
     if plain:
         problems.append(f"{len(plain)} plain flops, such as {plain[0]}")
     connections = placed["connections"]
@@ -454,6 +486,19 @@ def main():
         for instance, pin in connections.get(owner.get((c["name"], "SI")), []))]
     if tied:
         problems.append(f"{len(tied)} scan flops take SI from a tie cell, such as {tied[0]}")
+
+    # spare flops hold SE and SI on a low tie of their own group
+    for flop in spare_flops:
+        group = spare_plan["flops"][unescape(flop["name"])]
+        for pin in ("SE", "SI"):
+            net = owner.get((flop["name"], pin))
+            if not any(tie_pin == "L" and unescape(instance) in spare_plan["ties"].get(group, ())
+                       for instance, tie_pin in connections.get(net, [])):
+                problems.append(f"spare flop {unescape(flop['name'])} has {pin} on {unescape(net) if net else 'no net'}, "
+                                f"not on a low tie of group {group}")
+    if spare_plan:
+        report.info("spare flops", f"{len(spare_flops)} planned spare flops ({len(spare_plan['flops'])} in the plan) are left "
+                    "out of the scan cells and chains, since they are tied off until a change uses one")
     report.item("scan cells", problems, f"{len(scan)} scan flops with SE on scan_en, {len(gates)} clock gates on scan_en")
 
     # Vt mix
