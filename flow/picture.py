@@ -104,6 +104,7 @@ def lane_of(name):
 
 macros = {}
 cells_by_lane = {}
+spare_groups = {}
 for name, master, x, y, orient in design["components"]:
     if master.startswith(("FILLER", "TAPCELL")):
         continue
@@ -111,6 +112,9 @@ for name, master, x, y, orient in design["components"]:
     if master.startswith("fake"):
         macros[name] = box
         continue
+    spare = re.match(r"spare_(g\d+)_", name)
+    if spare:
+        spare_groups[spare.group(1)] = spare_groups.get(spare.group(1), db.Box()) + box
     lane = lane_of(name)
 
     # Registers and wrapped cells keep their hierarchical names, the gates
@@ -156,6 +160,9 @@ if kind == "layout":
         top.shapes(layer("macros")).insert(box)
     for layer_name, box in design["straps"]:
         top.shapes(layer(layer_name)).insert(db.Box(*box))
+    # spare groups, framed wider than they are so that they show at this size
+    for box in spare_groups.values():
+        top.shapes(layer("spare groups")).insert(box.enlarged(1500, 1500))
     view.show_layout(drawing, False)
     view.clear_layers()
     style(view, "die", 0xffffff, 0x000000, pattern=1)
@@ -164,6 +171,7 @@ if kind == "layout":
     style(view, "keep-out", 0xd62828, 0xd62828, pattern=5, width=2)
     style(view, "M8", 0xc9a227, 0xc9a227, pattern=1)
     style(view, "M9", 0x2a9d8f, 0x2a9d8f, pattern=1)
+    style(view, "spare groups", 0xe63946, 0xe63946, pattern=0, width=2)
     margin = 2000
     target = db.Box(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin).to_dtype(drawing.dbu)
 else:

@@ -81,6 +81,12 @@ layouts() {
   step "release 2.1: equivalence of the placed netlist" make four-lanes-1100mhz-equivalence
   step "release 2.1: early sign-off on the placed layout" make four-lanes-1100mhz-early
   step "release 2.1: floorplan and scan targets" make four-lanes-1100mhz-check-floorplan
+
+  # release 2.2: the grade with spare cells, through the spare stage
+  step "release 2.2: flow through the spare stage" make four-lanes-1100mhz-spares-spares
+  step "release 2.2: spare cells present, tied, unloaded and within reach" make four-lanes-1100mhz-spares-check-spares \
+    CHECK_DEF=build/four_lanes_1100mhz_spares/flow/spares/spared.def
+  step "release 2.2: floorplan and scan targets" make four-lanes-1100mhz-spares-check-floorplan
 }
 
 # the sources that both groups read are made before they start

@@ -1,7 +1,8 @@
 #!/bin/bash
 # make signoff: the layout to GDS, the sign-off command, and the project's own
-# checks, of release 1.1, or of the four-lane derivative (four_lanes) or its
-# 1.1 GHz grade (four_lanes_1100mhz). A failing own check whose key stands in
+# checks, of release 1.1, or of the four-lane derivative (four_lanes), its
+# 1.1 GHz grade (four_lanes_1100mhz) or the grade with spare cells
+# (four_lanes_1100mhz_spares). A failing own check whose key stands in
 # signoff/pending is reported as open; any other failure fails the run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 set -uo pipefail
@@ -62,11 +63,13 @@ release() {
   step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
 }
 
-# releases 2.0 and 2.1: a configuration with a whole flow of its own, given
-# its folder and its make prefix
+# releases 2.0, 2.1 and 2.2: a configuration with a whole flow of its own,
+# given its folder, its make prefix and the folder of its mode constraints
 own_layout() {
-  local configuration=$1 prefix=$2
-  shift 2
+  local configuration=$1 prefix=$2 modes=$3
+  shift 3
+  local spares=()
+  [ -f "$configuration/spare_plan.csv" ] && spares=(--spares "$configuration/spare_plan.csv")
   make THREADS="$threads" "$@" "$prefix-route" || { echo "=== the layout did not build"; exit 1; }
   local flow=build/$configuration/flow
   local routed=$flow/route/seychelles_sde.v
@@ -75,7 +78,10 @@ own_layout() {
     --out "build/$configuration/signoff/full" ${SIGNOFF_ARGS:-}
   step equivalence "equivalence of the routed netlist with the RTL" make THREADS="$threads" "$prefix-equivalence-routed"
   step floorplan "floorplan and scan targets" python3 scripts/check_floorplan.py --floorplan "$flow/floorplan/floorplan.def" \
-    --placed "$flow/route/seychelles_sde.def" --config "$configuration/config.mk" --constraints "$configuration/func.sdc"
+    --placed "$flow/route/seychelles_sde.def" --config "$configuration/config.mk" --constraints "$modes/func.sdc" "${spares[@]}"
+  if [ ${#spares[@]} -gt 0 ]; then
+    step spares "spare cells present, tied, unloaded and within reach" make "$prefix-check-spares"
+  fi
   step clocks "clock insertion, skew and schedule at SS and FF" make "$prefix-check-clocks"
   step cells "hold-buffer area and SLVT share" make "$prefix-check-cells"
   step shift "scan shift on the routed netlist" make "$prefix-shift" SHIFT_NETLIST="$routed"
@@ -90,9 +96,12 @@ own_layout() {
 }
 
 case "${1:-release}" in
-  four_lanes) own_layout four_lanes four-lanes ;;
-  # the grade's [frozen] table compares its layout with release 2.0's
-  four_lanes_1100mhz) own_layout four_lanes_1100mhz four-lanes-1100mhz four-lanes-route ;;
+  four_lanes) own_layout four_lanes four-lanes four_lanes ;;
+  # the grade's [frozen] table compares its layout with release 2.0's, and
+  # release 2.2's with release 2.1's
+  four_lanes_1100mhz) own_layout four_lanes_1100mhz four-lanes-1100mhz four_lanes_1100mhz four-lanes-route ;;
+  four_lanes_1100mhz_spares) own_layout four_lanes_1100mhz_spares four-lanes-1100mhz-spares four_lanes_1100mhz \
+    four-lanes-1100mhz-route ;;
   *) release ;;
 esac
 

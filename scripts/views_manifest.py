@@ -41,10 +41,15 @@ ADDED = {
                            ("constraints/four_lanes_1100mhz_shift.sdc", "the 1.1 GHz grade's shift mode: shift.sdc "
                             "with its scan chain ranges", "checkout")],
 }
+ADDED["four_lanes_1100mhz_spares"] = ADDED["four_lanes_1100mhz"] + [
+    ("spare_map.csv", "the spare cells by group: unit, centre and box, instance, kind, master, place, and whether a "
+     "change has used it", "spares"),
+    ("spare_report.txt", "every planned spare present, tied, unloaded and within reach of every register", "spares")]
 LAYOUT = {
     "release": "release 1.1's change on the routed layout, key {route_key}",
     "four_lanes": "the four-lane derivative's route step, key {route_key}",
     "four_lanes_1100mhz": "the 1.1 GHz grade's route step, key {route_key}",
+    "four_lanes_1100mhz_spares": "the grade's route step with spare cells, key {route_key}",
 }
 MADE_BY = {
     "route": None,
@@ -54,6 +59,7 @@ MADE_BY = {
     "checkout": "copied from the checkout",
     "clocks": "clock sessions at SS and FF on the routed layout (logs/clocks_SS.log, logs/clocks_FF.log)",
     "cells": "cell count on the routed layout and the route step's hold-buffer list",
+    "spares": "spare check on the routed layout against the committed plan",
 }
 # the reports' judged lines, repeated in the manifest
 RESULTS = {"schedule_report.txt": ("schedule", "schedule arrivals", "clk_core insertion", "clk_core insertion mean",
@@ -85,7 +91,7 @@ def sdc_settings(path):
 def constraints_note(views, configuration):
     func, _ = sdc_settings(os.path.join(views, "constraints/func.sdc"))
     # a configuration's own func constraints set their figures before the block's
-    if configuration == "four_lanes_1100mhz":
+    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares"):
         func.update(sdc_settings(os.path.join(views, "constraints/four_lanes_1100mhz_func.sdc"))[0])
     shift, _ = sdc_settings(os.path.join(views, "constraints/shift.sdc"))
     _, clocks = sdc_settings(os.path.join(views, "constraints/clocks.sdc"))
@@ -109,7 +115,7 @@ def constraints_note(views, configuration):
                  "ranges and source func.sdc or shift.sdc, and these source clocks.sdc, interfaces.sdc and",
                  "crossings.sdc by that relative path. interfaces.sdc"]
         crossing = "through the readout buffer, under the bounds of crossings.sdc."
-    elif configuration == "four_lanes_1100mhz":
+    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares"):
         modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
                  "constraints/four_lanes_1100mhz_func.sdc, or four_lanes_1100mhz_shift.sdc), which set the grade's",
                  "periods and scan chain ranges and source func.sdc or shift.sdc, and these source clocks.sdc,",
@@ -145,9 +151,12 @@ def constraints_note(views, configuration):
     ]
 
 
-def results(views):
+def results(views, configuration):
     lines = []
-    for name, items in RESULTS.items():
+    judged = dict(RESULTS)
+    if configuration == "four_lanes_1100mhz_spares":
+        judged["spare_report.txt"] = ("present", "not resized", "tied", "unloaded", "reach")
+    for name, items in judged.items():
         text = open(os.path.join(views, name)).read()
         for item in items:
             match = re.search(rf"^(PASS|FAIL|INFO|NOT CHECKED) {re.escape(item)}: (.*)$", text, re.M)
@@ -193,7 +202,7 @@ def main():
     try:
         source = commit()
         note = constraints_note(arguments.views, arguments.configuration)
-        judged = results(arguments.views)
+        judged = results(arguments.views, arguments.configuration)
     except InputError as error:
         print(f"views manifest: {error}", file=sys.stderr)
         return 2
