@@ -26,6 +26,7 @@ checks_flow/place.tcl := placement power_grid
 checks_flow/spares.tcl := placement power_grid
 checks_flow/cts.tcl := placement power_grid
 checks_flow/route.tcl := placement power_grid routed route_violations
+checks_flow/metal_change.tcl := placement power_grid routed route_violations
 checks_flow/congestion.tcl := placement
 checks_flow/route_check.tcl := placement
 
@@ -38,6 +39,7 @@ checks_flow/route_check.tcl := placement
 # rules belong to metal fill (DRT-9890).
 allow_flow/cts.tcl := --allow STA-1122
 allow_flow/route.tcl := --allow STA-1122 --allow DRT-9890 --allow ANT-9700
+allow_flow/metal_change.tcl := --allow STA-1122 --allow DRT-9890 --allow ANT-9700
 # The timing views leave out the crossings' exceptions inside the block
 # (LPN-0006), which only makes them more pessimistic than the layout.
 allow_flow/views.tcl := --allow STA-1122 --allow LPN-0006
