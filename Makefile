@@ -718,3 +718,6 @@ spare-plan:
 	test -n "$(SPARE_PLAN)" || { echo "spare-plan: this configuration has no spare plan"; exit 1; }
 	python3 scripts/spare_plan.py --placed $(GRADE)/flow/place/placed.def --reach $(SPARE_REACH) \
 	  --source "release 2.1's placed layout (make four-lanes-1100mhz-spares-spare-plan)" --out $(SPARE_PLAN)
+
+# a scratch trial of the metal-only stage on release 2.2's routed layout
+include four_lanes_1100mhz_spares/trial/trial.mk
