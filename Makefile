@@ -520,7 +520,7 @@ spares_case = python3 scripts/check_spares.py --layout tests/cases/check_spares_
 # although they fail its outline, macro and pin items.
 floorplan_spares_case = python3 scripts/check_floorplan.py --floorplan tests/cases/check_spares_$(1).def \
   --placed tests/cases/check_spares_$(1).def --config four_lanes_1100mhz_spares/config.mk --constraints four_lanes_1100mhz/func.sdc \
-  --spares tests/cases/check_spares_good.csv
+  --spares tests/cases/check_spares_good.csv $(2)
 
 # each check passes on its good case and fails on every bad one with the item expected
 check-scripts-broken:
@@ -577,6 +577,21 @@ check-scripts-broken:
 	@$(call script_case,floorplan_spares_good,1,PASS scan cells:,$(call floorplan_spares_case,good))
 	@$(call script_case,floorplan_spares_untied,1,spare flop spare_g01_flop_core_0 has SE on scan_en$(comma) not on a low tie of group g01,\
 	  $(call floorplan_spares_case,untied))
+	@$(call script_case,spares_used_good,0,PASS used: 1 spare named by tests/cases/check_spares_used.csv,\
+	  $(call spares_case,used,good,--reach 22 --used tests/cases/check_spares_used.csv --map $(CHECKS_DIR)/cases/spares_used_map.csv))
+	@$(call script_case,spares_used_map,0,spare_g01_flop_core_0$(comma)flop_core$(comma)SDFHx1_ASAP7_75t_R$(comma)18.900$(comma)1.350$(comma)used,\
+	  cat $(CHECKS_DIR)/cases/spares_used_map.csv)
+	@$(call script_case,spares_used_reach,1,lies 21.087 um from g00$(comma) the nearest group with an unused flop_core,\
+	  $(call spares_case,used,good,--reach 8 --used tests/cases/check_spares_used.csv))
+	@$(call script_case,spares_used_unlisted,1,spare_g01_flop_core_0/SE is on scan_en$(comma) driven by port scan_en,\
+	  $(call spares_case,used,good,--reach 22))
+	@$(call script_case,spares_used_still_tied,1,spare_g00_nand2_0 is listed as used but still tied off,\
+	  $(call spares_case,used,good,--reach 22 --used tests/cases/check_spares_used_bad.csv))
+	@$(call script_case,spares_used_no_list,2,cannot read the change list,\
+	  $(call spares_case,used,good,--reach 22 --used tests/cases/check_spares_missing.csv))
+	@$(call script_case,floorplan_spares_used,1,PASS scan cells:,$(call floorplan_spares_case,used,--used tests/cases/check_spares_used.csv))
+	@$(call script_case,floorplan_spares_used_bad,1,spare flop spare_g01_flop_core_0 has SI on _0006_$(comma) not on a low tie of group g01,\
+	  $(call floorplan_spares_case,used,--used tests/cases/check_spares_used_bad.csv))
 
 # generated: the pin map of the layout that this configuration replaces, from
 # that layout's routed DEF (make four-lanes-route first)

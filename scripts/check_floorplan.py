@@ -8,6 +8,7 @@ import sys
 
 import scan_shift
 
+from change_list import read_changes
 from report import Report
 
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -195,11 +196,20 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--constraints", required=True, help="the SDC that times the scan ports")
     parser.add_argument("--spares", help="the spare plan, whose flops are tied off and stand on no chain")
+    parser.add_argument("--used", help="a metal-only change list, whose spare flops are judged as the change connects them")
     arguments = parser.parse_args()
     spare_plan = None
+    changed_pins = {}
+    if arguments.used and not arguments.spares:
+        print("floorplan check: --used needs the spare plan (--spares)", file=sys.stderr)
+        return 2
     if arguments.spares:
         try:
             spare_plan = read_spare_plan(arguments.spares)
+            if arguments.used:
+                for row in read_changes(arguments.used):
+                    if row["instance"] in spare_plan["flops"]:
+                        changed_pins.setdefault(row["instance"], set()).add(row["pin"])
         except ValueError as error:
             print(f"floorplan check: {error}", file=sys.stderr)
             return 2
@@ -438,6 +448,12 @@ def main():
     if spare_plan:
         spare_flops = [c for c in scan if unescape(c["name"]) in spare_plan["flops"]]
         scan = [c for c in scan if unescape(c["name"]) not in spare_plan["flops"]]
+
+    # A used spare flop whose SE the change moves has joined the scan cells, so
+    # it is judged as one. One whose SE the change leaves must still be tied off.
+    enabled = [c for c in spare_flops if "SE" in changed_pins.get(unescape(c["name"]), ())]
+    scan += enabled
+    spare_flops = [c for c in spare_flops if c not in enabled]
     if plain:
         problems.append(f"{len(plain)} plain flops, such as {plain[0]}")
     connections = placed["connections"]
@@ -499,6 +515,12 @@ def main():
     if spare_plan:
         report.info("spare flops", f"{len(spare_flops)} planned spare flops ({len(spare_plan['flops'])} in the plan) are left "
                     "out of the scan cells and chains, since they are tied off until a change uses one")
+    if arguments.used:
+        still_tied = sorted(name for name in changed_pins if name not in {unescape(c["name"]) for c in enabled})
+        report.info("used spare flops", f"{len(changed_pins)} named by {arguments.used}, judged as scan flops where the "
+                    f"change moves SE, which must then come from scan_en "
+                    f"({', '.join(unescape(c['name']) for c in enabled) or 'none'}), as tied-off spares where it leaves SE "
+                    f"on the tie ({', '.join(still_tied) or 'none'})")
     report.item("scan cells", problems, f"{len(scan)} scan flops with SE on scan_en, {len(gates)} clock gates on scan_en")
 
     # Vt mix

@@ -7,6 +7,7 @@ import sys
 
 import numpy
 
+from change_list import read_changes
 from check_cells import LEF_FILES, PHYSICAL_CLASSES
 from report import Report
 
@@ -220,12 +221,22 @@ def main():
     parser.add_argument("--plan", required=True, help="the spare plan, as scripts/spare_plan.py writes it")
     parser.add_argument("--reach", type=float, required=True, help="D: the most Manhattan distance, in um, from a register to a group")
     parser.add_argument("--map", help="write the spare map of the layout here")
+    parser.add_argument("--used", help="a metal-only change list, whose planned spares are taken as used")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
     try:
         masters = read_lef([os.path.join(arguments.lef_dir, name) for name in LEF_FILES])
         spares, groups = read_plan(arguments.plan, masters)
+        listed = []
+        if arguments.used:
+            try:
+                changes = read_changes(arguments.used)
+            except ValueError as error:
+                raise InputError(error)
+            for row in changes:
+                if row["instance"] in spares and row["instance"] not in listed:
+                    listed.append(row["instance"])
         units, components, ports, nets = read_layout(arguments.layout)
         unknown = sorted({c["master"] for c in components.values()
                           if c["master"] not in masters or masters[c["master"]]["size"] is None})
@@ -300,29 +311,56 @@ def main():
     # placed spares only from here on, since present has failed the others
     present = [name for name in present if components[name]["place"] is not None]
     used = set()
+    kept = [name for name in present if name not in listed]
+
+    def loose_inputs(name):
+        row = spares[name]
+        loose = []
+        for pin in signal_pins(name, "INPUT"):
+            if row["role"] == "flop" and pin == "CLK":
+                continue
+            net = net_of.get((name, pin))
+            if net is None:
+                loose.append(f"{name}/{pin} is on no net")
+                continue
+            sources = drivers(net)
+            tie = spares.get(sources[0][0]) if len(sources) == 1 else None
+            if tie is None or not tie["role"].startswith("tie") or tie["group"] != row["group"] \
+                    or masters[components[tie["instance"]]["master"]]["class"] not in TIE_CLASSES:
+                loose.append(f"{name}/{pin} is on {net}, driven by {shown(map(named, sources)) or 'nothing'}")
+        return loose
+
+    def loaded_outputs(name):
+        row = spares[name]
+        loaded = []
+        for pin in signal_pins(name, "OUTPUT"):
+            net = net_of.get((name, pin))
+            if net is None:
+                continue
+            others = [other for other in nets[net] if other != (name, pin)]
+            if row["role"] == "tie_lo":
+                others = [other for other in others
+                          if not (other[0] in spares and spares[other[0]]["group"] == row["group"]
+                                  and spares[other[0]]["role"] in ("gate", "flop") and other[1] != "CLK"
+                                  and direction(*other) == "INPUT")]
+                if others:
+                    loaded.append(f"{name}'s net {net} reaches {shown(map(named, others))}")
+            elif others:
+                loaded.append(f"{name}/{pin} drives {net} with {shown(map(named, others))}")
+        return loaded
 
     try:
         # inputs on a tie of their own group, clock pins on their domain's tree
         problems = []
         gated = 0
-        for name in present:
+        for name in kept:
             row = spares[name]
             if row["role"].startswith("tie"):
                 continue
-            for pin in signal_pins(name, "INPUT"):
-                if row["role"] == "flop" and pin == "CLK":
-                    continue
-                net = net_of.get((name, pin))
-                if net is None:
-                    problems.append(f"{name}/{pin} is on no net")
-                    used.add(name)
-                    continue
-                sources = drivers(net)
-                tie = spares.get(sources[0][0]) if len(sources) == 1 else None
-                if tie is None or not tie["role"].startswith("tie") or tie["group"] != row["group"] \
-                        or masters[components[tie["instance"]]["master"]]["class"] not in TIE_CLASSES:
-                    problems.append(f"{name}/{pin} is on {net}, driven by {shown(map(named, sources)) or 'nothing'}")
-                    used.add(name)
+            loose = loose_inputs(name)
+            problems += loose
+            if loose:
+                used.add(name)
             if row["role"] != "flop":
                 continue
 
@@ -361,40 +399,42 @@ def main():
             if fault:
                 problems.append(f"{name}/CLK {fault}")
             gated += behind_gate
-        flops = [name for name in present if spares[name]["role"] == "flop"]
+        flops = [name for name in kept if spares[name]["role"] == "flop"]
         inputs = sum(len(signal_pins(name, "INPUT")) - (spares[name]["role"] == "flop")
-                     for name in present if not spares[name]["role"].startswith("tie"))
+                     for name in kept if not spares[name]["role"].startswith("tie"))
+        plural = "" if len(listed) == 1 else "s"
+        left_out = f", leaving out {len(listed)} used spare{plural}" if arguments.used else ""
         if not present:
             report.not_checked("tied", "no planned spare is placed in the layout")
         else:
-            report.item("tied", problems, f"{inputs} inputs of {len(present)} present spares on a tie of their own group, "
+            report.item("tied", problems, f"{inputs} inputs of {len(kept)} present spares on a tie of their own group, "
                         f"{len(flops)} spare flops clocked from their planned port through the tree, "
-                        f"{gated or 'none'} of them behind a clock gate")
+                        f"{gated or 'none'} of them behind a clock gate{left_out}")
 
         # outputs open, low ties reaching their own group's spare inputs alone
         problems = []
-        for name in present:
-            row = spares[name]
-            for pin in signal_pins(name, "OUTPUT"):
-                net = net_of.get((name, pin))
-                if net is None:
-                    continue
-                others = [other for other in nets[net] if other != (name, pin)]
-                if row["role"] == "tie_lo":
-                    others = [other for other in others
-                              if not (other[0] in spares and spares[other[0]]["group"] == row["group"]
-                                      and spares[other[0]]["role"] in ("gate", "flop") and other[1] != "CLK"
-                                      and direction(*other) == "INPUT")]
-                    if others:
-                        problems.append(f"{name}'s net {net} reaches {shown(map(named, others))}")
-                elif others:
-                    problems.append(f"{name}/{pin} drives {net} with {shown(map(named, others))}")
-                if others:
-                    used.add(name)
+        for name in kept:
+            loaded = loaded_outputs(name)
+            problems += loaded
+            if loaded:
+                used.add(name)
         if not present:
             report.not_checked("unloaded", "no planned spare is placed in the layout")
         else:
-            report.item("unloaded", problems, "no spare output loaded, every low tie's net on its own group's spare inputs alone")
+            report.item("unloaded", problems, "no spare output loaded, every low tie's net on its own group's spare inputs "
+                        f"alone{left_out}")
+
+        # every listed spare connected otherwise than planned
+        if arguments.used:
+            problems = [] if listed else [f"{arguments.used} names no planned spare"]
+            for name in listed:
+                if name not in present:
+                    problems.append(f"{name} is listed as used but is not placed in the layout")
+                elif not loose_inputs(name) and not loaded_outputs(name):
+                    problems.append(f"{name} is listed as used but still tied off")
+            used.update(name for name in listed if name in present)
+            report.item("used", problems, f"{len(listed)} spare{plural} named by {arguments.used}, each with an input "
+                        "off its tie or an output loaded")
     except InputError as error:
         print(f"spare check: {error}", file=sys.stderr)
         return 2
@@ -420,19 +460,40 @@ def main():
     complete = [group for group in sorted(boxes) if usable[group] == set(kinds)]
     lacking = [f"{group} lacks {shown(sorted(set(kinds) - usable[group]))}" for group in sorted(groups)
                if usable[group] != set(kinds)]
+    points = numpy.array([((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for _, b in registers])
+
+    def nearest(names, where=centres):
+        sites = numpy.array([where[group] for group in names])
+        distance = numpy.abs(points[:, None, 0] - sites[None, :, 0]) + numpy.abs(points[:, None, 1] - sites[None, :, 1])
+        return distance.min(axis=1), distance.argmin(axis=1)
+
     if not registers:
         report.not_checked("reach", "the layout has no registers")
+    elif arguments.used:
+        # A change takes single spares out of a group, so reach is judged kind
+        # by kind: a group that has lost a kind still serves every other kind.
+        problems = []
+        worst = (-1.0, None, None)
+        for kind in kinds:
+            holders = [group for group in sorted(boxes) if kind in usable[group]]
+            if not holders:
+                problems.append(f"no group holds an unused {kind}")
+                continue
+            distance, closest = nearest(holders)
+            order = numpy.argsort(-distance)
+            problems += [f"{registers[index][0]} lies {distance[index]:.3f} um from {holders[closest[index]]}, "
+                         f"the nearest group with an unused {kind}"
+                         for index in order if distance[index] > arguments.reach + 1e-6]
+            if distance[order[0]] > worst[0]:
+                worst = (float(distance[order[0]]), registers[int(order[0])][0], kind)
+        report.item("reach", problems, f"{len(registers)} registers within {arguments.reach:g} um of an unused spare of "
+                    f"each of the {len(kinds)} kinds, kind by kind from the centres of the groups' cells, a group that has "
+                    f"lost a kind still counting for the others ({len(complete)} of {len(groups)} groups hold every kind "
+                    f"unused), worst {worst[0]:.2f} um, {worst[1]}, for {worst[2]}", lacking[:SHOWN])
     elif not complete:
         report.item("reach", ["no group holds every kind of spare, present and unused"] + lacking,
                     f"{len(registers)} registers within {arguments.reach:g} um of a complete group")
     else:
-        points = numpy.array([((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for _, b in registers])
-
-        def nearest(names, where=centres):
-            sites = numpy.array([where[group] for group in names])
-            distance = numpy.abs(points[:, None, 0] - sites[None, :, 0]) + numpy.abs(points[:, None, 1] - sites[None, :, 1])
-            return distance.min(axis=1), distance.argmin(axis=1)
-
         distance, closest = nearest(complete)
         order = numpy.argsort(-distance)
         problems = [f"{registers[index][0]} lies {distance[index]:.3f} um from {complete[closest[index]]}, the nearest complete group"
@@ -460,9 +521,10 @@ def main():
 
     cell_area = sum(area(c["master"]) for c in components.values() if masters[c["master"]]["class"] != "BLOCK"
                     and not (masters[c["master"]]["class"] or "").startswith(PHYSICAL_CLASSES))
+    listed_text = f" ({len(listed)} named by {arguments.used})" if arguments.used else ""
     spare_area = sum(area(components[name]["master"]) for name in spares if name in components)
     report.info("spares", f"{len([n for n in spares if n in components])} spares in {len(boxes)} groups, "
-                f"{len(used)} of them used, {spare_area:.1f} um2, "
+                f"{len(used)} of them used{listed_text}, {spare_area:.1f} um2, "
                 f"{100.0 * spare_area / cell_area if cell_area else 0:.2f}% of {cell_area:.1f} um2 of standard cells")
 
     if arguments.map:

@@ -74,6 +74,15 @@ $(TRIAL_ROUTE_DONE):
 	cat $(TRIAL_ROUTE_DIR)/reports/slack.txt $(TRIAL_ROUTE_DIR)/reports/change_SS.txt $(TRIAL_ROUTE_DIR)/reports/change_FF.txt
 	touch $@
 
+# the stage must refuse a change list that names the wrong net for a pin
+.PHONY: spares-trial-broken
+spares-trial-broken:
+	test -n "$(BASE_ROUTE_DONE)" -a -f $(ROUTE_DIR)/seychelles_sde.odb || { echo "spares-trial-broken: no finished route in $(ROUTE_DIR)"; exit 1; }
+	rm -rf $(TRIAL)/broken && mkdir -p $(TRIAL)/broken
+	! $(call run_layout,flow/metal_change.tcl,$(TRIAL)/broken/metal_change.log,CORNERS="SS FF" ROUTED=$(ROUTE_DIR)/seychelles_sde.odb \
+	  CHANGES=tests/cases/metal_change_wrong_net.csv RESULTS=$(TRIAL)/broken)
+	grep -F "spare_g64_nor2_0/B is on 'spare_g64_tie_lo_1_low', and the list says 'spare_g64_tie_lo_2_low'" $(TRIAL)/broken/metal_change.log
+
 spares-trial-signoff: $(TRIAL_SYNTH_DONE) $(TRIAL_ROUTE_DONE)
 	signoff run $(TRIAL_SIGNOFF_CONFIG) --only $(TRIAL_SIGNOFF_CHECKS) -j $(THREADS) --out $(TRIAL)/signoff
 
