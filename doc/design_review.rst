@@ -681,3 +681,132 @@ crossing bound of 800 ps, the supply of beats, and the bench's rounding at
        route step and +7.6 ps at sign-off on the grade's first route, and
        the 2 ps routed hold margin covers the 1.1 ps seen in release 2.0.
      - sign-off ``slack`` at FF
+
+Review of the spare cells
+-------------------------
+
+The specification's section Spare cells was read against the requirements
+and the plan by a reviewer who had no part in it, after release 2.2's first
+layouts (runs/, record 029) and before its release. DR62 onwards are its
+findings, and the section was fixed as the table gives. The reviewer also
+worked through, and found sound, the tie cells' load of 16 pins, the proof
+of the netlist with its unused spare flops, the spares' places and masters
+after the route, the spare flops' clock arrivals among the registers', and
+the spares' 2.06% of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR62
+     - The wiring table reset a spare flop with the domain's reset. A lane
+       register also clears when its lane is disabled or flushed, so a bit
+       added to lane 2 stays stale after lane 2 is disabled and enabled
+       again in mid-record.
+     - serious
+     - The reset row takes the unit's reset term, which for a lane register
+       includes the lane's own clear.
+     - the trial's ``equiv`` against its changed RTL (runs/, record 030);
+       a released fix runs the bench's lane-disable and flush runs
+   * - DR63
+     - D was derived from the weakest spare gate (5.2 ps/fF). A fix taps a
+       register, whose SDFHx1 QN drives at 7.38 ps/fF, and a delay cell at
+       9.65 to 10.37. At 25 um such a net costs 39.7 to 45.3 ps, so a
+       one-gate fix at the edge costs up to 108 ps against the 100 ps that
+       D was set for.
+     - serious
+     - The drive table adds the flop and delay cells, and the budget is
+       taken with a register driving the net to the group: D = 25 um holds
+       a one-gate fix to 110 ps, which 92.96% of release 2.2's endpoints
+       keep.
+     - runs/, record 029 (slack shares on the route step's layout); the
+       trial's timing (record 030)
+   * - DR64
+     - One group holds one ``clk_cfg`` flop, two inverters and two delay
+       cells, and the second-nearest group lies beyond 25 um for 2,022
+       registers (519 on ``clk_cfg``), for example a 2-bit field at
+       ``pattern_mask[3][8][4]``.
+     - minor
+     - The section states what one group serves, that a larger fix takes a
+       group beyond D and must be timed first, and that a second
+       ``clk_cfg`` flop is a ``clk_core`` spare moved to a ``clk_cfg``
+       leaf.
+     - not covered by a run: stated
+   * - DR65
+     - No wiring of an OA21 or AO21 holds a register's value for an enable,
+       and the AO22 form needs both the enable's inverse and the register's
+       value, which takes both inverters.
+     - minor
+     - The enable row gives the AO22 form and its cost in inverters.
+     - not covered by a run: stated
+   * - DR66
+     - The section left a used spare flop off the chains by default, while
+       the requirements ask for full scan, and the stitching recipe allowed
+       a chain of another domain, a chain length two apart and untimed new
+       hops.
+     - minor
+     - A used spare flop is always stitched into the shorter nearby chain
+       of its own domain, the new hops are timed for hold at FF in shift
+       mode, and the chain order and patterns are made again. The trial,
+       which is not released, left its flop off the chains, and its record
+       says so.
+     - not covered by a run: the trial did not stitch (record 030)
+   * - DR67
+     - The project's spare and floorplan checks fail any layout that uses a
+       spare: on the trial's layout the spare check failed tied, unloaded
+       and reach.
+     - minor
+     - Both checks take the change list as the spares that a change used
+       (``--used``).
+     - ``make check-scripts-broken`` cases; the spare check on the trial's
+       layout (record 030)
+   * - DR68
+     - The budget was taken on release 2.1's layout, and no floor was given.
+       A gate next to its register still costs about 34 ps, more than the
+       worst A5 endpoints keep.
+     - minor
+     - The budget table is taken from release 2.2's route, and the floor of
+       about 35 ps and its 33 endpoints, all in A5, are stated.
+     - runs/, record 029
+   * - DR69
+     - The text measured the reach to the planned centre, while the plan and
+       the check measure to the centre of the group's cells, up to 4 um
+       away.
+     - low
+     - The rule is stated from the centre of the group's cells.
+     - the spare check's ``reach``
+   * - DR70
+     - The rule holds with 0.05 um to spare, and in the first build
+       registers moved up to 2.6 um between the plan's placement and the
+       route.
+     - low
+     - The section states the margin and that a rebuild that breaks the rule
+       makes the plan again from its own placement. The spare check runs on
+       every hand-off and sign-off.
+     - the spare check in ``make four-lanes-1100mhz-spares-views`` and
+       ``-signoff``
+   * - DR71
+     - After the tree a spare flop's clock is on a ``clk_core`` leaf, not the
+       port net. Moving it to ``clk_rd`` moves its arrival from about 257 to
+       147 ps and changes both leaves.
+     - low
+     - The wording is fixed, and both leaves are timed again at SS and FF.
+     - not covered by a run: stated
+   * - DR72
+     - The spares' power was not stated, and their 300 flops are clocked
+       with no clock gate.
+     - low
+     - The release record gives sign-off's power with and without spares.
+     - sign-off ``power`` (runs/, record 031)
+   * - DR73
+     - The section left out the metal-only stage, its ``frozen`` check of
+       base layers and the trial.
+     - minor
+     - A subsection Metal-only changes gives the stage and the trial's
+       result.
+     - runs/, record 030

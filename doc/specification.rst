@@ -1479,3 +1479,327 @@ sign-off's. Sign-off decides.
 A scripted ECO stage on the routed database would read sign-off's own
 parasitics for each corner. The grade's routed layout met every target
 without one, so none was run.
+
+Spare cells
+-----------
+
+Release 2.2 is release 2.1 built again with groups of spare cells, so that a
+later functional fix can be made in the metal layers alone. Its RTL, pins,
+outline, clocks, constraints, locked limits and testbench are release 2.1's,
+and the spares have no function at the ports.
+``make four-lanes-1100mhz-spares-TARGET`` builds any target in
+``build/four_lanes_1100mhz_spares``, and
+``signoff/seychelles_sde_four_lanes_1100mhz_spares.toml`` signs it off against
+the grade's locked limits. The plan
+(``four_lanes_1100mhz_spares/spare_plan.csv``) gives every spare its group,
+master, site, tie and clock. ``scripts/spare_plan.py`` writes it from
+release 2.1's placed layout (``make four-lanes-1100mhz-spares-spare-plan``).
+
+Group contents
+~~~~~~~~~~~~~~
+
+Every group holds the same 26 cells:
+
+============ =================== ===== ===========================================================
+kind         cell                count fix that it serves
+============ =================== ===== ===========================================================
+flop_core    SDFHx1_ASAP7_75t_R  3     a state or counter bit on ``clk_core``
+flop_cfg     SDFHx1_ASAP7_75t_R  1     a state or counter bit on ``clk_cfg``
+nand2, nor2  NAND2x1, NOR2x1     2, 2  a gate of either sense, a reset or a term of a condition
+and2, or2    AND2x2, OR2x2       1, 1  a gate of either sense without an inversion
+xor2, xnor2  XOR2x2, XNOR2x2     1, 1  a compare
+ao22, oa22   AO22x1, OA22x2      1, 1  a two-way select, or an enable around a register
+ao21, oa21   AO21x1, OA21x2      1, 1  an enable, or a set or clear term
+inv          INVx2               2     an inversion, including a spare flop's output
+buf          BUFx2               1     a repeater for a new net
+buf_strong   BUFx4               1     a repeater for a longer new net
+delay_short  HB1xp67_ASAP7_75t_R 1     hold padding of a changed path
+delay_long   HB4xp67_ASAP7_75t_R 1     hold padding of a changed path
+tie_lo       TIELOx1_ASAP7_75t_R 3     the group's own inputs
+tie_hi       TIEHIx1_ASAP7_75t_R 1     a constant one
+============ =================== ===== ===========================================================
+
+The gates and buffers are low-threshold (``_ASAP7_75t_L``). SDFHx1 has only
+an inverted output (QN). A fix uses the state inverted or through a spare
+inverter.
+
+The 1,474 ``clk_rd`` registers (the replay input registers, the readout
+write side and the credits) get no spare flop of their own. A fix there takes
+a ``clk_core`` spare flop near them and moves its clock pin from its
+``clk_core`` leaf net to a ``clk_rd`` leaf net of the tree. The flop's
+arrival then moves from about 257 ps to about 147 ps at SS, and both leaves
+change load, so their sinks must be timed again at SS and FF. The fix must
+still cross to ``clk_core`` only through the readout macros (section Clocks
+and modes). A fix that needs a second ``clk_cfg`` flop near one group moves
+a ``clk_core`` spare's clock pin to a ``clk_cfg`` leaf in the same way.
+
+One group serves one small fix: a register, up to six gates, two inversions
+and two delay cells. A larger fix also takes the next group, which lies
+beyond D for 2,022 of the 15,264 registers (519 of them on ``clk_cfg``), so
+its nets must be timed before the change is made.
+
+Count and area
+~~~~~~~~~~~~~~
+
+The plan holds 75 groups of 26 cells, 1,950 cells in all. A group takes
+3.40 um2 and the spares 254.8 um2. The figures below are those of the
+route step's layout (runs/, record 029), and the release record gives the
+signed-off ones.
+
+=================== ====================================== =======================
+quantity            release 2.2                            release 2.1
+=================== ====================================== =======================
+standard-cell area  12,374.9 um2, spares 2.06% of it       12,157.3 um2
+utilization         57.23% of the core less the keep-out   56.67%
+hold buffers, area  5,025, 355.7 um2, 2.87%                5,290, 371.5 um2, 3.06%
+SLVT share of cells 5,360 of 85,058, 6.30%                 6.26%
+=================== ====================================== =======================
+
+Placement by the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups are placed on release 2.1's placed registers. Candidate centres lie
+on a 2 um grid outside the monitor keep-out and the 2 um macro halos. Each
+group in turn goes to the candidate that reaches most registers not yet in
+reach, until every register is, and is named after the unit that holds most
+registers in its reach. Each lane's slicer (C1), clock recovery (H2, R3),
+aligner (G4, A5), decoder (D6) and matcher (M7), the mark queue and the
+register file must lead at least one group, or one is added at the unit's
+densest point. The cover placed 51 groups and this rule 19. The cells stand
+on legal sites on four rows around the centre, clear of taps, up to 4 um
+from the point that the group was aimed at. Every register is then measured
+against the centre of each group's cells, and one that lies beyond D gets a
+group of its own, aimed 4 um closer and numbered after the others. That
+added five groups (g70 to g74).
+
+=============================== ==============================
+unit                            groups
+=============================== ==============================
+each of the five named above    one in every lane, 20, and a
+                                second aligner group in lane 2
+symbol writer                   1, 1, 0 and 3 in lanes 0 to 3
+counters and pipeline of a lane 8, 6, 6 and 6 in lanes 0 to 3
+register file                   12
+readout control                 8
+mark queue                      3
+=============================== ==============================
+
+Distance rule
+~~~~~~~~~~~~~
+
+Every register lies within D = 25 um of a group, measured Manhattan from
+the register's centre to the centre of the group's cells. The plan holds
+the rule on release 2.1's placement and the spare check on the routed
+layout, where the worst register lies 24.95 um from its group. Every group
+holds every kind, and the nearest group serves any fix. The nearest group
+lies 11.2 um from a register at the median and within 19.9 um for 90% of
+them.
+
+A net added in the metal layers is routed wherever tracks are free. The
+bound therefore takes the highest resistance and capacitance of M2 to M4,
+where such a net meets the cells (M2's resistance with M4's capacitance).
+The expected case takes the extracted wire of release 2.1's routed two-pin
+nets of 15 to 35 um, which run 17% on M2 and M3, 22% on M4 and 61% higher.
+A kohm times a fF is a ps.
+
+============================ ========= =======
+wire                         kohm/um   fF/um
+============================ ========= =======
+M2                           0.0462    0.185
+M3                           0.0363    0.154
+M4                           0.0203    0.189
+two-pin nets, extracted      0.026     0.172
+============================ ========= =======
+
+A spare's drive is its delay slope s at SS. Each cell was timed alone on the
+kit's SS views with a 30 ps input transition into lumped loads of 1 to
+10 fF, and s is the straight-line fit of delay against load:
+
+=========== ========== ========== ==================
+cell        rise ps/fF fall ps/fF delay at 1 fF (ps)
+=========== ========== ========== ==================
+NAND2x1     5.13       3.50       20.9 and 12.1
+NOR2x1      4.99       3.98       16.2 and 17.3
+AO22x1      5.24       4.17       29.3 and 34.6
+XOR2x2      2.82       2.43       40.8 and 34.6
+INVx2       2.83       2.33       11.3 and 9.2
+BUFx4       1.53       1.39       30.5 and 34.8
+SDFHx1, QN  7.38       6.70
+HB1xp67     9.65
+HB4xp67     10.37
+=========== ========== ========== ==================
+
+The block's own registers drive at SDFHx1's slope, since 14,612 of them are
+that flop, and a delay cell drives weaker still. A net that a register or a
+delay cell drives to a group therefore costs more than one that a spare gate
+drives.
+
+The weakest gates drive at about s = 5.2 ps/fF, and release 2.1 holds no
+logic cell weaker than x1. A typical fix inserts one spare gate into a
+register-to-register path, which gains the gate and two nets of up to about
+D, to the group and back. The gate adds about 30 ps (NAND2x1 rising into
+1 fF takes 27 to 33 ps at the 60 to 90 ps transition that such a net
+gives). A net of routed length L adds to its driver's delay the slope on the
+wire's capacitance, with s in place of 0.69 R_drive, and the wire's Elmore
+delay into the far pin of C = 1 fF::
+
+   t = s c L + r L (0.38 c L + 0.69 C)
+
+The first term is about 90% of t. The spare's drive, not the wire's
+resistance, sets the reach. L is taken as 1.1 (D + 2 um). The 10% is for
+detour, since 99% of the two-pin nets above run within 9% of their bounding
+box, and 2 um is for a cell's place in its group.
+
+The budget is the slack that a fix can use. Release 2.2's routed layout
+(the route step's, runs/, record 029), timed at SS alone with its extracted
+parasitics, the functional constraints and the propagated tree, has 12,530
+functional ``clk_core`` endpoints (data inputs, clock-gate enables, macro
+inputs and ports, without scan inputs). The worst keeps +18.7 ps, in A5.
+
+======= ============== ================ ================ ==========================
+fix     a net          routed length    D                endpoints with that slack
+======= ============== ================ ================ ==========================
+80 ps   25 ps          22.9 to 26.1 um  18.8 to 21.7 um  12,132 (96.82%)
+100 ps  35 ps          31.3 to 35.9 um  26.4 to 30.6 um  11,816 (94.30%)
+110 ps  35 and 45 ps   26.8 to 30.4 um  22.4 to 25.6 um  11,648 (92.96%)
+======= ============== ================ ================ ==========================
+
+Each range runs from the bound wire to the extracted one. The first two rows
+take a spare gate as the driver of both nets. The last takes a register's
+QN as the driver of the net to the group, which is the usual case, since a
+fix taps an existing register. D = 25 um holds that case to 110 ps: at
+25 um a net costs 28.7 to 33.1 ps from a spare gate and 39.7 to 45.3 ps from
+a register, so a one-gate fix at the edge of the reach costs 99 to 108 ps,
+which 92.96% of the endpoints keep. A fix needs less the nearer its group,
+and for 90% of the endpoints under 100 ps the nearest group lies within
+17.9 um.
+
+A fix has a floor, whatever its distance. One spare gate next to its
+register costs about 34 ps, and 33 endpoints keep less than 35 ps, all in
+A5. A fix on those paths must be retimed by the fix itself, for example by
+moving its gate to the far side of a register.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a gate, buffer or delay cell, and a spare flop's D, SI and
+SE, are tied low through the group's own TIELO cells. A group has 48 such
+inputs, 16 on each TIELO. The TIEHI is left open for a fix that needs a one,
+and every gate and flop output is open. A spare flop's clock pin joins
+``clk_core`` or ``clk_cfg`` ahead of the tree, so the tree builder balances
+it like any other sink. The flop is on no scan chain.
+
+SDFHx1 has no reset or enable pin. The block's resets are synchronous and
+its enables are clock gates or multiplexers. A fix that uses a spare flop
+therefore wires them in logic:
+
+========= ==========================================================================
+use       wiring
+========= ==========================================================================
+function  D from the new logic, QN to its loads, inverted or through an INVx2
+reset     a spare AND2 or NOR2 on D with the unit's reset term, which for a lane
+          register includes the lane's own clear (disabled or flushed)
+enable    an AO22 with the enable and the new value on one pair and the enable's
+          inverse and the register's value on the other, which takes both INVx2
+          (one for the enable, one for QN); an OA21 or AO21 cannot hold the value
+clock     none, since the tree already balanced the pin
+scan      SE to the nearest ``scan_en`` net, SI and the successor's SI rewired
+========= ==========================================================================
+
+A used spare flop is stitched into a chain of its own clock domain, into the
+shorter of the chains that pass nearby, so that the chains' lengths stay
+within one of each other. The fix moves SE to the nearest ``scan_en`` net,
+takes SI from one chain flop's output and gives QN to that flop's
+successor. The chain then grows by one and inverts after the new flop, the
+two new hops are timed for hold at FF in shift mode, and the chain order
+and the scan patterns are made again. Left off the chains, the new register
+could be neither loaded nor read by scan, and faults in the logic that only
+it observes would be lost to scan coverage.
+
+Spares through the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage runs after the placement step (global placement, scan
+stitching, timing-driven placement, port buffers, repair and detailed
+placement) and before the clock tree. It places each spare FIRM on its
+site, which the DEF writes as FIXED, and legalizes the cells that the
+spares overlap. The later steps leave the spares as placed and connected:
+
+=================== =====================================================================
+step                why the spares are kept
+=================== =====================================================================
+detailed placement  the spares are fixed
+repair              gates, delay cells, buffers, ties and tie nets are kept from changes,
+                    so setup, electrical and hold repair, buffer removal and the tree's
+                    repair do not resize, remove or buffer them
+spare flops         they are sinks of the tree, and not kept from changes, because the
+                    tree builder refuses such a sink. Nothing removes a register, and
+                    with D tied and QN open no timing path carries data through them
+hold repair         a tie net holds a constant, so no hold path runs through it
+fill and route      fill goes around the spares, and the tie nets and the flops' clock
+                    leaves are routed like other nets
+=================== =====================================================================
+
+The project's spare check (``scripts/check_spares.py``) confirms on the
+routed layout that every planned spare is present, of its master, on its
+site, with its inputs tied and its outputs unloaded. It also holds the
+routed registers to the distance rule, measured from the centre of each
+group's cells. The rule holds with 0.05 um to spare. In the first build,
+registers moved up to 2.6 um between the placement that the plan reads and
+the route that the check reads, so a rebuild that moves them further fails
+the check, and the plan is then made again from that placement.
+
+Effect on the layout
+~~~~~~~~~~~~~~~~~~~~
+
+The spare stage's detailed placement moved cells by at most 1.7 um, 758.6 um
+in all. Release 2.2's figures are those of its route step (runs/, record
+029). The global route figures are taken on the placed layouts.
+
+=========================================== ============= =============
+figure                                      release 2.1   release 2.2
+=========================================== ============= =============
+placed setup at SS, ``clk_core``            +0.9 ps       +0.8 ps
+global route overflow, tracks (gcell edges) 6 (6)         2 (2)
+global route track use                      22.24%        22.37%
+tightest gcell (no group near it)           96%           96%
+hold buffers within 5 um of a group centre  864           725
+hold buffers within 10 um of a group centre 2,779         2,541
+hold buffers                                5,290         5,025
+``clk_core`` tree sinks                     10,975        11,200
+``clk_cfg`` tree sinks                      2,771         2,846
+``clk_core`` insertion mean, own check      250.4 ps      257.1 ps
+setup at SS, route step                     +19.2 ps      +18.7 ps
+hold at FF, route step                      +7.4 ps       +6.2 ps
+=========================================== ============= =============
+
+The spares add 225 sinks to ``clk_core`` and 75 to ``clk_cfg``, which move
+the insertion mean 6.7 ps later, within its 260 ps target. Fewer hold
+buffers lie near the groups than in release 2.1, so hold repair did not work
+around them. The 300 spare flops are clocked on every edge, since no clock
+gate stands ahead of them, and their clock pins and leaves are the spares'
+main power. The release record gives the power with and without them.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix is made by a change list, which names each pin that moves, the net
+that it joins and the net that it leaves (``four_lanes_1100mhz_spares/trial/``
+holds an example). ``flow/metal_change.tcl`` applies the list to the routed
+database, lifts dont_touch only for the edit, destroys the wires of every
+touched net, routes them again between the incremental marks of the global
+route and in detail, and writes the database, DEF, netlist, parasitics and
+GDS. It stops before writing anything if a pin is not on the net that the
+list names, or if any cell was added, removed, resized, moved or turned. The
+changed RTL is synthesized, and sign-off judges the result with ``frozen``
+keeping the base layers (every cell, its place and the fill), the pins and
+the outline against release 2.2's routed layout, and ``equiv`` against the
+changed RTL's netlist. The spare check and the floorplan check then take
+the change list as the spares that it used.
+
+The stage was tried once, on a scratch configuration that is not released
+(runs/, record 030). The trial delays the register file's write response by
+one ``clk_cfg`` cycle with group g64's NOR2, HB1 delay cell and ``clk_cfg``
+flop. It touched eight nets in 17 s, moved no cell, and passed ``frozen``,
+``equiv``, timing, routing, DRC and LVS. Its flop was left off the chains,
+which a released fix would not do.
