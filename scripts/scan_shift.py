@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import glob
 import json
 import os
@@ -210,6 +211,15 @@ def prepare(arguments):
     if [chain["index"] for chain in chains] != list(range(len(scan_inputs))):
         faults.append(f"the description holds {len(chains)} chains for {len(scan_inputs)} scan inputs")
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+    # planned spare flops are tied off and stand on no chain until a change uses them
+    if arguments.spares:
+        spare_flops = read_spare_flops(arguments.spares)
+        absent = sorted(spare_flops - scan_flops)
+        if absent:
+            faults.append(f"{len(absent)} planned spare flops are not in the netlist, such as {absent[0]}")
+        idle = (spare_flops & scan_flops) - traced_flops
+        scan_flops -= idle
+        print(f"shift: {len(idle)} planned spare flops stand on no chain, as {arguments.spares} plans them")
     if scan_flops - traced_flops:
         left = sorted(scan_flops - traced_flops)
         faults.append(f"{len(left)} of {len(scan_flops)} scan flops lie on no traced chain, such as {left[0]}")
@@ -308,6 +318,17 @@ def check(arguments):
     return 1 if failed else 0
 
 
+def read_spare_flops(path):
+    try:
+        rows = [line for line in open(path) if not line.startswith("#")]
+    except OSError as error:
+        raise SystemExit(f"shift: cannot read the spare plan: {error}")
+    reader = csv.DictReader(rows)
+    if not reader.fieldnames or not {"instance", "kind"} <= set(reader.fieldnames):
+        raise SystemExit(f"shift: {path} has no instance and kind columns")
+    return {row["instance"] for row in reader if row["kind"].startswith("flop")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     steps = parser.add_subparsers(dest="step", required=True)
@@ -316,6 +337,9 @@ def main():
     first.add_argument("--chains", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    first.add_argument("--spares", default=os.environ.get("SPARE_PLAN") or None,
+                       help="the spare plan, whose flops stand on no chain (default: SPARE_PLAN, which a "
+                            "configuration with spares exports)")
     second = steps.add_parser("check", help="compare the recorded response with the stimulus")
     second.add_argument("--out", required=True)
     arguments = parser.parse_args()
