@@ -55,3 +55,17 @@ seychelles_sde_four_lanes_1100mhz,setup_slack_ns,0.03507
 seychelles_sde_four_lanes_1100mhz,synth_cells,71870
 seychelles_sde_four_lanes_1100mhz,timed_endpoints,65510
 seychelles_sde_four_lanes_1100mhz,wire_length_um,580676
+seychelles_sde_four_lanes_1100mhz_spares,bench_lane_samples_per_cycle,16
+seychelles_sde_four_lanes_1100mhz_spares,cell_area_um2,12374.9
+seychelles_sde_four_lanes_1100mhz_spares,core_area_um2,39373.1
+seychelles_sde_four_lanes_1100mhz_spares,die_area_um2,40258.8
+seychelles_sde_four_lanes_1100mhz_spares,excepted_endpoints,264
+seychelles_sde_four_lanes_1100mhz_spares,exceptions,8
+seychelles_sde_four_lanes_1100mhz_spares,hold_slack_ns,0.006192
+seychelles_sde_four_lanes_1100mhz_spares,max_delays_ns,0.8
+seychelles_sde_four_lanes_1100mhz_spares,period_ns,0.90909
+seychelles_sde_four_lanes_1100mhz_spares,power_mw,168.844
+seychelles_sde_four_lanes_1100mhz_spares,setup_slack_ns,0.030561
+seychelles_sde_four_lanes_1100mhz_spares,synth_cells,71870
+seychelles_sde_four_lanes_1100mhz_spares,timed_endpoints,65510
+seychelles_sde_four_lanes_1100mhz_spares,wire_length_um,583624
