@@ -87,6 +87,8 @@ layouts() {
   step "release 2.2: spare cells present, tied, unloaded and within reach" make four-lanes-1100mhz-spares-check-spares \
     CHECK_DEF=build/four_lanes_1100mhz_spares/flow/spares/spared.def
   step "release 2.2: floorplan and scan targets" make four-lanes-1100mhz-spares-check-floorplan
+  step "release 2.2: scan shift through every chain of the spared netlist" make four-lanes-1100mhz-spares-shift \
+    SHIFT_NETLIST=build/four_lanes_1100mhz_spares/flow/spares/spared.v
 }
 
 # the sources that both groups read are made before they start
