@@ -456,3 +456,94 @@ check a drop of 1.95% on VDD and 2.27% on VSS with the same 48 feed points as
 release 2.0 (``signoff/bump_sources_four_lanes.toml``). The timing through
 the macros, the power and the drop rest on the typical-only SRAM models and
 are estimates.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.2 is release 2.1 with 75 groups of spare cells in its layout
+(specification, section Spare cells). It takes release 2.1's place without
+any change that the top can see: the same die, core, keep-out, macros,
+supply pins, signal pins, pin order (sign-off's ``frozen`` check holds them
+to release 2.1's routed layout), clocks, budgets, register map and
+latencies. ``make four-lanes-1100mhz-spares-views`` makes its hand-off
+folder, which adds the spare map (``spare_map.csv``) and the spare check's
+report (``spare_report.txt``) to release 2.1's files. The scan chains keep
+their pins, clocks and lengths, but their order is release 2.2's own, so
+scan patterns are generated for it.
+
+The insertion delays of release 2.2's routed layout, with the flow's own
+extraction, over the registers that the skew schedule does not name (the
+300 spare flops among them; runs/, record 031):
+
+========== ================= ================= =================
+clock      SS mean           SS spread         FF mean (spread)
+========== ================= ================= =================
+clk_core   257.1 ps          17.1 ps           161.7 ps (17.9 ps)
+clk_cfg    253.5 ps          11.7 ps           141.3 ps (13.0 ps)
+clk_rd     147.4 ps          14.2 ps           92.1 ps (9.0 ps)
+========== ================= ================= =================
+
+The spare map is generated from the routed layout by the spare check
+(``scripts/check_spares.py --map``). It has one row for each spare cell:
+
+================= ==================================================================
+column            contents
+================= ==================================================================
+group             the group's name, g00 to g74
+unit              the unit of the data flow whose registers the group serves most
+centre_x_um, _y   the centre of the group's cells, in um from the die's origin
+box               the box around the group's cells (x0 y0 x1 y1, um)
+instance          the spare's instance name in the netlist and the layout
+kind              flop_core, flop_cfg, nand2, nor2, and2, or2, xor2, xnor2, ao22,
+                  oa22, ao21, oa21, inv, buf, buf_strong, delay_short, delay_long,
+                  tie_lo or tie_hi
+master            the kit cell
+x_um, y_um        the cell's origin
+status            unused, or used once a change has connected it
+================= ==================================================================
+
+Every register of the block lies within 25 um, Manhattan, of a group that
+holds every kind. The spares take 254.8 um2, 2.06% of the standard-cell
+area, and 0.35 mW of the 168.8 mW that sign-off gives at TT on the
+workload, almost all of it the spare flops' clock pins (their leakage is
+1.6 uW). Read at an empty top, release 2.2's views time every port as the
+block does, within -9.8 to +21.2 ps. Gate inputs are tied low through the group's own TIELO
+cells, outputs are open, and the spare flops are clocked by the tree and
+tied off, on no scan chain.
+
+A functional fix after tape-out is made in the metal and via layers alone:
+
+#. The RTL change is written as a patch to the sources, and the changed RTL
+   is synthesized. Its netlist is the reference for equivalence.
+#. The spares nearest the registers that the change touches are taken from
+   the spare map, and wired as the specification's table of connections
+   gives: a reset through the unit's reset term, an enable through an AO22,
+   the flop's inverted output through the logic or a spare inverter, a
+   delay cell on a new path that is short at FF, and a used spare flop
+   stitched into the shorter nearby chain of its own domain.
+#. The change list names each pin that moves, the net that it joins and the
+   net that it leaves (``instance,pin,net,was``), with net names from the
+   routed netlist. ``four_lanes_1100mhz_spares/trial/changes.csv`` is an
+   example.
+#. ``flow/metal_change.tcl`` makes the change on release 2.2's routed
+   database. ``four_lanes_1100mhz_spares/trial/trial.mk`` holds the make
+   rules, which serve as the template. The stage refuses a pin that is not
+   on the net that the list names, and stops if any cell was added,
+   removed, resized, moved or turned.
+#. Sign-off judges the result with ``frozen`` keeping the base layers, the
+   pins and the outline against release 2.2's routed DEF, ``equiv`` against
+   the changed RTL's netlist, and every other check. The spare check and
+   the floorplan check take the change list (``--used``), and the scan
+   shift check runs on the new chains.
+#. The hand-off folder is made again: the GDS differs from release 2.2's
+   only in metal and vias, and the netlist, parasitics, timing views and
+   spare map are new.
+
+The stage was tried once on a scratch configuration that is not released
+(runs/, record 030). It delayed the register file's write response by one
+``clk_cfg`` cycle with group g64's NOR2, HB1 delay cell and ``clk_cfg`` flop,
+touched eight nets in 17 s, and passed ``frozen`` (no cell added, removed,
+resized or moved, eight nets rerouted), ``equiv``, timing at every corner
+(the changed paths keep +1,389.6 ps of setup at SS and +62.0 ps of hold at
+FF), routing, DRC and LVS. The trial left its flop off the scan chains,
+which a released fix would not do.

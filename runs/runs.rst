@@ -18,7 +18,11 @@ incremental global route once the new cells are placed. Runs from 020 on
 build the four-lane derivative (release 2.0) through the whole flow in its
 own outline; their overflow is that of the route step's global route.
 Runs from 025 on build release 2.1, the four-lane derivative at 1.1 GHz
-(``clk_core`` at 909.09 ps), in release 2.0's outline and pins.
+(``clk_core`` at 909.09 ps), in release 2.0's outline and pins. Runs from
+029 on build release 2.2, release 2.1 with spare-cell groups, in release
+2.1's outline and pins; run 030 makes a metal-only change on release 2.2's
+routed layout, and its incremental global route reports no overflow
+figure.
 
 ====================================== =============== ========== ========== ================ ======== ===== ===============
 run                                    stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -52,4 +56,8 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`026-grade-schedule`              GDS             +14.8      0          +8.7 (FF)        0        0     13,041; SRAM clock pins 40 ps early
 :doc:`027-grade-hold-repair`           GDS             +19.5      0          +8.5 (FF)        0        0     12,149; hold repair without HB1
 :doc:`028-release-2.1`                 release         +19.2      0          +7.4 (FF)        0        0     12,157; SIGNOFF PASS, frozen judged
+:doc:`029-spares-first-layout`         GDS, sign-off   +45.1      0          +7.0 (FF)        0        0     12,447; 70 spare groups, reach missed by 0.6 um
+:doc:`029-spares-first-layout`         GDS             +18.7      0          +6.2 (FF)        0        0     12,375; 75 spare groups, spares 2.06%
+:doc:`030-metal-only-trial`            GDS, sign-off   +18.7      0          +6.2 (FF)        n/a      0     12,375; metal-only change, 8 nets, frozen base layers
+:doc:`031-release-2.2`                 release         +18.7      0          +6.2 (FF)        0        0     12,375; SIGNOFF PASS, frozen and faults judged
 ====================================== =============== ========== ========== ================ ======== ===== ===============
