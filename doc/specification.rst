@@ -1591,9 +1591,9 @@ Every register lies within D = 25 um of a group, measured Manhattan from
 the register's centre to the centre of the group's cells. The plan holds
 the rule on release 2.1's placement and the spare check on the routed
 layout, where the worst register lies 24.95 um from its group. Every group
-holds every kind, and the nearest group serves any fix. The nearest group
-lies 11.2 um from a register at the median and within 19.9 um for 90% of
-them.
+holds every kind, and the nearest group serves any fix. On the routed
+layout the nearest group lies 10.7 um from a register at the median and
+within 19.4 um for 90% of them.
 
 A net added in the metal layers is routed wherever tracks are free. The
 bound therefore takes the highest resistance and capacitance of M2 to M4,
@@ -1671,8 +1671,9 @@ fix taps an existing register. D = 25 um holds that case to 110 ps: at
 25 um a net costs 28.7 to 33.1 ps from a spare gate and 39.7 to 45.3 ps from
 a register, so a one-gate fix at the edge of the reach costs 99 to 108 ps,
 which 92.96% of the endpoints keep. A fix needs less the nearer its group,
-and for 90% of the endpoints under 100 ps the nearest group lies within
-17.9 um.
+and for 90% of release 2.1's endpoints under 100 ps the nearest group lies
+within 17.9 um (measured with the first plan's 70 groups, to which the
+final plan only adds).
 
 A fix has a floor, whatever its distance. One spare gate next to its
 register costs about 34 ps, and 33 endpoints keep less than 35 ps, all in
