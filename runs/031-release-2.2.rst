@@ -3,7 +3,8 @@
 
 Release 2.2 was built and signed off from a clean clone of commit eefe01d,
 placed beside the locked limits, with ``build/`` a link to an empty cache
-folder, an empty HOME and eight threads.
+folder, an empty HOME and eight threads. The disk had 81 GB free before the
+run, and no other whole sign-off ran beside it.
 
 ``SIGNOFF_ARGS=--record make four-lanes-1100mhz-spares-signoff`` built
 release 2.1's layout (against which ``frozen`` compares), then release 2.2
@@ -104,6 +105,7 @@ Release run
 
 ``.ci/run`` ran on a second clean clone of eefe01d with an empty HOME, at
 lower priority beside this sign-off, and passed 36 of 36 steps in 34.1
-minutes. The scan shift fix came after it, and CI does not run the shift
-check on release 2.2. Not run: ``make model``, and release 1.1's
+minutes. CI then gained the shift check on release 2.2's spared netlist,
+and on a clean clone of 5442707, with the machine otherwise idle, passed 37
+of 37 in 29.4 minutes. Not run: ``make model``, and release 1.1's
 ``make signoff``, whose layout came out byte for byte as signed off.
