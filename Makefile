@@ -64,6 +64,27 @@ SCAN_SDC := four_lanes_1100mhz/func.sdc
 SYNTH_SDC := four_lanes_1100mhz/func.sdc
 MODE_SDC_DIR := four_lanes_1100mhz
 endif
+# Release 2.3: release 2.2's routed layout with the metal-only change of
+# four_lanes_1100mhz_lock_lost/, from the grade's sources with that folder's
+# patches. make four-lanes-1100mhz-lock-lost-TARGET makes TARGET here.
+LOCK_LOST := build/four_lanes_1100mhz_lock_lost
+LOCK_LOST_SRC := $(LOCK_LOST)/src
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_lock_lost)
+FLOW_CONFIG := four_lanes_1100mhz_lock_lost/config.mk
+FLOW := $(LOCK_LOST)/flow
+RTL_ROOT := $(LOCK_LOST_SRC)
+SIGNOFF_CONFIG := signoff/seychelles_sde_four_lanes_1100mhz_lock_lost.toml
+SIGNOFF_OUT := $(LOCK_LOST)/signoff
+XSTATE_DIR := $(LOCK_LOST)/xstate
+FOUR_STATE_ROOT := $(LOCK_LOST_SRC)
+PICTURE_SUFFIX := _four_lanes_1100mhz_lock_lost
+BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
+LIMITS := signoff/seychelles_sde_four_lanes_1100mhz.limits.toml
+SCAN_SDC := four_lanes_1100mhz/func.sdc
+SYNTH_SDC := four_lanes_1100mhz/func.sdc
+MODE_SDC_DIR := four_lanes_1100mhz
+endif
+
 FLOW_CONFIG ?= flow/config.mk
 RTL_ROOT ?=
 SIGNOFF_CONFIG ?= signoff/seychelles_sde.toml
@@ -118,6 +139,18 @@ SPARES_DONE := $(SPARES_DIR)/done.$(SPARES_KEY)
 CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
 ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 EQUIVALENCE_DONE := $(EQUIVALENCE_DIR)/done.$(EQUIVALENCE_KEY)
+
+# A configuration with a change list makes its layout by that list alone, on
+# another configuration's routed layout (CHANGE_BASE), which it reads and
+# never rebuilds: the base's own stamp keys the change.
+CHANGE_LIST ?=
+CHANGE_BASE ?=
+CHANGE_DIR := $(FLOW)/change
+CHANGE_BASE_DONE := $(if $(CHANGE_BASE),$(wildcard $(CHANGE_BASE)/route/done.*))
+CHANGE_KEY := $(shell echo $(notdir $(CHANGE_BASE_DONE)) $(call key,$(CHANGE_LIST) flow/metal_change.tcl flow/report_change.tcl \
+  flow/setup.tcl flow/report_slack.tcl flow/gds.py scripts/scan_shift.py tools/step.tcl tools/flow.mk $(FLOW_CONFIG) \
+  four_lanes_1100mhz_spares/config.mk four_lanes_1100mhz/config.mk four_lanes/config.mk flow/config.mk) | sha256sum | cut -c1-16)
+CHANGE_DONE := $(CHANGE_DIR)/done.$(CHANGE_KEY)
 
 # Release 1.1 is release 1.0's layout with the change of eco/ made on it
 # (targets below).
@@ -214,10 +247,12 @@ $(ROUTE_DONE): $(CTS_DONE)
 # The release's routed layout: release 1.1's change made on release 1.0's
 # layout, or the four-lane derivative's own route. Its skew schedule and the
 # crossing constraints of the channel select go with it.
-OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz four_lanes_1100mhz_spares,$(CONFIGURATION))
-FINAL_DIR = $(if $(OWN_ROUTE),$(ROUTE_DIR),$(ECO_ROUTE_DIR))
-FINAL_DONE = $(if $(OWN_ROUTE),$(ROUTE_DONE),$(ECO_ROUTE_DONE))
-FINAL_KEY = $(if $(OWN_ROUTE),$(ROUTE_KEY),$(ECO_ROUTE_KEY))
+# A configuration with a change list hands off its changed layout, with the
+# mode constraints and schedule of its base.
+OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz four_lanes_1100mhz_spares four_lanes_1100mhz_lock_lost,$(CONFIGURATION))
+FINAL_DIR = $(if $(CHANGE_LIST),$(CHANGE_DIR),$(if $(OWN_ROUTE),$(ROUTE_DIR),$(ECO_ROUTE_DIR)))
+FINAL_DONE = $(if $(CHANGE_LIST),$(CHANGE_DONE),$(if $(OWN_ROUTE),$(ROUTE_DONE),$(ECO_ROUTE_DONE)))
+FINAL_KEY = $(if $(CHANGE_LIST),$(CHANGE_KEY),$(if $(OWN_ROUTE),$(ROUTE_KEY),$(ECO_ROUTE_KEY)))
 FINAL_SCHEDULE = $(if $(OWN_ROUTE),$(SKEW_SCHEDULE),eco/skew_schedule.csv)
 
 # The hand-off folder: the layout and its views, the constraints, the skew
@@ -244,7 +279,8 @@ views: $(FINAL_DONE)
 	python3 scripts/check_cells.py --layout $(FINAL_DIR)/seychelles_sde.def --hold-buffers $(FINAL_DIR)/reports/hold_buffers.txt \
 	  | tee $(VIEWS_DIR)/hold_buffer_report.txt
 	$(if $(SPARE_PLAN),python3 scripts/check_spares.py --layout $(FINAL_DIR)/seychelles_sde.def --plan $(SPARE_PLAN) \
-	  --reach $(SPARE_REACH) --map $(VIEWS_DIR)/spare_map.csv | tee $(VIEWS_DIR)/spare_report.txt)
+	  --reach $(SPARE_REACH) $(if $(CHANGE_LIST),--used $(CHANGE_LIST)) --map $(VIEWS_DIR)/spare_map.csv | tee $(VIEWS_DIR)/spare_report.txt)
+	$(if $(CHANGE_LIST),cp $(CHANGE_DIR)/reports/chains.json $(VIEWS_DIR)/scan_chains.json)
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(FINAL_KEY) --configuration $(CONFIGURATION) > $(VIEWS_DIR)/manifest.txt \
 	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
@@ -303,7 +339,7 @@ SHIFT_CHAINS ?= $(PLACE_DIR)/reports/chains.json
 
 .PHONY: shift shift-broken
 
-shift: $(PLACE_DONE)
+shift: $(if $(CHANGE_LIST),$(CHANGE_DONE),$(PLACE_DONE))
 	$(call run_shift,$(SHIFT_NETLIST),$(SHIFT_CHAINS),$(SHIFT_DIR))
 
 # a copy of the placed netlist with one scan input moved, which must fail
@@ -496,7 +532,7 @@ check-cells:
 .PHONY: check-spares
 check-spares:
 	test -n "$(SPARE_PLAN)" || { echo "check-spares: this configuration has no spare plan"; exit 1; }
-	python3 scripts/check_spares.py --layout $(CHECK_DEF) --plan $(SPARE_PLAN) --reach $(SPARE_REACH)
+	python3 scripts/check_spares.py --layout $(CHECK_DEF) --plan $(SPARE_PLAN) --reach $(SPARE_REACH) $(if $(CHANGE_LIST),--used $(CHANGE_LIST))
 
 # one case of a check script: name, exit status, a line that its output
 # must hold, and the command
@@ -736,3 +772,64 @@ spare-plan:
 
 # a scratch trial of the metal-only stage on release 2.2's routed layout
 include four_lanes_1100mhz_spares/trial/trial.mk
+
+# Release 2.3: the lock-lost flag and ID version 0x03, made on release 2.2's
+# routed layout in the metal layers alone (specification, Metal-only change of
+# release 2.3). Its sources are the grade's with the patches of
+# four_lanes_1100mhz_lock_lost/; the grade's own sources stay as they are.
+LOCK_LOST_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard four_lanes_1100mhz_lock_lost/*.patch))
+LOCK_LOST_SRC_KEY := $(call key,$(LOCK_LOST_PATCHES) $(ECO_SOURCES))
+LOCK_LOST_SRC_DONE := $(LOCK_LOST_SRC)/done.$(LOCK_LOST_SRC_KEY)
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_lock_lost)
+ifeq ($(wildcard $(LOCK_LOST_SRC_DONE)),)
+$(error release 2.3's sources are not made: make four-lanes-1100mhz-lock-lost-TARGET makes them first)
+endif
+endif
+
+.PHONY: four-lanes-1100mhz-lock-lost-src
+four-lanes-1100mhz-lock-lost-src: $(LOCK_LOST_SRC_DONE)
+
+$(LOCK_LOST_SRC_DONE):
+	rm -rf $(LOCK_LOST_SRC) && mkdir -p $(LOCK_LOST_SRC)
+	cp -r rtl tb model tests macros design.json $(LOCK_LOST_SRC)/
+	for patch in $(LOCK_LOST_PATCHES); do patch -s -p1 -d $(LOCK_LOST_SRC) < $$patch || exit 1; done
+	cd $(LOCK_LOST_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+four-lanes-1100mhz-lock-lost-%: $(LOCK_LOST_SRC_DONE)
+	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_lock_lost $*
+
+ifneq ($(CHANGE_LIST),)
+.PHONY: change equivalence-change
+change: $(CHANGE_DONE)
+
+# The change list applied to the base's routed database, the changed paths
+# at each corner in a session of its own, the chains' order traced again
+# from the changed netlist, and the GDS. The base's hold-buffer list stands,
+# since the change adds no cell.
+$(CHANGE_DONE):
+	test -n "$(CHANGE_BASE_DONE)" -a -f $(CHANGE_BASE)/route/seychelles_sde.odb \
+	  || { echo "change: no finished route in $(CHANGE_BASE)/route"; exit 1; }
+	rm -rf $(CHANGE_DIR) && mkdir -p $(CHANGE_DIR)/reports
+	$(call run_layout,flow/metal_change.tcl,$(CHANGE_DIR)/metal_change.log,CORNERS="SS FF" ROUTED=$(CHANGE_BASE)/route/seychelles_sde.odb \
+	  CHANGES=$(CHANGE_LIST) RESULTS=$(CHANGE_DIR)) \
+	  || { tail -20 $(CHANGE_DIR)/metal_change.log; exit 1; }
+	for corner in SS FF; do \
+	  $(call run_report,flow/report_change.tcl,$(CHANGE_DIR)/reports/change_$$corner.log,CORNERS=$$corner \
+	    LAYOUT=$(CHANGE_DIR)/seychelles_sde.odb SPEF=$(CHANGE_DIR)/seychelles_sde.spef CHANGES=$(CHANGE_LIST) \
+	    OUT=$(CHANGE_DIR)/reports/change_$$corner.txt) || { tail -20 $(CHANGE_DIR)/reports/change_$$corner.log; exit 1; }; \
+	done
+	cp $(CHANGE_BASE)/route/reports/hold_buffers.txt $(CHANGE_DIR)/reports/
+	python3 scripts/scan_shift.py order --netlist $(CHANGE_DIR)/seychelles_sde.v --chains $(CHANGE_BASE)/place/reports/chains.json \
+	  --out $(CHANGE_DIR)/reports/chains.json
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/gds.py -rd def_file=$(CHANGE_DIR)/seychelles_sde.def \
+	  -rd gds_file=$(CHANGE_DIR)/seychelles_sde.gds -rd top=seychelles_sde > $(CHANGE_DIR)/gds.log 2>&1 \
+	  || { tail -5 $(CHANGE_DIR)/gds.log; exit 1; }
+	grep -E '^metal change:' $(CHANGE_DIR)/metal_change.log
+	cat $(CHANGE_DIR)/reports/slack.txt $(CHANGE_DIR)/reports/change_SS.txt $(CHANGE_DIR)/reports/change_FF.txt
+	touch $@
+
+# the changed routed netlist against the changed RTL's
+equivalence-change: $(CHANGE_DONE) $(SYNTH_DONE)
+	$(call run_equivalence_of,$(FLOW)/equivalence_change,$(SYNTH_DIR),$(CHANGE_DIR)/seychelles_sde.v)
+endif

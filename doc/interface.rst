@@ -138,7 +138,7 @@ Global
 ======= ========= ====== ==================================================
 address name      access fields
 ======= ========= ====== ==================================================
-0x000   ID        RO     [31:16] 0x5DE5, [15:8] version 0x02, [3:0] LANES
+0x000   ID        RO     [31:16] 0x5DE5, [15:8] version 0x02, 0x03 from release 2.3, [3:0] LANES
 0x004   STATUS    RO     [0] readout read side open, [1] issue held by mark space, [2] every lane disabled
 ======= ========= ====== ==================================================
 
@@ -152,7 +152,7 @@ offset name           access reset       fields
 0x04   THRESHOLD      RW     0x000060A0  [7:0] high threshold, [15:8] low threshold
 0x08   PERIOD         RW     0x00000028  [10:0] samples per bit times 16; used clamped to 40..1024
 0x0C   SEGMENT_CLEAR  WO     reads 0     writing 1 to bit 0 clears every segment valid bit of the lane
-0x10   STATUS         RO                 [0] enabled, [1] locked, [2] history frozen, [14:8] history write pointer
+0x10   STATUS         RO                 [0] enabled, [1] locked, [2] history frozen, [3] lock lost (release 2.3), [14:8] history write pointer
 0x14   FRAMES         RO     0           frames completed, wrapping
 0x18   MATCHES        RO     0           frames with at least one enabled match, wrapping
 0x1C   CODE_ERRORS    RO     0           8b/10b symbols with a code error and 64b/66b blocks with an invalid header while locked, wrapping
@@ -170,6 +170,22 @@ The counters (FRAMES to SKIPPED) and VALID_LOW and VALID_HIGH count in
 skipped beats, starts no new history entry and keeps its counters; entries
 already in its four-entry holding FIFO are written within four cycles. STATUS[1] is the lock of
 the segment whose beats last left A5.
+
+Lock lost. From release 2.3 (ID version 0x03), STATUS[3] shows that a
+64b/66b segment of the lane lost lock since the lane was last enabled: the
+fourth invalid sync header in a row while that segment was locked, in any of
+the lane's segments. The loss also counts in CODE_ERRORS. The bit is set at
+the second ``clk_core`` edge after A5 finds the loss, which is the edge at
+which the loss enters the CODE_ERRORS increment, so a STATUS read whose
+sample is taken after CODE_ERRORS has counted the loss shows it. It then
+holds through disable, flush, SEGMENT_CLEAR and segment swaps, and reading
+does not clear it. ``rst_core_n`` clears it with the counters, and the
+CONTROL write that enables the lane clears it: the bit is 0 from the second
+``clk_core`` edge after the one at which the lane's enable takes the write,
+that is, from the end of the first enabled cycle. A write that sets enable on
+an enabled lane leaves it as it is. A disabled lane clears its pipeline, so
+no loss reaches the bit in the cycle that clears it; if one did, the clear
+would win. 8b/10b never sets it. Releases before 2.3 read 0 in STATUS[3].
 
 Enable and configuration. The lane copies the protocol from the CONTROL write
 that sets enable and the period from PERIOD as it stands then, and keeps them while enabled. A write to
@@ -204,7 +220,8 @@ At four lanes no channel is spare, and the derivative holds no channel
 choice: CHANNEL[1:0] and [9:8] read ``k`` from constants. A write of ``k``
 while the lane is disabled is accepted and changes nothing, and every other
 write is ignored, each with an OKAY response. A CONTROL write never has its
-enable refused because of the channel. The version stays 0x02.
+enable refused because of the channel. The version stays 0x02 until release
+2.3, which reads 0x03 (ID 0x5DE50304) for the lock-lost bit.
 
 History. Entry ``e`` (0 to 127) of lane ``k`` is read as two words: bits 31:0
 at ``0x2000 + 0x400*k + 8*e`` and bits 63:32 at the next word. The entry

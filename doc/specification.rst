@@ -1804,3 +1804,147 @@ one ``clk_cfg`` cycle with group g64's NOR2, HB1 delay cell and ``clk_cfg``
 flop. It touched eight nets in 17 s, moved no cell, and passed ``frozen``,
 ``equiv``, timing, routing, DRC and LVS. Its flop was left off the chains,
 which a released fix would not do.
+
+Metal-only change of release 2.3
+--------------------------------
+
+Release 2.3 is release 2.2's routed layout with one change made in the
+metal layers alone: a per-lane lock-lost flag in lane STATUS[3], and ID
+version 0x03. Every cell, its place, the taps and the fill stay as release
+2.2 signed them off, and the change is wired from release 2.2's spares.
+``make four-lanes-1100mhz-lock-lost-TARGET`` builds in
+``build/four_lanes_1100mhz_lock_lost``, and
+``signoff/seychelles_sde_four_lanes_1100mhz_lock_lost.toml`` signs it off
+against the grade's locked limits, with ``frozen`` keeping the base layers,
+the pins, their order and the outline of release 2.2's routed layout.
+
+Behaviour
+~~~~~~~~~
+
+The interface manual gives the register bit. In the RTL the flag is one
+register a lane on the free ``clk_core``, ``status_lock_lost``:
+
+================================ ===========================================================
+at a ``clk_core`` edge where     the flag becomes
+================================ ===========================================================
+the unit reset is asserted       0
+``enabled`` is 1 and             0, the first enabled cycle after the CONTROL write that
+``enabled_previous`` is 0        enabled the lane
+D6's ``out_lock_lost`` is 1      1
+otherwise                        its value
+================================ ===========================================================
+
+The rows are in priority order. A5 registers a loss at edge t (the fourth
+invalid header in a row while locked, in a 64b/66b beat), D6 passes it on at
+t+1, and the flag is 1 from t+2, the edge at which ``error_pending`` takes
+the loss's increment. CODE_ERRORS counts it at t+3, so a STATUS read whose
+sample follows the count sees the flag. D6 registers nothing while the lane
+is cleared (disabled or flushing), and the lane is cleared in the cycle
+before ``enabled`` rises, so no loss can meet the clearing cycle. A loss that
+reaches D6 in the cycle in which the lane is disabled sets the flag, while
+``error_pending`` drops it, and CODE_ERRORS then does not count it.
+
+The flag runs on the free clock, so it holds while the lane's clock gate is
+closed, and it is no part of the segment record, so swaps leave it alone.
+The register file samples it with the other STATUS bits in the first read
+cycle, over the same timed ``clk_core`` to ``clk_cfg`` paths. The RTL,
+model and bench changes are patches in ``four_lanes_1100mhz_lock_lost/``
+that make applies to a copy of the grade's sources.
+
+The change in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``four_lanes_1100mhz_lock_lost/make_changes.py`` writes the change list
+from release 2.2's routed DEF, its spare plan and its chain order. It traces
+each tapped net back through buffers and inverters to the register that it
+carries and stops if the net does not carry the expected register and
+polarity, and it evaluates the two address decodes that it taps over every
+address value. Each lane takes a group within D of its D6 lock-lost
+register:
+
+========================= ===================================================================
+spare (group g, lane k)   function
+========================= ===================================================================
+``flop_core_0``           the flag; D from the NOR2, QN is the flag inverted
+``and2_0``                idle = flag inverted AND lock-lost pulse inverted (D6's QN)
+``ao21_0``                drop = (enable with unit reset AND ``enabled_previous`` inverted)
+                          OR unit reset
+``nor2_0``                next = NOT (idle OR drop)
+``inv_0``                 the flag, driving the wire to the register file
+========================= ===================================================================
+
+The enable with unit reset is the existing D input of ``enabled_previous``
+(an AND2 of ``enabled`` and the lane's ``reset_out_n``), and the unit reset
+is the nearest copy of ``reset_out_n``'s QN. The register file adds the flag
+to bit 3 of ``core_sample[k]`` under the STATUS offset select, the existing
+decode ``read_address[5:0] == 4`` (``_096991_``), with one spare whose form
+takes a kind that the group holds twice or that another group within D
+also holds, so that the reach of every kind is kept for a later change:
+
+====== ====================== ================================== =========== =======================
+lane   group, cell            function                           to register sample within
+====== ====================== ================================== =========== =======================
+0      g53, flop and gates    flag                               D6 8.1 um
+0      g51 AO21               flag AND select OR old term        24.0 um
+1      g30, flop and gates    flag                               D6 11.9 um
+1      g47 AO22               (flag AND select) OR (old AND old) 17.7 um
+2      g31, flop and gates    flag                               D6 12.1 um
+2      g47 OA22               (old OR flag) AND (old OR select)  21.7 um
+3      g48, flop and gates    flag                               D6 3.7 um
+3      g47 NAND2, g59 INVx2   NAND(NAND(flag, select),           11.6 um
+       and NAND2              NOT old)
+====== ====================== ================================== =========== =======================
+
+Group g59 alone reaches 256 registers, so it gives lane 3 only kinds that it
+holds twice, and the select's NAND2 comes from g47 beside the address
+registers. The version's low bit is an OR2 of g68, 4.6 um from
+``axi_rdata[8]``, that adds the ID select (``read_address == 0``,
+``_096954_``) to the answer's bit 8. The change takes 27 spares of 1,950 and
+touches 98 pins. No cell is added, moved or resized.
+
+Scan
+~~~~
+
+Each flag flop is stitched into the nearest of the ``clk_core`` chains of
+479 flops, after its nearest flop there, so that the ``clk_core`` chains
+keep 479 or 480 flops. Its SI takes the net that fed the successor's SI, the
+successor's SI takes the flag's QN, and SE joins the nearest copy of
+``scan_en``. Each chain then has one more inversion. The change stage traces
+the chains from the changed netlist and writes their order again, and the
+hand-off folder carries it. Lanes 0 to 3 join chains 16, 5, 6 and 13.
+
+Budgets
+~~~~~~~
+
+Release 2.2's routed layout at SS and FF, with its extracted parasitics, has
+these slacks at the tapped points (functional mode, before the change):
+
+=================================================== ================ ==============
+point                                               setup SS (ps)    hold FF (ps)
+=================================================== ================ ==============
+``core_sample[k][3]`` D, worst path                 +470.5 to +488.2 +47.9 to +69.6
+``axi_rdata[8]`` D                                  +985.6           +75.5
+through D6's ``out_lock_lost`` QN                   +621.2 to +687.6 +24.9 to +36.0
+through ``enabled_previous`` QN                     +567.0 to +567.7 +33.1 to +40.6
+through the STATUS select                           +1142.2          +129.9
+through the ID select                               +1081.5          +103.7
+=================================================== ================ ==============
+
+The new paths are short. Into the flag they are two gates from ``clk_core``
+registers within 25 um, against a 909 ps period; from the flag to
+``core_sample[k][3]`` they are an inverter, a wire of up to about 70 um and
+one or two gates, against the 909 ps between a ``clk_core`` edge and the
+next ``clk_cfg`` edge. Each must keep at least the grade's setup margin at SS
+and hold at FF, in both modes. The extra load on a tapped net slows its
+existing paths by a few picoseconds, within the slacks above. Hold between
+the flag flop and D6's register depends on their leaves' arrivals, and a
+spare delay cell of the same group goes on the flag's D if the change's
+report shows a miss. The release record gives each new path's slack.
+
+A second change
+~~~~~~~~~~~~~~~
+
+The change leaves 221 spare flops on ``clk_core`` and 75 on ``clk_cfg``, and every register within
+D of an unused spare of each kind, kind by kind, as the spare check with the
+change list shows. Group g47 has lost its AO22, OA22 and a NAND2, and the
+lane groups their AND2 and AO21.

@@ -1,0 +1,57 @@
+# Release 2.3's project faults: the grade's nine, planted in release 2.3's copy
+# of the sources (make four-lanes-1100mhz-lock-lost-src), which its bench and
+# its four-state check read, and two in the lock-lost flag.
+
+# mark queue and lanes
+
+[[fault]]
+name = "arbiter_fixed_priority"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/arbiter_fixed_priority.patch"
+fails = "bench:run/test=short_runs*"
+
+[[fault]]
+name = "frame_fifo_second_entry"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/frame_fifo_second_entry.patch"
+fails = "bench:run/test=short_runs*"
+
+[[fault]]
+name = "lane_gate_inverted"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/lane_gate_inverted.patch"
+fails = "bench:run/test=short_runs*"
+
+# flush handshake and resets
+
+[[fault]]
+name = "flush_peer_reset"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/flush_peer_reset.patch"
+fails = "bench:run/test=reset_min*"
+
+[[fault]]
+name = "flush_wait_through_reset"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/flush_wait_through_reset.patch"
+fails = "bench:run/test=reset_min*"
+
+[[fault]]
+name = "reset_min_no_both_resets"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/four_state_no_both_resets.patch"
+fails = "bench:run/test=reset_min*"
+
+# the bench half of this patch holds rst_cfg_n for two edges at the random start
+[[fault]]
+name = "response_delay_short_reset"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/response_delay_short_reset.patch"
+fails = "bench:run/test=reset_min*"
+
+# four-state check after reset, on the derivative's RTL
+
+[[fault]]
+name = "four_state_broken"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/four_state_broken.patch"
+command = "make four-lanes-1100mhz-lock-lost-four-state-rtl"
+says = "axi_bvalid is 1'bx"
+
+[[fault]]
+name = "four_state_no_both_resets"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/four_state_no_both_resets.patch"
+command = "make four-lanes-1100mhz-lock-lost-four-state-rtl"
+says = "u_issue.u_flush.requester_q is 3'b100"
