@@ -334,8 +334,8 @@ check-floorplan-broken: place
 # scan shift through every chain, on the placed netlist unless SHIFT_NETLIST
 # names a later one
 SHIFT_DIR := $(FLOW)/shift
-SHIFT_NETLIST ?= $(PLACE_DIR)/placed.v
-SHIFT_CHAINS ?= $(PLACE_DIR)/reports/chains.json
+SHIFT_NETLIST ?= $(if $(CHANGE_LIST),$(CHANGE_DIR)/seychelles_sde.v,$(PLACE_DIR)/placed.v)
+SHIFT_CHAINS ?= $(if $(CHANGE_LIST),$(CHANGE_DIR)/reports/chains.json,$(PLACE_DIR)/reports/chains.json)
 
 .PHONY: shift shift-broken
 
@@ -347,6 +347,14 @@ shift-broken: $(PLACE_DONE)
 	rm -rf $(SHIFT_DIR)-broken && mkdir -p $(SHIFT_DIR)-broken
 	python3 tests/cases/scan_broken_chain.py $(PLACE_DIR)/placed.v $(SHIFT_CHAINS) $(SHIFT_DIR)-broken/placed.v
 	$(call run_shift,$(SHIFT_DIR)-broken/placed.v,$(SHIFT_CHAINS),$(SHIFT_DIR)-broken/run)
+
+# the chain order traced from the same broken netlist, which must fail
+.PHONY: shift-order-broken
+shift-order-broken: $(PLACE_DONE)
+	rm -rf $(SHIFT_DIR)-order-broken && mkdir -p $(SHIFT_DIR)-order-broken
+	python3 tests/cases/scan_broken_chain.py $(PLACE_DIR)/placed.v $(SHIFT_CHAINS) $(SHIFT_DIR)-order-broken/placed.v
+	python3 scripts/scan_shift.py order --netlist $(SHIFT_DIR)-order-broken/placed.v --chains $(SHIFT_CHAINS) \
+	  --out $(SHIFT_DIR)-order-broken/chains.json
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
@@ -366,7 +374,7 @@ units:
 
 # pictures of the release's routed layout: the README's, and the lanes' floorplan for the specification
 draw_picture = FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/picture.py -rd def_file=$(FINAL_DIR)/seychelles_sde.def \
-  -rd kind=$(1) -rd width=800 -rd picture=$(PICTURE_DIR)/$(2) > $(PICTURE_DIR)/$(1).log 2>&1 \
+  -rd kind=$(1) -rd width=800 -rd picture=$(PICTURE_DIR)/$(2) $(if $(CHANGE_LIST),-rd used=$(CHANGE_LIST)) > $(PICTURE_DIR)/$(1).log 2>&1 \
   || { tail -5 $(PICTURE_DIR)/$(1).log; exit 1; }
 
 picture: $(FINAL_DONE)
@@ -800,8 +808,15 @@ four-lanes-1100mhz-lock-lost-%: $(LOCK_LOST_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_lock_lost $*
 
 ifneq ($(CHANGE_LIST),)
-.PHONY: change equivalence-change
+.PHONY: change equivalence-change change-list
 change: $(CHANGE_DONE)
+
+# generated: the change list, from the base's routed layout, spare plan and
+# chain order (make four-lanes-1100mhz-spares-route first)
+change-list:
+	python3 four_lanes_1100mhz_lock_lost/make_changes.py --layout $(CHANGE_BASE)/route/seychelles_sde.def --plan $(SPARE_PLAN) \
+	  --chains $(CHANGE_BASE)/place/reports/chains.json --out $(CHANGE_LIST) \
+	  --source "release 2.2's routed layout (make four-lanes-1100mhz-lock-lost-change-list)"
 
 # The change list applied to the base's routed database, the changed paths
 # at each corner in a session of its own, the chains' order traced again
@@ -814,11 +829,11 @@ $(CHANGE_DONE):
 	$(call run_layout,flow/metal_change.tcl,$(CHANGE_DIR)/metal_change.log,CORNERS="SS FF" ROUTED=$(CHANGE_BASE)/route/seychelles_sde.odb \
 	  CHANGES=$(CHANGE_LIST) RESULTS=$(CHANGE_DIR)) \
 	  || { tail -20 $(CHANGE_DIR)/metal_change.log; exit 1; }
-	for corner in SS FF; do \
-	  $(call run_report,flow/report_change.tcl,$(CHANGE_DIR)/reports/change_$$corner.log,CORNERS=$$corner \
-	    LAYOUT=$(CHANGE_DIR)/seychelles_sde.odb SPEF=$(CHANGE_DIR)/seychelles_sde.spef CHANGES=$(CHANGE_LIST) \
-	    OUT=$(CHANGE_DIR)/reports/change_$$corner.txt) || { tail -20 $(CHANGE_DIR)/reports/change_$$corner.log; exit 1; }; \
-	done
+	for corner in SS FF; do for mode in func shift; do \
+	  $(call run_report,flow/report_change.tcl,$(CHANGE_DIR)/reports/change_$${corner}_$$mode.log,CORNERS=$$corner MODE=$$mode \
+	    MODE_SDC_DIR=$(MODE_SDC_DIR) LAYOUT=$(CHANGE_DIR)/seychelles_sde.odb SPEF=$(CHANGE_DIR)/seychelles_sde.spef CHANGES=$(CHANGE_LIST) \
+	    OUT=$(CHANGE_DIR)/reports/change_$${corner}_$$mode.txt) || { tail -20 $(CHANGE_DIR)/reports/change_$${corner}_$$mode.log; exit 1; }; \
+	done; done
 	cp $(CHANGE_BASE)/route/reports/hold_buffers.txt $(CHANGE_DIR)/reports/
 	python3 scripts/scan_shift.py order --netlist $(CHANGE_DIR)/seychelles_sde.v --chains $(CHANGE_BASE)/place/reports/chains.json \
 	  --out $(CHANGE_DIR)/reports/chains.json
@@ -826,7 +841,7 @@ $(CHANGE_DONE):
 	  -rd gds_file=$(CHANGE_DIR)/seychelles_sde.gds -rd top=seychelles_sde > $(CHANGE_DIR)/gds.log 2>&1 \
 	  || { tail -5 $(CHANGE_DIR)/gds.log; exit 1; }
 	grep -E '^metal change:' $(CHANGE_DIR)/metal_change.log
-	cat $(CHANGE_DIR)/reports/slack.txt $(CHANGE_DIR)/reports/change_SS.txt $(CHANGE_DIR)/reports/change_FF.txt
+	cat $(CHANGE_DIR)/reports/slack.txt $(CHANGE_DIR)/reports/change_*_*.txt
 	touch $@
 
 # the changed routed netlist against the changed RTL's

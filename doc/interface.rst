@@ -174,18 +174,20 @@ the segment whose beats last left A5.
 Lock lost. From release 2.3 (ID version 0x03), STATUS[3] shows that a
 64b/66b segment of the lane lost lock since the lane was last enabled: the
 fourth invalid sync header in a row while that segment was locked, in any of
-the lane's segments. The loss also counts in CODE_ERRORS. The bit is set at
-the second ``clk_core`` edge after A5 finds the loss, which is the edge at
-which the loss enters the CODE_ERRORS increment, so a STATUS read whose
-sample is taken after CODE_ERRORS has counted the loss shows it. It then
-holds through disable, flush, SEGMENT_CLEAR and segment swaps, and reading
-does not clear it. ``rst_core_n`` clears it with the counters, and the
-CONTROL write that enables the lane clears it: the bit is 0 from the second
-``clk_core`` edge after the one at which the lane's enable takes the write,
-that is, from the end of the first enabled cycle. A write that sets enable on
-an enabled lane leaves it as it is. A disabled lane clears its pipeline, so
-no loss reaches the bit in the cycle that clears it; if one did, the clear
-would win. 8b/10b never sets it. Releases before 2.3 read 0 in STATUS[3].
+the lane's segments. The bit is set at the second ``clk_core`` edge after A5
+finds the loss, which is the edge at which the loss enters the CODE_ERRORS
+increment, so a STATUS read whose sample is taken after CODE_ERRORS has
+counted the loss shows it. It then holds through disable, flush,
+SEGMENT_CLEAR and segment swaps, and reading does not clear it.
+``rst_core_n`` clears it with the counters, and ``rst_cfg_n`` and
+``rst_rd_n`` leave it as it is. The CONTROL write that sets CONTROL[0] on a
+disabled lane clears it: the bit is 0 from the second ``clk_core`` edge after
+the edge at which the write is performed, that is, one ``clk_cfg`` cycle
+later. A STATUS read answered after that write's response therefore shows
+the new search alone, while one whose address is taken in the cycle of the
+write may show the lane enabled with the previous search's bit. A write that
+sets enable on an enabled lane leaves the bit as it is. 8b/10b never sets it.
+Releases before 2.3 read 0 in STATUS[3].
 
 Enable and configuration. The lane copies the protocol from the CONTROL write
 that sets enable and the period from PERIOD as it stands then, and keeps them while enabled. A write to
@@ -257,6 +259,10 @@ CHANNEL write while the lane is enabled         ignored; the register keeps its 
 CHANNEL write of neither k nor a spare channel  ignored; the register keeps its value
 CHANNEL write during a flush exchange           takes effect at the next flush; CHANNEL[9:8] shows the channel applied
 enable while CHANNEL[1:0] is not yet applied    CONTROL[0] stays 0; the other CONTROL fields are written
+loss of lock as the lane is disabled            a loss that D6 passes on at the edge at which the lane is disabled, or a flush
+or a flush starts                               starts, sets STATUS[3], and CODE_ERRORS does not count it
+loss of lock and the enabling write             cannot meet: a disabled lane clears its pipeline, so no loss reaches STATUS[3]
+                                                in the cycle that clears it; if one did, the clear would win
 =============================================== ==============================================================================
 
 Resets

@@ -1891,13 +1891,13 @@ lane   group, cell            function                           to register sam
 2      g31, flop and gates    flag                               D6 12.1 um
 2      g47 OA22               (old OR flag) AND (old OR select)  21.7 um
 3      g48, flop and gates    flag                               D6 3.7 um
-3      g47 NAND2, g59 INVx2   NAND(NAND(flag, select),           11.6 um
+3      g48 NAND2, g59 INVx2   NAND(NAND(flag, select),           11.6 um
        and NAND2              NOT old)
 ====== ====================== ================================== =========== =======================
 
 Group g59 alone reaches 256 registers, so it gives lane 3 only kinds that it
-holds twice, and the select's NAND2 comes from g47 beside the address
-registers. The version's low bit is an OR2 of g68, 4.6 um from
+holds twice, and the select's NAND2 comes from the flag's group g48, so
+that the select rather than the flag makes the long run. The version's low bit is an OR2 of g68, 4.6 um from
 ``axi_rdata[8]``, that adds the ID select (``read_address == 0``,
 ``_096954_``) to the answer's bit 8. The change takes 27 spares of 1,950 and
 touches 98 pins. No cell is added, moved or resized.
@@ -1946,5 +1946,6 @@ A second change
 
 The change leaves 221 spare flops on ``clk_core`` and 75 on ``clk_cfg``, and every register within
 D of an unused spare of each kind, kind by kind, as the spare check with the
-change list shows. Group g47 has lost its AO22, OA22 and a NAND2, and the
-lane groups their AND2 and AO21.
+change list shows. Group g47 has lost its AO22 and OA22, g51 its AO21, g59
+a NAND2 and an inverter, g68 its OR2, and the lane groups their AND2, AO21,
+a NOR2 and an inverter (g48 also a NAND2).

@@ -23,7 +23,7 @@ proc cell_places {} {
 set before [cell_places]
 
 # the change list: each pin, the net that it joins and the net that it leaves
-set rows [lrange [split [string trim [read [open $::env(CHANGES)]]] "\n"] 1 end]
+set rows [lrange [lsearch -all -inline -not -glob [split [string trim [read [open $::env(CHANGES)]]] "\n"] "#*"] 1 end]
 if {[llength $rows] == 0} {
   error "metal change: $::env(CHANGES) lists no change"
 }

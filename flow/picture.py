@@ -5,9 +5,13 @@ import statistics
 import klayout.db as db
 import klayout.lay as lay
 
-# inputs: def_file, picture, kind ("layout" or "lanes"), width in pixels
+# inputs: def_file, picture, kind ("layout" or "lanes"), width in pixels, and
+# optionally used, a metal-only change list whose spares are marked
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 width = int(width)
+used_spares = set()
+if globals().get("used"):
+    used_spares = {line.split(",")[0].replace("\\", "") for line in open(used) if line.startswith("spare_")}
 
 LANE_COLOURS = [0x1f77b4, 0xe8730c, 0x2ca02c, 0xc62828]
 QUEUE_COLOUR = 0x7b3fa0
@@ -105,6 +109,7 @@ def lane_of(name):
 macros = {}
 cells_by_lane = {}
 spare_groups = {}
+used_boxes = []
 for name, master, x, y, orient in design["components"]:
     if master.startswith(("FILLER", "TAPCELL")):
         continue
@@ -115,6 +120,8 @@ for name, master, x, y, orient in design["components"]:
     spare = re.match(r"spare_(g\d+)_", name)
     if spare:
         spare_groups[spare.group(1)] = spare_groups.get(spare.group(1), db.Box()) + box
+        if name in used_spares:
+            used_boxes.append(box)
     lane = lane_of(name)
 
     # Registers and wrapped cells keep their hierarchical names, the gates
@@ -163,6 +170,8 @@ if kind == "layout":
     # spare groups, framed wider than they are so that they show at this size
     for box in spare_groups.values():
         top.shapes(layer("spare groups")).insert(box.enlarged(1500, 1500))
+    for box in used_boxes:
+        top.shapes(layer("used spares")).insert(box.enlarged(700, 700))
     view.show_layout(drawing, False)
     view.clear_layers()
     style(view, "die", 0xffffff, 0x000000, pattern=1)
@@ -172,6 +181,7 @@ if kind == "layout":
     style(view, "M8", 0xc9a227, 0xc9a227, pattern=1)
     style(view, "M9", 0x2a9d8f, 0x2a9d8f, pattern=1)
     style(view, "spare groups", 0xe63946, 0xe63946, pattern=0, width=2)
+    style(view, "used spares", 0xffd60a, 0x000000, pattern=0, width=1)
     margin = 2000
     target = db.Box(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin).to_dtype(drawing.dbu)
 else:

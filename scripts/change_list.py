@@ -4,13 +4,13 @@ COLUMNS = ["instance", "pin", "net", "was"]
 
 
 def read_changes(path):
-    """The rows of a metal-only change list, which the metal-only stage reads
-    with the header as its first line and no comments."""
+    """The rows of a metal-only change list: comment lines, then the header."""
     try:
         text = open(path, newline="").read()
     except OSError as error:
         raise ValueError(f"cannot read the change list: {error}")
-    lines = [(number, line) for number, line in enumerate(text.splitlines(), start=1) if line.strip()]
+    lines = [(number, line) for number, line in enumerate(text.splitlines(), start=1)
+             if line.strip() and not line.startswith("#")]
     if not lines or [cell.strip() for cell in next(csv.reader([lines[0][1]]))] != COLUMNS:
         raise ValueError(f"{path}: the header must be {','.join(COLUMNS)}")
     rows = []

@@ -329,6 +329,34 @@ def read_spare_flops(path):
     return {row["instance"] for row in reader if row["kind"].startswith("flop")}
 
 
+def order(arguments):
+    """Writes the chains' order as traced in a changed netlist, for the chains of the given description."""
+    netlist = Netlist(*read_netlist(arguments.netlist))
+    description = json.load(open(arguments.chains))["chains"]
+    chains = []
+    for entry in sorted(description, key=lambda item: item["index"]):
+        index = entry["index"]
+        flops, _, fault = trace(netlist, index)
+        if fault:
+            print(f"shift: FAULT chain {index}: {fault}")
+            return 1
+        domains = sorted({str(netlist.clock_of(flop)) for flop in flops})
+        if domains != [entry["domain"]]:
+            print(f"shift: FAULT chain {index}: flops on {', '.join(domains)}, described as {entry['domain']}")
+            return 1
+        added = [flop for flop in flops if flop not in entry["flops"]]
+        removed = [flop for flop in entry["flops"] if flop not in flops]
+        if added or removed:
+            print(f"shift: chain {index} now holds {len(flops)} flops, {len(added)} added ({', '.join(added)}), "
+                  f"{len(removed)} removed")
+        chains.append({"index": index, "domain": entry["domain"], "scan_in": entry["scan_in"], "scan_out": entry["scan_out"],
+                       "length": len(flops), "flops": flops})
+    with open(arguments.out, "w") as handle:
+        json.dump({"chains": chains}, handle, indent=1)
+    print(f"shift: the order of {len(chains)} chains written to {arguments.out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     steps = parser.add_subparsers(dest="step", required=True)
@@ -342,8 +370,12 @@ def main():
                             "configuration with spares exports)")
     second = steps.add_parser("check", help="compare the recorded response with the stimulus")
     second.add_argument("--out", required=True)
+    third = steps.add_parser("order", help="trace the chains of a changed netlist and write their order")
+    third.add_argument("--netlist", required=True)
+    third.add_argument("--chains", required=True, help="the order before the change")
+    third.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    return prepare(arguments) if arguments.step == "prepare" else check(arguments)
+    return {"prepare": prepare, "check": check, "order": order}[arguments.step](arguments)
 
 
 if __name__ == "__main__":

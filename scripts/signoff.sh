@@ -1,8 +1,9 @@
 #!/bin/bash
 # make signoff: the layout to GDS, the sign-off command, and the project's own
 # checks, of release 1.1, or of the four-lane derivative (four_lanes), its
-# 1.1 GHz grade (four_lanes_1100mhz) or the grade with spare cells
-# (four_lanes_1100mhz_spares). A failing own check whose key stands in
+# 1.1 GHz grade (four_lanes_1100mhz), the grade with spare cells
+# (four_lanes_1100mhz_spares) or its metal-only change
+# (four_lanes_1100mhz_lock_lost). A failing own check whose key stands in
 # signoff/pending is reported as open; any other failure fails the run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 set -uo pipefail
@@ -95,6 +96,38 @@ own_layout() {
   step views_check "timing views read at an empty top" make THREADS="$threads" "$prefix-views-check"
 }
 
+# release 2.3: a change list made on another configuration's routed layout,
+# given its folder, its make prefix, the folder of its mode constraints and
+# the base's make prefix
+metal_change() {
+  local configuration=$1 prefix=$2 modes=$3 base=$4
+  make THREADS="$threads" "$base-route" "$prefix-synth" "$prefix-change" || { echo "=== the layout did not build"; exit 1; }
+  local flow=build/$configuration/flow
+  local changed=$flow/change/seychelles_sde.v
+  local base_flow
+  base_flow=$(sed -n 's/^export CHANGE_BASE = //p' "$configuration/config.mk")
+
+  step signoff "sign-off" signoff run "signoff/seychelles_sde_$configuration.toml" -j "$threads" \
+    --out "build/$configuration/signoff/full" ${SIGNOFF_ARGS:-}
+  step equivalence "equivalence of the changed routed netlist with the changed RTL" make THREADS="$threads" "$prefix-equivalence-change"
+  step floorplan "floorplan and scan targets, with the spares that the change uses" python3 scripts/check_floorplan.py \
+    --floorplan "$base_flow/floorplan/floorplan.def" --placed "$flow/change/seychelles_sde.def" --config "$configuration/config.mk" \
+    --constraints "$modes/func.sdc" --spares four_lanes_1100mhz_spares/spare_plan.csv --used "$configuration/changes.csv"
+  step spares "spare cells: the used ones within reach, the rest tied, unloaded and within reach" make "$prefix-check-spares"
+  step clocks "clock insertion, skew and schedule at SS and FF" make "$prefix-check-clocks"
+  step cells "hold-buffer area and SLVT share" make "$prefix-check-cells"
+  step shift "scan shift on the changed netlist, with the stitched flops" make "$prefix-shift" SHIFT_NETLIST="$changed" \
+    SHIFT_CHAINS="$flow/change/reports/chains.json"
+  step four_state_rtl "four-state check on the changed RTL" make "$prefix-four-state-rtl"
+  step four_state_synth "four-state check on the changed RTL's netlist" make "$prefix-four-state-netlist"
+  step four_state_netlist "four-state check on the changed routed netlist" make "$prefix-four-state-netlist" \
+    FOUR_STATE_NETLIST="$changed"
+  step four_state_skew "four-state check with the resets skewed, changed RTL and routed netlist" make "$prefix-four-state-skew" \
+    FOUR_STATE_NETLIST="$changed"
+  step views "hand-off folder with the schedule and hold-buffer reports" make THREADS="$threads" "$prefix-views"
+  step views_check "timing views read at an empty top" make THREADS="$threads" "$prefix-views-check"
+}
+
 case "${1:-release}" in
   four_lanes) own_layout four_lanes four-lanes four_lanes ;;
   # the grade's [frozen] table compares its layout with release 2.0's, and
@@ -102,6 +135,10 @@ case "${1:-release}" in
   four_lanes_1100mhz) own_layout four_lanes_1100mhz four-lanes-1100mhz four_lanes_1100mhz four-lanes-route ;;
   four_lanes_1100mhz_spares) own_layout four_lanes_1100mhz_spares four-lanes-1100mhz-spares four_lanes_1100mhz \
     four-lanes-1100mhz-route ;;
+  # release 2.3 is made on release 2.2's routed layout, and its [frozen]
+  # table compares with that layout
+  four_lanes_1100mhz_lock_lost) metal_change four_lanes_1100mhz_lock_lost four-lanes-1100mhz-lock-lost four_lanes_1100mhz \
+    four-lanes-1100mhz-spares ;;
   *) release ;;
 esac
 
