@@ -55,3 +55,15 @@ name = "four_state_no_both_resets"
 build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/four_state_no_both_resets.patch"
 command = "make four-lanes-1100mhz-lock-lost-four-state-rtl"
 says = "u_issue.u_flush.requester_q is 3'b100"
+
+# lock-lost flag
+
+[[fault]]
+name = "lock_lost_never_set"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/lock_lost_never_set.patch"
+fails = "bench:run/test=disable*"
+
+[[fault]]
+name = "lock_lost_cleared_by_disable"
+build = "make four-lanes-1100mhz-lock-lost-src && patch -p1 -d build/four_lanes_1100mhz_lock_lost/src < tests/cases/lock_lost_cleared_by_disable.patch"
+fails = "bench:run/test=disable*"
