@@ -4,51 +4,17 @@ import os
 import re
 import sys
 
+from lef import LEF_FILES, PHYSICAL_CLASSES, LefError, read_lef
 from report import Report
 
 HOLD_SHARE = 10.0
 SLVT_SHARE = 32.0
-LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "fakeregfile_128x64.lef", "fakeregfile_64x64.lef", "fakeram7_64x256.lef"]
-# taps, end caps, fill and decap are not standard cells here
-PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 REPEATERS = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 
 
 class InputError(Exception):
     pass
-
-
-def read_lef(paths):
-    masters = {}
-    sites = {}
-    for path in paths:
-        try:
-            lines = open(path).read().splitlines()
-        except OSError as error:
-            raise InputError(f"cannot read a LEF: {error}")
-        name = None
-        site = None
-        for line in lines:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": None, "size": None}
-            elif words[0] == "SITE" and name is None and len(words) == 2:
-                site = words[1]
-            elif site and words[0] == "SIZE":
-                sites[site] = (float(words[1]), float(words[3]))
-                site = None
-            elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    return masters, sites
 
 
 def read_def(path):
@@ -129,7 +95,7 @@ def main():
         listed = []
         for path in arguments.hold_buffers:
             listed += read_names(path)
-    except InputError as error:
+    except (InputError, LefError) as error:
         print(f"cell check: {error}", file=sys.stderr)
         return 2
 
