@@ -633,6 +633,8 @@ check-scripts-broken:
 	  $(call spares_case,used,good,--reach 22 --used tests/cases/check_spares_used_bad.csv))
 	@$(call script_case,spares_used_no_list,2,cannot read the change list,\
 	  $(call spares_case,used,good,--reach 22 --used tests/cases/check_spares_missing.csv))
+	@$(call script_case,spares_used_far,1,spare_g00_nand2_0 lies 21.087 um from lanes[0].u_lane.u_d6.state_q[1],\
+	  $(call spares_case,used_far,good,--reach 8 --used tests/cases/check_spares_used_far.csv))
 	@$(call script_case,floorplan_spares_used,1,PASS scan cells:,$(call floorplan_spares_case,used,--used tests/cases/check_spares_used.csv))
 	@$(call script_case,floorplan_spares_used_bad,1,spare flop spare_g01_flop_core_0 has SI on _0006_$(comma) not on a low tie of group g01,\
 	  $(call floorplan_spares_case,used,--used tests/cases/check_spares_used_bad.csv))

@@ -8,7 +8,7 @@ import sys
 import numpy
 
 from change_list import read_changes
-from check_cells import LEF_FILES, PHYSICAL_CLASSES
+from lef import LEF_FILES, PHYSICAL_CLASSES, LefError, read_lef
 from report import Report
 
 COLUMNS = ["group", "unit", "centre_x_um", "centre_y_um", "instance", "kind", "master", "x_um", "y_um", "orient",
@@ -37,42 +37,6 @@ def unescape(name):
 def function_of(master):
     match = FUNCTION.match(master)
     return match.group(1) if match else master
-
-
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        try:
-            lines = open(path).read().splitlines()
-        except OSError as error:
-            raise InputError(f"cannot read a LEF: {error}")
-        name = None
-        pin = None
-        for line in lines:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": None, "size": None, "pins": {}}
-            elif name is None:
-                continue
-            elif words[0] == "PIN":
-                pin = words[1]
-                masters[name]["pins"][pin] = {"direction": None, "supply": False}
-            elif pin and words[0] == "DIRECTION":
-                masters[name]["pins"][pin]["direction"] = words[1]
-            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                masters[name]["pins"][pin]["supply"] = True
-            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-            elif pin is None and words[0] == "CLASS" and masters[name]["class"] is None:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif pin is None and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    return masters
 
 
 def read_layout(path):
@@ -226,7 +190,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        masters = read_lef([os.path.join(arguments.lef_dir, name) for name in LEF_FILES])
+        masters, _ = read_lef([os.path.join(arguments.lef_dir, name) for name in LEF_FILES])
         spares, groups = read_plan(arguments.plan, masters)
         listed = []
         if arguments.used:
@@ -242,7 +206,7 @@ def main():
                           if c["master"] not in masters or masters[c["master"]]["size"] is None})
         if unknown:
             raise InputError(f"no LEF for the masters {unknown[:5]}")
-    except InputError as error:
+    except (InputError, LefError) as error:
         print(f"spare check: {error}", file=sys.stderr)
         return 2
 
@@ -513,6 +477,53 @@ def main():
                     f"kind unused ({len(complete)} of {len(groups)} do), worst {distance[worst]:.2f} um, {registers[worst][0]}, "
                     f"from the centres of the groups' cells ({planned.max():.2f} um from the plan's centres)",
                     lines + lacking[:SHOWN])
+
+    # A used spare must lie within D of a register of its fix: the registers,
+    # used spare flops among them, on the nets that the list connects, among
+    # the nets joined to the spare through used spares.
+    if arguments.used and listed:
+        joined = {unescape(row["net"]) for row in changes if row["net"]}
+        owner = {name: name for name in listed}
+
+        def root(name):
+            while owner[name] != name:
+                owner[name] = owner[owner[name]]
+                name = owner[name]
+            return name
+
+        registers_on = {}
+        for net in joined:
+            terms = [instance for instance, _ in nets.get(net, []) if instance in components]
+            fixed = [name for name in terms if name in owner]
+            for name in fixed[1:]:
+                owner[root(name)] = root(fixed[0])
+            registers_on[net] = {name for name in terms if REGISTER.match(components[name]["master"])
+                                 and (name not in spares or name in owner)}
+        fix_registers = {}
+        for net in joined:
+            touching = [name for name, _ in nets.get(net, []) if name in owner]
+            for name in touching:
+                fix_registers.setdefault(root(name), set()).update(registers_on[net])
+        problems = []
+        worst = (0.0, None)
+        for name in listed:
+            if name not in present:
+                continue
+            group = spares[name]["group"]
+            where = centres[group]
+            found = [(abs((box(register)[0] + box(register)[2]) / 2 - where[0])
+                      + abs((box(register)[1] + box(register)[3]) / 2 - where[1]), register)
+                     for register in fix_registers.get(root(name), set())]
+            if not found:
+                problems.append(f"{name} reaches no register through the nets that {arguments.used} connects")
+                continue
+            distance, register = min(found)
+            worst = max(worst, (distance, name))
+            if distance > arguments.reach + 1e-6:
+                problems.append(f"{name} lies {distance:.3f} um from {register}, the nearest register of its fix, "
+                                f"from the centre of {group}")
+        report.item("used reach", problems, f"{len(listed)} used spares within {arguments.reach:g} um of a register of "
+                    f"their fix, from the centres of their groups' cells, worst {worst[0]:.2f} um, {worst[1]}")
 
     # count and area, with the standard-cell area as the cell check takes it
     def area(master):
