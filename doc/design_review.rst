@@ -810,3 +810,119 @@ the spares' 2.06% of the standard-cell area.
      - A subsection Metal-only changes gives the stage and the trial's
        result.
      - runs/, record 030
+
+Review of release 2.3
+---------------------
+
+The change of release 2.3 (specification, Metal-only change of release 2.3)
+was read against the requirements and the plan by a reviewer who had no part
+in it, at the plan's commit and with the generator's dry-run list, before
+the change list was committed. The reviewer also applied that list to
+release 2.2's routed netlist and compared the new logic with the RTL patch
+over every input state, and timed the tapped nets on release 2.2's routed
+layout. While the review ran, the change stage was run once on the dry-run
+list in a scratch folder (runs/, record 032). DR74 onwards are its findings.
+It found sound the logic of the four flags, the read terms and the version
+bit, the two decodes tapped, the set and clear cycles, the flags' definition
+one edge after the unit reset, their clocks, the chains' balance, and the
+reach of every kind that the change leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR74
+     - The copied testbench and four-state bench expect ID version 0x02,
+       so every run stops at its first ID read on the patched RTL and on
+       the changed netlist.
+     - serious
+     - Bench and four-state patches expect 0x5DE50304.
+     - every bench run on the RTL and in ``gatesim``; the four-state checks
+       on the RTL and both netlists
+   * - DR75
+     - No run reads STATUS[3], and the model has no flag, so a flag never
+       set or cleared by a disable passes, and mutants of the new register
+       survive.
+     - serious
+     - The model keeps the flag, the bench checks it at every STATUS read
+       of every run, and the ``disable`` run sets it in mid-record and
+       holds it through every case. Two faults of the issue are added.
+     - ``test=disable`` and every run's STATUS reads; faults
+       ``lock_lost_never_set`` and ``lock_lost_cleared_by_disable``; eight
+       hand-made variants of the flag (runs/, record 033)
+   * - DR76
+     - A loss that D6 passes on as the lane is disabled or a flush starts
+       sets the flag, while CODE_ERRORS drops it. The interface said that
+       every loss counts, and left out the flush case, ``rst_cfg_n`` and
+       the meeting with the enabling write.
+     - minor
+     - The interface manual states each case, with rows in Where requests
+       meet.
+     - ``equiv`` and ``rtl`` against the patched RTL, which the interface
+       text describes
+   * - DR77
+     - A STATUS read whose address is taken in the cycle of the enabling
+       write can show the lane enabled with the previous search's flag.
+     - low
+     - The interface names the CONTROL[0] write and says that a read after
+       its response shows the new search alone.
+     - interface manual, Registers
+   * - DR78
+     - The specification took lane 3's select NAND2 from g47, the list from
+       g48, and the reason given for g48 was wrong. Lane 2's flag wire runs
+       about 111 um, not 70.
+     - minor
+     - g48 stays: a NAND2 in g47 lies 31.6 um from core_sample[3][3] and
+       farther from the flag, beyond the reach of every register of its
+       fix. The section gives the runs' lengths.
+     - the spare check's used reach; the change report's slack on
+       ``lock_lost_2`` and ``_040071_`` (runs/, record 033)
+   * - DR79
+     - The budget table left out the tapped nets with the least slack (the
+       unit reset copies, the enable AND2, the scan hops) and shift mode.
+     - minor
+     - The change report times every rerouted net, and every changed pin,
+       at SS and FF in both sign-off modes; the section gives the rows.
+     - the change stage's reports (runs/, record 033)
+   * - DR80
+     - The integration notes and README did not say what an integrator
+       must redo: chains 16, 5, 6 and 13 grow to 480 flops with one more
+       inversion, and the ID and STATUS[3] change.
+     - minor
+     - The integration notes carry a section on release 2.3 and the
+       hand-off folder the new chain order.
+     - ``views`` and ``views-check`` on the changed layout
+   * - DR81
+     - At the plan's commit the stage could not read the generator's
+       comment line, ``scan_shift.py order`` was missing, ``signoff.sh``
+       had no case for the configuration, and the shift target took a
+       chain file that a change configuration lacks.
+     - minor
+     - The parsers skip comment lines, the order step, the sign-off case
+       and the shift defaults are in, and the order step fails on a broken
+       chain.
+     - ``make four-lanes-1100mhz-lock-lost-change`` and ``make
+       shift-order-broken``
+   * - DR82
+     - The generator took the polarity of D6's and ``enabled_previous``'s
+       outputs on trust, and crashed when the flag's group lay out of
+       reach.
+     - low
+     - It checks that every tapped register is a scan flop with QN alone
+       (synthesis keeps registers in their own polarity) and stops with a
+       message.
+     - ``equiv`` and ``rtl``, which would fail on a wrong polarity
+   * - DR83
+     - The spare check with ``--used`` held the unused spares to the reach
+       rule but not the used ones.
+     - low
+     - ``--used`` fails a used spare that lies beyond D of every register
+       of its fix, the registers on the nets that the list names and that
+       connect to it through used spares.
+     - ``make check-scripts-broken`` (a used spare beyond reach); the spare
+       check on the changed layout

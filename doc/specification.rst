@@ -1855,12 +1855,13 @@ The change in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``four_lanes_1100mhz_lock_lost/make_changes.py`` writes the change list
-from release 2.2's routed DEF, its spare plan and its chain order. It traces
-each tapped net back through buffers and inverters to the register that it
-carries and stops if the net does not carry the expected register and
-polarity, and it evaluates the two address decodes that it taps over every
-address value. Each lane takes a group within D of its D6 lock-lost
-register:
+(``changes.csv``, ``make four-lanes-1100mhz-lock-lost-change-list``) from
+release 2.2's routed DEF, its spare plan and its chain order. It traces each
+tapped net back through buffers and inverters to the register that it
+carries, stops if the net does not carry the expected register and polarity
+or a tapped register is not a scan flop with QN alone, and evaluates the two
+address decodes that it taps over every address value. Each lane takes the
+group nearest its D6 lock-lost register:
 
 ========================= ===================================================================
 spare (group g, lane k)   function
@@ -1871,47 +1872,65 @@ spare (group g, lane k)   function
                           OR unit reset
 ``nor2_0``                next = NOT (idle OR drop)
 ``inv_0``                 the flag, driving the wire to the register file
+``delay_short_0``         HB1 on the scan hop into the flag
 ========================= ===================================================================
 
 The enable with unit reset is the existing D input of ``enabled_previous``
 (an AND2 of ``enabled`` and the lane's ``reset_out_n``), and the unit reset
 is the nearest copy of ``reset_out_n``'s QN. The register file adds the flag
 to bit 3 of ``core_sample[k]`` under the STATUS offset select, the existing
-decode ``read_address[5:0] == 4`` (``_096991_``), with one spare whose form
-takes a kind that the group holds twice or that another group within D
-also holds, so that the reach of every kind is kept for a later change:
+decode ``read_address[5:0] == 4`` (``_096991_``). Each read term takes a
+form whose kind its group holds twice, or that another group within D also
+holds, so that every kind keeps its reach for a later change. Distances run
+from the centre of the group's cells to the register served:
 
-====== ====================== ================================== =========== =======================
-lane   group, cell            function                           to register sample within
-====== ====================== ================================== =========== =======================
-0      g53, flop and gates    flag                               D6 8.1 um
-0      g51 AO21               flag AND select OR old term        24.0 um
-1      g30, flop and gates    flag                               D6 11.9 um
-1      g47 AO22               (flag AND select) OR (old AND old) 17.7 um
-2      g31, flop and gates    flag                               D6 12.1 um
-2      g47 OA22               (old OR flag) AND (old OR select)  21.7 um
-3      g48, flop and gates    flag                               D6 3.7 um
-3      g48 NAND2, g59 INVx2   NAND(NAND(flag, select),           11.6 um
-       and NAND2              NOT old)
-====== ====================== ================================== =========== =======================
+====== ============================ ================================== ======================= ==================
+lane   spares                       function                           served, distance        flag wire, routed
+====== ============================ ================================== ======================= ==================
+0      g53 flop and gates           flag                               D6, 8.1 um              31.4 um
+0      g51 AO21                     flag AND select OR old term        sample, 24.0 um
+1      g30 flop and gates           flag                               D6, 11.9 um             80.7 um
+1      g47 AO22                     (flag AND select) OR (old AND old) sample, 17.7 um
+2      g31 flop and gates           flag                               D6, 12.1 um             112.1 um
+2      g47 OA22                     (old OR flag) AND (old OR select)  sample, 21.7 um
+3      g48 flop, gates and NAND2    flag; NAND(flag, select)           D6, 3.7 um              1.0 um
+3      g59 INVx2 and NAND2          NAND(that, NOT old)                sample, 11.6 um
+====== ============================ ================================== ======================= ==================
 
 Group g59 alone reaches 256 registers, so it gives lane 3 only kinds that it
-holds twice, and the select's NAND2 comes from the flag's group g48, so
-that the select rather than the flag makes the long run. The version's low bit is an OR2 of g68, 4.6 um from
-``axi_rdata[8]``, that adds the ID select (``read_address == 0``,
-``_096954_``) to the answer's bit 8. The change takes 27 spares of 1,950 and
-touches 98 pins. No cell is added, moved or resized.
+holds twice. The select's NAND2 then comes from lane 3's own group g48: a
+NAND2 of g47 would lie 31.6 um from ``core_sample[3][3]`` and farther from
+the flag, beyond the reach of every register of its fix, so the select net
+runs 56 um further (108.2 um in all) and the NAND2's output 64.1 um to g59.
+The version's low bit is an OR2 of g68, 4.6 um from ``axi_rdata[8]``, that
+adds the ID select (``read_address == 0``, ``_096954_``) to the answer's
+bit 8. The change takes 31 spares of 1,950, moves 106 pins and reroutes 77
+nets. No cell is added, moved or resized.
 
 Scan
 ~~~~
 
 Each flag flop is stitched into the nearest of the ``clk_core`` chains of
 479 flops, after its nearest flop there, so that the ``clk_core`` chains
-keep 479 or 480 flops. Its SI takes the net that fed the successor's SI, the
-successor's SI takes the flag's QN, and SE joins the nearest copy of
-``scan_en``. Each chain then has one more inversion. The change stage traces
-the chains from the changed netlist and writes their order again, and the
-hand-off folder carries it. Lanes 0 to 3 join chains 16, 5, 6 and 13.
+keep 479 or 480 flops. Its SI takes the net that fed the successor's SI
+through the group's HB1, the successor's SI takes the flag's QN, and SE
+joins the nearest copy of ``scan_en``. Each of these chains then has one
+more inversion. The change stage traces the chains from the changed netlist
+and writes their order again (``reports/chains.json``), and the hand-off
+folder carries it as ``scan_chains.json``.
+
+====== ===== ============================================ ============================================
+lane   chain after                                        before
+====== ===== ============================================ ============================================
+0      16    ``lanes[0].u_lane.u_d6.out_symbols[29]``     ``lanes[0].u_lane.u_d6.out_entry0[8]``
+1      5     ``lanes[1].u_lane.u_writer.holding[2][2]``   ``lanes[1].u_lane.u_writer.holding[2][7]``
+2      6     ``lanes[2].u_lane.u_writer.holding[2][4]``   ``lanes[2].u_lane.u_writer.holding[3][4]``
+3      13    ``lanes[2].u_lane.u_m7.out_frame_time[21]``  ``lanes[2].u_lane.u_m7.out_frame_time[37]``
+====== ===== ============================================ ============================================
+
+The HB1 is there for the hop from the chain's leaf to the flag's: on the
+scratch run without it the hop into lane 0's flag kept +4.1 ps of hold at
+FF (runs/, record 032), and with it +19.8 ps.
 
 Budgets
 ~~~~~~~
@@ -1926,26 +1945,45 @@ point                                               setup SS (ps)    hold FF (ps
 ``axi_rdata[8]`` D                                  +985.6           +75.5
 through D6's ``out_lock_lost`` QN                   +621.2 to +687.6 +24.9 to +36.0
 through ``enabled_previous`` QN                     +567.0 to +567.7 +33.1 to +40.6
+through the unit reset copies                       +130.2 to +258.2
+through the enable with unit reset                  +343.9 and more
 through the STATUS select                           +1142.2          +129.9
 through the ID select                               +1081.5          +103.7
 =================================================== ================ ==============
 
 The new paths are short. Into the flag they are two gates from ``clk_core``
 registers within 25 um, against a 909 ps period; from the flag to
-``core_sample[k][3]`` they are an inverter, a wire of up to about 70 um and
-one or two gates, against the 909 ps between a ``clk_core`` edge and the
-next ``clk_cfg`` edge. Each must keep at least the grade's setup margin at SS
-and hold at FF, in both modes. The extra load on a tapped net slows its
-existing paths by a few picoseconds, within the slacks above. Hold between
-the flag flop and D6's register depends on their leaves' arrivals, and a
-spare delay cell of the same group goes on the flag's D if the change's
-report shows a miss. The release record gives each new path's slack.
+``core_sample[k][3]`` they are an inverter, a wire of up to 112 um and one
+or two gates, against the 909 ps between a ``clk_core`` edge and the next
+``clk_cfg`` edge. Each must keep the grade's limits, setup at SS and hold at
+FF, in both modes, and the existing paths through a rerouted net must keep
+them too. The change stage reports every changed pin and every rerouted net
+at SS and FF in both sign-off modes (``reports/change_*``), each corner and
+mode in a session of its own:
+
+================================================= ============ ============ ============ ============
+worst slack (ps)                                  setup SS     setup SS     hold FF      hold FF
+                                                  func         shift        func         shift
+================================================= ============ ============ ============ ============
+paths through a changed pin                       +353.9       +9,059.8     +19.8        +19.8
+paths through a rerouted net                      +123.0       +9,059.8     +19.8        +19.8
+================================================= ============ ============ ============ ============
+
+Pins of the scan enable, the ``scan_en`` copies and the tie nets are
+constant in both modes and not timed. The least setup is through the unit
+reset copy ``net3702`` (7.2 ps less than before, since the route lengthened
+it), and the least hold is the scan hop into lane 0's flag. The release
+record gives sign-off's figures for the whole block.
 
 A second change
 ~~~~~~~~~~~~~~~
 
-The change leaves 221 spare flops on ``clk_core`` and 75 on ``clk_cfg``, and every register within
-D of an unused spare of each kind, kind by kind, as the spare check with the
-change list shows. Group g47 has lost its AO22 and OA22, g51 its AO21, g59
-a NAND2 and an inverter, g68 its OR2, and the lane groups their AND2, AO21,
-a NOR2 and an inverter (g48 also a NAND2).
+The change leaves 221 spare flops on ``clk_core`` and 75 on ``clk_cfg``, and
+every register within D of an unused spare of each kind, kind by kind, as
+the spare check with the change list shows (worst 24.95 um, as before). Its
+used spares lie within 21.65 um of a register of their fix. Group g47 has
+lost its AO22 and OA22, g51 its AO21, g59 a NAND2 and an inverter, g68 its
+OR2, and the lane groups g30, g31, g48 and g53 their AND2, AO21, HB1, a
+NOR2 and an inverter (g48 also a NAND2). Seven groups no longer hold every
+kind, so a second change that needs one of those kinds near them takes it
+from the next group, and the spare map marks what is used.
