@@ -1,13 +1,13 @@
 #!/bin/bash
-# The project's test command. The benches with their mutants and the layout
-# steps run as two groups side by side, the benches on five eighths of the
-# threads since they take more work; the summary counts the steps of both.
+# The project's test command. Its steps run in lanes side by side. Layout
+# steps that share a build folder stay in one lane, in order, because each
+# make there may rebuild the stages that the next one reads. Each bench
+# writes to a sign-off folder of its own and starts a lane of its own. The
+# summary counts the steps of every lane.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
-bench_threads=${BENCH_THREADS:-$(((threads * 5 + 4) / 8))}
-layout_threads=$((threads - bench_threads))
+threads=${THREADS:-15}
 logs=build/check
 rm -rf "$logs" && mkdir -p "$logs"
 
@@ -34,15 +34,16 @@ fails_with() {
   [ "$status" -ne 0 ] && grep -qF -- "$expected" <<< "$output"
 }
 
-benches() {
-  step "bench, coverage and mutants" make THREADS="$bench_threads" bench
-  step "release 1.1: bench, coverage and mutants of the changed RTL" make THREADS="$bench_threads" eco-bench
-  step "release 2.0: bench, coverage and mutants at four lanes" make THREADS="$bench_threads" four-lanes-bench
-  step "release 2.1: bench, coverage and mutants at 1.1 GHz" make THREADS="$bench_threads" four-lanes-1100mhz-bench
+# a lane's threads: its share of THREADS in fifteenths, and at least one
+share() {
+  local part=$(((threads * $1 + 7) / 15))
+  echo $((part > 0 ? part : 1))
 }
 
-layouts() {
-  export THREADS=$layout_threads
+# releases 1.0 and 1.1 in build/flow, build/eco and build/xstate
+layouts_1() {
+  export THREADS
+  THREADS=$(share 2)
   step "reference model" /usr/bin/python3 -m pytest -q model/test_model.py
   step "flow through global placement" make place
   step "equivalence of the placed netlist" make equivalence
@@ -65,6 +66,14 @@ layouts() {
   step "release 1.1: four-state check after reset on the changed RTL" make four-state-rtl FOUR_STATE_ROOT=build/eco/src
   step "four-state check fails on an unknown channel copy" \
     fails_with "u_issue.channel_copy_q is 3'bxxx" make four-state-broken-channel
+}
+
+# Releases 2.0 and 2.1 in build/four_lanes and build/four_lanes_1100mhz. Their
+# two early sign-off runs make this the longest layout lane, so it has a
+# third thread.
+layouts_2() {
+  export THREADS
+  THREADS=$(share 3)
 
   # release 2.0: the four-lane derivative through global placement
   step "release 2.0: reference model at four lanes" \
@@ -81,6 +90,16 @@ layouts() {
   step "release 2.1: equivalence of the placed netlist" make four-lanes-1100mhz-equivalence
   step "release 2.1: early sign-off on the placed layout" make four-lanes-1100mhz-early
   step "release 2.1: floorplan and scan targets" make four-lanes-1100mhz-check-floorplan
+}
+
+# The benches with coverage and mutants, each in a lane of two threads. A
+# bench keeps two threads busy, and more shorten its mutants but hardly its
+# builds. Release 2.2's layout steps, in build/four_lanes_1100mhz_spares,
+# follow the shortest bench.
+bench_1_0_and_layouts_2_2() {
+  export THREADS
+  THREADS=$(share 2)
+  step "bench, coverage and mutants" make bench
 
   # release 2.2: the grade with spare cells, through the spare stage
   step "release 2.2: flow through the spare stage" make four-lanes-1100mhz-spares-spares
@@ -91,19 +110,44 @@ layouts() {
     SHIFT_NETLIST=build/four_lanes_1100mhz_spares/flow/spares/spared.v
 }
 
-# the sources that both groups read are made before they start
-if ! make eco-src four-lanes-src four-lanes-1100mhz-src > "$logs/sources.log" 2>&1; then
+bench_1_1() {
+  step "release 1.1: bench, coverage and mutants of the changed RTL" make THREADS="$(share 2)" eco-bench
+}
+
+bench_2_0() {
+  step "release 2.0: bench, coverage and mutants at four lanes" make THREADS="$(share 2)" four-lanes-bench
+}
+
+bench_2_1() {
+  step "release 2.1: bench, coverage and mutants at 1.1 GHz" make THREADS="$(share 2)" four-lanes-1100mhz-bench
+}
+
+bench_2_3() {
+  step "release 2.3: bench, coverage and mutants of the lock-lost RTL" make THREADS="$(share 2)" four-lanes-1100mhz-lock-lost-bench
+}
+
+# the sources that the lanes read are made before they start
+if ! make -j 4 eco-src four-lanes-src four-lanes-1100mhz-src four-lanes-1100mhz-lock-lost-src > "$logs/sources.log" 2>&1; then
   cat "$logs/sources.log"
   echo "the changed sources were not made"
   exit 1
 fi
-benches > "$logs/benches.log" 2>&1 &
-bench_group=$!
-layouts > "$logs/layouts.log" 2>&1
-wait "$bench_group"
-cat "$logs/layouts.log" "$logs/benches.log"
 
-passed=$(cat "$logs/layouts.log" "$logs/benches.log" | grep -cE '^=== .*: passed in [0-9]+ s$')
-failed=$(cat "$logs/layouts.log" "$logs/benches.log" | grep -cE '^=== .*: FAILED in [0-9]+ s$')
+lanes=(layouts_1 layouts_2 bench_1_0_and_layouts_2_2 bench_1_1 bench_2_0 bench_2_1 bench_2_3)
+for lane in "${lanes[@]}"; do
+  "$lane" > "$logs/$lane.log" 2>&1 &
+done
+wait
+for lane in "${lanes[@]}"; do
+  cat "$logs/$lane.log"
+done
+
+# A step that started and printed no result ended with its lane, which
+# counts as a failure.
+results=$(for lane in "${lanes[@]}"; do grep -E '^=== ' "$logs/$lane.log"; done)
+passed=$(grep -cE ': passed in [0-9]+ s$' <<< "$results")
+failed=$(grep -cE ': FAILED in [0-9]+ s$' <<< "$results")
+unfinished=$(($(grep -cvE ': (passed|FAILED) in [0-9]+ s$' <<< "$results") - passed - failed))
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+[ "$unfinished" -eq 0 ] || echo "$unfinished started but not finished"
+[ "$failed" -eq 0 ] && [ "$unfinished" -eq 0 ] && [ "$passed" -gt 0 ]
