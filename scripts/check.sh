@@ -52,6 +52,7 @@ layouts_1() {
   step "floorplan check fails on a grown outline" fails_with "not DIE_AREA" make check-floorplan-broken
   step "scan shift through every chain of the placed netlist" make shift
   step "scan shift fails on a broken chain" fails_with "shift: FAIL chain 5" make shift-broken
+  step "chain order fails on a broken chain" fails_with "shift: FAULT chain 5" make shift-order-broken
   step "four-state check after reset on the RTL" make four-state-rtl
   step "four-state check with skewed resets on the RTL" make four-state-skew-rtl
   step "four-state check fails without a reset" fails_with "axi_bvalid is 1'bx" make four-state-broken

@@ -45,11 +45,14 @@ ADDED["four_lanes_1100mhz_spares"] = ADDED["four_lanes_1100mhz"] + [
     ("spare_map.csv", "the spare cells by group: unit, centre and box, instance, kind, master, place, and whether a "
      "change has used it", "spares"),
     ("spare_report.txt", "every planned spare present, tied, unloaded and within reach of every register", "spares")]
+ADDED["four_lanes_1100mhz_lock_lost"] = ADDED["four_lanes_1100mhz_spares"] + [
+    ("scan_chains.json", "every scan chain's flops in shift order, traced from the changed netlist", "change")]
 LAYOUT = {
     "release": "release 1.1's change on the routed layout, key {route_key}",
     "four_lanes": "the four-lane derivative's route step, key {route_key}",
     "four_lanes_1100mhz": "the 1.1 GHz grade's route step, key {route_key}",
     "four_lanes_1100mhz_spares": "the grade's route step with spare cells, key {route_key}",
+    "four_lanes_1100mhz_lock_lost": "release 2.3's metal-only change on release 2.2's routed layout, key {route_key}",
 }
 MADE_BY = {
     "route": None,
@@ -60,6 +63,7 @@ MADE_BY = {
     "clocks": "clock sessions at SS and FF on the routed layout (logs/clocks_SS.log, logs/clocks_FF.log)",
     "cells": "cell count on the routed layout and the route step's hold-buffer list",
     "spares": "spare check on the routed layout against the committed plan",
+    "change": "the change stage's trace of the changed netlist",
 }
 # the reports' judged lines, repeated in the manifest
 RESULTS = {"schedule_report.txt": ("schedule", "schedule arrivals", "clk_core insertion", "clk_core insertion mean",
@@ -91,7 +95,7 @@ def sdc_settings(path):
 def constraints_note(views, configuration):
     func, _ = sdc_settings(os.path.join(views, "constraints/func.sdc"))
     # a configuration's own func constraints set their figures before the block's
-    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares"):
+    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost"):
         func.update(sdc_settings(os.path.join(views, "constraints/four_lanes_1100mhz_func.sdc"))[0])
     shift, _ = sdc_settings(os.path.join(views, "constraints/shift.sdc"))
     _, clocks = sdc_settings(os.path.join(views, "constraints/clocks.sdc"))
@@ -115,7 +119,7 @@ def constraints_note(views, configuration):
                  "ranges and source func.sdc or shift.sdc, and these source clocks.sdc, interfaces.sdc and",
                  "crossings.sdc by that relative path. interfaces.sdc"]
         crossing = "through the readout buffer, under the bounds of crossings.sdc."
-    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares"):
+    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost"):
         modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
                  "constraints/four_lanes_1100mhz_func.sdc, or four_lanes_1100mhz_shift.sdc), which set the grade's",
                  "periods and scan chain ranges and source func.sdc or shift.sdc, and these source clocks.sdc,",
@@ -156,6 +160,8 @@ def results(views, configuration):
     judged = dict(RESULTS)
     if configuration == "four_lanes_1100mhz_spares":
         judged["spare_report.txt"] = ("present", "not resized", "tied", "unloaded", "reach")
+    if configuration == "four_lanes_1100mhz_lock_lost":
+        judged["spare_report.txt"] = ("present", "not resized", "tied", "unloaded", "used", "reach", "used reach")
     for name, items in judged.items():
         text = open(os.path.join(views, name)).read()
         for item in items:
