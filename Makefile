@@ -817,7 +817,7 @@ change: $(CHANGE_DONE)
 # chain order (make four-lanes-1100mhz-spares-route first)
 change-list:
 	python3 four_lanes_1100mhz_lock_lost/make_changes.py --layout $(CHANGE_BASE)/route/seychelles_sde.def --plan $(SPARE_PLAN) \
-	  --chains $(CHANGE_BASE)/place/reports/chains.json --out $(CHANGE_LIST) \
+	  --chains $(CHANGE_BASE)/place/reports/chains.json --out $(CHANGE_LIST) --registers $(CHANGE_REGISTERS) \
 	  --source "release 2.2's routed layout (make four-lanes-1100mhz-lock-lost-change-list)"
 
 # The change list applied to the base's routed database, the changed paths
@@ -846,7 +846,12 @@ $(CHANGE_DONE):
 	cat $(CHANGE_DIR)/reports/slack.txt $(CHANGE_DIR)/reports/change_*_*.txt
 	touch $@
 
-# the changed routed netlist against the changed RTL's
+# The changed routed netlist against the changed RTL's, with the used spare
+# flops named as synthesis names the registers that they hold.
+CHANGE_REGISTERS ?= $(dir $(CHANGE_LIST))registers.csv
 equivalence-change: $(CHANGE_DONE) $(SYNTH_DONE)
-	$(call run_equivalence_of,$(FLOW)/equivalence_change,$(SYNTH_DIR),$(CHANGE_DIR)/seychelles_sde.v)
+	mkdir -p $(FLOW)/register_names
+	python3 scripts/register_names.py --netlist $(CHANGE_DIR)/seychelles_sde.v --names $(CHANGE_REGISTERS) \
+	  --synth $(SYNTH_DIR)/synth.v --out $(FLOW)/register_names/seychelles_sde.v
+	$(call run_equivalence_of,$(FLOW)/equivalence_change,$(SYNTH_DIR),$(FLOW)/register_names/seychelles_sde.v)
 endif
