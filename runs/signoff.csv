@@ -55,6 +55,20 @@ seychelles_sde_four_lanes_1100mhz,setup_slack_ns,0.03507
 seychelles_sde_four_lanes_1100mhz,synth_cells,71870
 seychelles_sde_four_lanes_1100mhz,timed_endpoints,65510
 seychelles_sde_four_lanes_1100mhz,wire_length_um,580676
+seychelles_sde_four_lanes_1100mhz_lock_lost,bench_lane_samples_per_cycle,16
+seychelles_sde_four_lanes_1100mhz_lock_lost,cell_area_um2,12374.9
+seychelles_sde_four_lanes_1100mhz_lock_lost,core_area_um2,39373.1
+seychelles_sde_four_lanes_1100mhz_lock_lost,die_area_um2,40258.8
+seychelles_sde_four_lanes_1100mhz_lock_lost,excepted_endpoints,264
+seychelles_sde_four_lanes_1100mhz_lock_lost,exceptions,8
+seychelles_sde_four_lanes_1100mhz_lock_lost,hold_slack_ns,0.006192
+seychelles_sde_four_lanes_1100mhz_lock_lost,max_delays_ns,0.8
+seychelles_sde_four_lanes_1100mhz_lock_lost,period_ns,0.90909
+seychelles_sde_four_lanes_1100mhz_lock_lost,power_mw,168.839
+seychelles_sde_four_lanes_1100mhz_lock_lost,setup_slack_ns,0.030517
+seychelles_sde_four_lanes_1100mhz_lock_lost,synth_cells,72506
+seychelles_sde_four_lanes_1100mhz_lock_lost,timed_endpoints,65526
+seychelles_sde_four_lanes_1100mhz_lock_lost,wire_length_um,584419
 seychelles_sde_four_lanes_1100mhz_spares,bench_lane_samples_per_cycle,16
 seychelles_sde_four_lanes_1100mhz_spares,cell_area_um2,12374.9
 seychelles_sde_four_lanes_1100mhz_spares,core_area_um2,39373.1
