@@ -547,3 +547,65 @@ resized or moved, eight nets rerouted), ``equiv``, timing at every corner
 (the changed paths keep +1,389.6 ps of setup at SS and +62.0 ps of hold at
 FF), routing, DRC and LVS. The trial left its flop off the scan chains,
 which a released fix would not do.
+
+Release 2.3: the lock-lost flag
+-------------------------------
+
+Release 2.3 is release 2.2's routed layout with one change made in the
+metal and via layers alone (specification, section Metal-only change of
+release 2.3): lane STATUS[3] shows a 64b/66b loss of lock since the lane was
+last enabled, and ID reads 0x5DE50304 (interface manual, Registers). Every
+cell, its place, the taps and the fill are release 2.2's, and so are the
+die, core, keep-out, macros, supply pins, signal pins and their order
+(sign-off's ``frozen`` check holds the base layers, pins, pin order and
+outline to release 2.2's routed layout), the clocks, port budgets,
+latencies and the rest of the register map. ``make
+four-lanes-1100mhz-lock-lost-views`` makes its hand-off folder from the
+changed layout: the GDS differs from release 2.2's in metal and vias only,
+and the netlist, parasitics, timing views and reports are new.
+
+What the top and its software must redo:
+
+* Scan patterns. The four flag registers are stitched into ``clk_core``
+  chains 16, 5, 6 and 13, which grow from 479 to 480 flops with one more
+  inversion each. The folder's ``scan_chains.json`` gives the order of
+  every chain.
+* Software that reads the version. ID[15:8] reads 0x03, and STATUS[3] means
+  lock lost only from that version; releases before read 0 there.
+* Timing at the top. The views are written again from the changed layout,
+  and the top reads them as it read release 2.2's. Read at an empty top
+  they time every port as the block does, within -9.9 to +21.3 ps.
+
+The insertion delays of release 2.3's changed layout, with the change
+stage's own extraction, over the registers that the skew schedule does not
+name (runs/, record 034), are release 2.2's within 0.2 ps, since the flags
+were already sinks of the tree:
+
+========== ================= ================= =================
+clock      SS mean           SS spread         FF mean (spread)
+========== ================= ================= =================
+clk_core   257.2 ps          17.3 ps           161.7 ps (17.9 ps)
+clk_cfg    253.5 ps          11.6 ps           141.3 ps (12.9 ps)
+clk_rd     147.4 ps          14.2 ps           92.1 ps (9.0 ps)
+========== ================= ================= =================
+
+The change as made, from ``four_lanes_1100mhz_lock_lost/changes.csv``:
+
+========================= ===================================================================
+where                     what
+========================= ===================================================================
+each lane's D6 group      a spare ``clk_core`` flop holds the flag, set by D6's lock-lost
+(g53, g30, g31, g48)      pulse through an AND2 and a NOR2, dropped by an AO21 of the
+                          enable's first cycle and the unit reset; an inverter drives the flag
+                          to the register file; an HB1 feeds its scan input
+register file groups      one gate a lane (AO21, AO22, OA22, or lane 3's NAND2 pair with an
+(g51, g47, g59)           inverter) adds the flag to ``core_sample[k][3]`` under the STATUS
+                          select
+g68                       an OR2 adds the ID select to ``axi_rdata[8]``
+========================= ===================================================================
+
+The spare map in the hand-off folder (``spare_map.csv``, written by
+``scripts/check_spares.py --map`` with the change list) marks the 31 used
+spares ``used``. What a second change has left is in the specification:
+221 ``clk_core`` and 75 ``clk_cfg`` spare flops, and every register within
+25 um of an unused spare of every kind.

@@ -1904,7 +1904,7 @@ the flag, beyond the reach of every register of its fix, so the select net
 runs 56 um further (108.2 um in all) and the NAND2's output 64.1 um to g59.
 The version's low bit is an OR2 of g68, 4.6 um from ``axi_rdata[8]``, that
 adds the ID select (``read_address == 0``, ``_096954_``) to the answer's
-bit 8. The change takes 31 spares of 1,950, moves 106 pins and reroutes 77
+bit 8. The change takes 31 spares of 1,950, moves 106 pins and reroutes 81
 nets. No cell is added, moved or resized.
 
 Scan

@@ -171,7 +171,7 @@ if kind == "layout":
     for box in spare_groups.values():
         top.shapes(layer("spare groups")).insert(box.enlarged(1500, 1500))
     for box in used_boxes:
-        top.shapes(layer("used spares")).insert(box.enlarged(700, 700))
+        top.shapes(layer("used spares")).insert(box.enlarged(1200, 1200))
     view.show_layout(drawing, False)
     view.clear_layers()
     style(view, "die", 0xffffff, 0x000000, pattern=1)
@@ -181,7 +181,7 @@ if kind == "layout":
     style(view, "M8", 0xc9a227, 0xc9a227, pattern=1)
     style(view, "M9", 0x2a9d8f, 0x2a9d8f, pattern=1)
     style(view, "spare groups", 0xe63946, 0xe63946, pattern=0, width=2)
-    style(view, "used spares", 0xffd60a, 0x000000, pattern=0, width=1)
+    style(view, "used spares", 0xffd60a, 0x000000, pattern=0, width=2)
     margin = 2000
     target = db.Box(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin).to_dtype(drawing.dbu)
 else:
