@@ -22,7 +22,8 @@ Runs from 025 on build release 2.1, the four-lane derivative at 1.1 GHz
 029 on build release 2.2, release 2.1 with spare-cell groups, in release
 2.1's outline and pins; run 030 makes a metal-only change on release 2.2's
 routed layout, and its incremental global route reports no overflow
-figure.
+figure. Runs from 032 on make release 2.3's metal-only change on release
+2.2's routed layout, with the same incremental route.
 
 ====================================== =============== ========== ========== ================ ======== ===== ===============
 run                                    stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -60,4 +61,7 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`029-spares-first-layout`         GDS             +18.7      0          +6.2 (FF)        0        0     12,375; 75 spare groups, spares 2.06%
 :doc:`030-metal-only-trial`            GDS, sign-off   +18.7      0          +6.2 (FF)        n/a      0     12,375; metal-only change, 8 nets, frozen base layers
 :doc:`031-release-2.2`                 release         +18.7      0          +6.2 (FF)        0        0     12,375; SIGNOFF PASS, frozen and faults judged
+:doc:`032-lock-lost-probe`             change, GDS     +18.6      0          +4.1 (FF)        n/a      0     12,375; dry-run list, the hop into lane 0's flag at +4.1 ps
+:doc:`033-lock-lost-change`            change, GDS     +18.6      0          +8.4 (FF)        n/a      0     12,375; committed list, 31 spares, 81 nets, frozen base
+:doc:`034-release-2.3`                 release         +18.6      0          +8.4 (FF)        n/a      0     12,375; SIGNOFF PASS, frozen and faults judged
 ====================================== =============== ========== ========== ================ ======== ===== ===============
