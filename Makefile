@@ -85,6 +85,29 @@ SYNTH_SDC := four_lanes_1100mhz/func.sdc
 MODE_SDC_DIR := four_lanes_1100mhz
 endif
 
+# Release 2.4: release 2.3's function with a clock gate on each macro clock
+# pin, built again through every layer in release 2.3's outline and pins
+# (specification, Power recovery). Its sources are release 2.3's with the
+# patches of four_lanes_1100mhz_low_power/. make
+# four-lanes-1100mhz-low-power-TARGET makes TARGET here.
+LOW_POWER := build/four_lanes_1100mhz_low_power
+LOW_POWER_SRC := $(LOW_POWER)/src
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_low_power)
+FLOW_CONFIG := four_lanes_1100mhz_low_power/config.mk
+FLOW := $(LOW_POWER)/flow
+RTL_ROOT := $(LOW_POWER_SRC)
+SIGNOFF_CONFIG := signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml
+SIGNOFF_OUT := $(LOW_POWER)/signoff
+XSTATE_DIR := $(LOW_POWER)/xstate
+FOUR_STATE_ROOT := $(LOW_POWER_SRC)
+PICTURE_SUFFIX := _four_lanes_1100mhz_low_power
+BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
+LIMITS := signoff/seychelles_sde_four_lanes_1100mhz.limits.toml
+SCAN_SDC := four_lanes_1100mhz/func.sdc
+SYNTH_SDC := four_lanes_1100mhz/func.sdc
+MODE_SDC_DIR := four_lanes_1100mhz
+endif
+
 FLOW_CONFIG ?= flow/config.mk
 RTL_ROOT ?=
 SIGNOFF_CONFIG ?= signoff/seychelles_sde.toml
@@ -100,6 +123,7 @@ MODE_SDC_DIR ?= $(CONFIGURATION)
 
 include $(FLOW_CONFIG)
 include tools/flow.mk
+include tools/gated_clocks.mk
 -include model/model.mk
 
 FLOW ?= build/flow
@@ -124,11 +148,11 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc) $(SYNTH_SDC)) | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_map.tcl $(PIN_MAP)) | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl flow/macro_gates.tcl flow/place_macro_gates.tcl flow/report_macro_gates.tcl) | sha256sum | cut -c1-16)
 # A configuration with a spare plan places its spares between placement and the tree.
 SPARES_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/spares.tcl $(SPARE_PLAN)) | sha256sum | cut -c1-16)
 TREE_INPUT_KEY := $(if $(SPARE_PLAN),$(SPARES_KEY),$(PLACE_KEY))
-CTS_KEY := $(shell echo $(TREE_INPUT_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl) | sha256sum | cut -c1-16)
+CTS_KEY := $(shell echo $(TREE_INPUT_KEY) $(call key,flow/cts.tcl $(SKEW_SCHEDULE) flow/report_slack.tcl $(if $(MACRO_GATE_REACH),flow/macro_gates.tcl)) | sha256sum | cut -c1-16)
 ROUTE_KEY := $(shell echo $(CTS_KEY) $(call key,flow/route.tcl flow/gds.py) | sha256sum | cut -c1-16)
 EQUIVALENCE_KEY := $(shell echo $(PLACE_KEY) $(call key,tools/equivalence_job.py) | sha256sum | cut -c1-16)
 
@@ -249,7 +273,7 @@ $(ROUTE_DONE): $(CTS_DONE)
 # crossing constraints of the channel select go with it.
 # A configuration with a change list hands off its changed layout, with the
 # mode constraints and schedule of its base.
-OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz four_lanes_1100mhz_spares four_lanes_1100mhz_lock_lost,$(CONFIGURATION))
+OWN_ROUTE := $(filter four_lanes four_lanes_1100mhz four_lanes_1100mhz_spares four_lanes_1100mhz_lock_lost four_lanes_1100mhz_low_power,$(CONFIGURATION))
 FINAL_DIR = $(if $(CHANGE_LIST),$(CHANGE_DIR),$(if $(OWN_ROUTE),$(ROUTE_DIR),$(ECO_ROUTE_DIR)))
 FINAL_DONE = $(if $(CHANGE_LIST),$(CHANGE_DONE),$(if $(OWN_ROUTE),$(ROUTE_DONE),$(ECO_ROUTE_DONE)))
 FINAL_KEY = $(if $(CHANGE_LIST),$(CHANGE_KEY),$(if $(OWN_ROUTE),$(ROUTE_KEY),$(ECO_ROUTE_KEY)))
@@ -284,6 +308,17 @@ views: $(FINAL_DONE)
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --route-key $(FINAL_KEY) --configuration $(CONFIGURATION) > $(VIEWS_DIR)/manifest.txt \
 	  || { cat $(VIEWS_DIR)/manifest.txt; rm $(VIEWS_DIR)/manifest.txt; exit 1; }
 	ls $(VIEWS_DIR)
+
+# each macro clock gate's enable at the gate's clock pin, one corner a session
+.PHONY: gate-enables
+gate-enables: $(FINAL_DONE)
+	rm -rf $(FLOW)/gate_enables && mkdir -p $(FLOW)/gate_enables
+	for corner in SS FF; do \
+	  $(call run_report,flow/report_gate_enables.tcl,$(FLOW)/gate_enables/$$corner.log,CORNERS=$$corner MODE_SDC_DIR=$(MODE_SDC_DIR) \
+	    LAYOUT=$(FINAL_DIR)/seychelles_sde.odb SPEF=$(FINAL_DIR)/seychelles_sde.spef OUT=$(FLOW)/gate_enables/enables_$$corner.txt) \
+	    || { tail -20 $(FLOW)/gate_enables/$$corner.log; exit 1; }; \
+	done
+	cat $(FLOW)/gate_enables/enables_*.txt
 
 # The views as a top level reads them: an empty top that holds the block's
 # abstract and timing view at each corner, against the routed block with its
@@ -355,6 +390,24 @@ shift-order-broken: $(PLACE_DONE)
 	python3 tests/cases/scan_broken_chain.py $(PLACE_DIR)/placed.v $(SHIFT_CHAINS) $(SHIFT_DIR)-order-broken/placed.v
 	python3 scripts/scan_shift.py order --netlist $(SHIFT_DIR)-order-broken/placed.v --chains $(SHIFT_CHAINS) \
 	  --out $(SHIFT_DIR)-order-broken/chains.json
+
+# the macro clock gates on the workload: the final routed netlist, the
+# synthesized one, and a copy of that with one gate held open, which must fail
+GATED_CLOCKS_DIR := $(FLOW)/gated_clocks
+GATED_CLOCKS_DESIGN := $(firstword $(wildcard $(dir $(FLOW_CONFIG))design.json) design.json)
+
+.PHONY: gated-clocks gated-clocks-synth gated-clocks-broken
+
+gated-clocks: $(FINAL_DONE)
+	$(call run_gated_clocks,$(FINAL_DIR)/seychelles_sde.v,$(GATED_CLOCKS_DIR),$(GATED_CLOCKS_DESIGN))
+
+gated-clocks-synth: $(SYNTH_DONE)
+	$(call run_gated_clocks,$(SYNTH_DIR)/synth.v,$(GATED_CLOCKS_DIR)_synth,$(GATED_CLOCKS_DESIGN))
+
+gated-clocks-broken: $(SYNTH_DONE)
+	rm -rf $(GATED_CLOCKS_DIR)_broken && mkdir -p $(GATED_CLOCKS_DIR)_broken
+	python3 tests/cases/gate_stuck_open.py $(SYNTH_DIR)/synth.v $(GATED_CLOCKS_DIR)_broken/synth.v
+	$(call run_gated_clocks,$(GATED_CLOCKS_DIR)_broken/synth.v,$(GATED_CLOCKS_DIR)_broken/run,$(GATED_CLOCKS_DESIGN))
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
@@ -644,7 +697,7 @@ check-scripts-broken:
 .PHONY: pin-map
 pin-map:
 	test -n "$(PIN_MAP)" || { echo "pin-map: this configuration takes no pin map"; exit 1; }
-	python3 scripts/pin_map.py --layout $(PIN_MAP_SOURCE) --out $(PIN_MAP)
+	python3 scripts/pin_map.py --layout $(PIN_MAP_SOURCE) $(if $(PIN_MAP_NAME),--source "$(PIN_MAP_NAME)") --out $(PIN_MAP)
 
 # generated: the supply sources for static IR, from the floorplan and the placed grid
 bump-sources: place
@@ -772,13 +825,16 @@ endif
 four-lanes-1100mhz-spares-%: $(GRADE_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_spares $*
 
-# generated: the spare plan, from release 2.1's placed layout (make
+# generated: the spare plan, from the placed layout that SPARE_PLAN_LAYOUT
+# names, release 2.1's unless the configuration sets its own (make
 # four-lanes-1100mhz-place first)
+SPARE_PLAN_LAYOUT ?= $(GRADE)/flow/place/placed.def
+SPARE_PLAN_SOURCE ?= release 2.1's placed layout (make four-lanes-1100mhz-spares-spare-plan)
 .PHONY: spare-plan
 spare-plan:
 	test -n "$(SPARE_PLAN)" || { echo "spare-plan: this configuration has no spare plan"; exit 1; }
-	python3 scripts/spare_plan.py --placed $(GRADE)/flow/place/placed.def --reach $(SPARE_REACH) \
-	  --source "release 2.1's placed layout (make four-lanes-1100mhz-spares-spare-plan)" --out $(SPARE_PLAN)
+	python3 scripts/spare_plan.py --placed $(SPARE_PLAN_LAYOUT) --reach $(SPARE_REACH) $(SPARE_PLAN_ARGS) \
+	  --source "$(SPARE_PLAN_SOURCE)" --out $(SPARE_PLAN)
 
 # a scratch trial of the metal-only stage on release 2.2's routed layout
 include four_lanes_1100mhz_spares/trial/trial.mk
@@ -808,6 +864,30 @@ $(LOCK_LOST_SRC_DONE):
 
 four-lanes-1100mhz-lock-lost-%: $(LOCK_LOST_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_lock_lost $*
+
+# Release 2.4: release 2.3's sources with the macro clock gates of
+# four_lanes_1100mhz_low_power/, built through every layer.
+LOW_POWER_PATCHES := $(LOCK_LOST_PATCHES) $(sort $(wildcard four_lanes_1100mhz_low_power/*.patch))
+LOW_POWER_SRC_KEY := $(call key,$(LOW_POWER_PATCHES) $(ECO_SOURCES))
+LOW_POWER_SRC_DONE := $(LOW_POWER_SRC)/done.$(LOW_POWER_SRC_KEY)
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_low_power)
+ifeq ($(wildcard $(LOW_POWER_SRC_DONE)),)
+$(error release 2.4's sources are not made: make four-lanes-1100mhz-low-power-TARGET makes them first)
+endif
+endif
+
+.PHONY: four-lanes-1100mhz-low-power-src
+four-lanes-1100mhz-low-power-src: $(LOW_POWER_SRC_DONE)
+
+$(LOW_POWER_SRC_DONE):
+	rm -rf $(LOW_POWER_SRC) && mkdir -p $(LOW_POWER_SRC)
+	cp -r rtl tb model tests macros design.json $(LOW_POWER_SRC)/
+	for patch in $(LOW_POWER_PATCHES); do patch -s -p1 -d $(LOW_POWER_SRC) < $$patch || exit 1; done
+	cd $(LOW_POWER_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+four-lanes-1100mhz-low-power-%: $(LOW_POWER_SRC_DONE)
+	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_low_power $*
 
 ifneq ($(CHANGE_LIST),)
 .PHONY: change equivalence-change change-list

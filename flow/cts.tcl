@@ -208,6 +208,39 @@ foreach {pattern offset} $schedule {
     puts [format "schedule: %s on %d clock pins of %s, %.1f ps from its offset" [lindex $best 0] [llength $loads] $net [lindex $best 1]]
   }
 }
+
+# Each macro clock pin sits behind its own gate, one cell deeper than the
+# registers, so the gate's clock pin moves up the tree, net by net toward the
+# root, to the net where the macro pin arrives nearest its clock's mean.
+if {[info exists ::env(MACRO_GATE_REACH)] && $::env(MACRO_GATE_REACH) ne ""} {
+  source flow/macro_gates.tcl
+  foreach {gate macro_pin} [macro_gate_pins $block] {
+    set pin [get_pins [$gate getName]/CLK]
+    set sink [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+    lassign [arrival $sink] clock
+    set target [mean [unscheduled_arrivals $clock]]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set best [list $net [expr {abs([lindex [arrival $sink] 1] - $target)}]]
+    while 1 {
+      set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+      if {$driver eq ""} break
+      set upper [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      if {[llength $upper] != 1} break
+      disconnect_pin $net $pin
+      set net [get_full_name $upper]
+      connect_pin $net $pin
+      estimate_parasitics -placement
+      set miss [expr {abs([lindex [arrival $sink] 1] - $target)}]
+      if {$miss < [lindex $best 1]} {
+        set best [list $net $miss]
+      }
+    }
+    disconnect_pin $net $pin
+    connect_pin [lindex $best 0] $pin
+    estimate_parasitics -placement
+    puts [format "macro gate: %s on %s, its macro pin %.1f ps from the %s mean" [$gate getName] [lindex $best 0] [lindex $best 1] $clock]
+  }
+}
 estimate_parasitics -placement
 report_tree $reports/schedule.txt
 

@@ -18,6 +18,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SD
 global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 source flow/scan_stitch.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+set macro_gated [expr {[info exists ::env(MACRO_GATE_REACH)] && $::env(MACRO_GATE_REACH) ne ""}]
+if {$macro_gated} {
+  set block [ord::get_db_block]
+  source flow/place_macro_gates.tcl
+}
 
 # every input pin behind a buffer of its own
 buffer_ports -inputs
@@ -25,6 +30,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+if {$macro_gated} {
+  source flow/report_macro_gates.tcl
+  report_macro_gates $block $reports/macro_gates.txt
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -127,14 +127,27 @@ bench_2_3() {
   step "release 2.3: bench, coverage and mutants of the lock-lost RTL" make THREADS="$(share 2)" four-lanes-1100mhz-lock-lost-bench
 }
 
+# release 2.4: the gated RTL's bench, then its synthesized netlist through
+# the gated-clock check, which must also fail on a gate held open
+bench_2_4() {
+  export THREADS
+  THREADS=$(share 2)
+  step "release 2.4: bench, coverage and mutants of the gated RTL" make four-lanes-1100mhz-low-power-bench
+  step "release 2.4: synthesis of the gated RTL" make four-lanes-1100mhz-low-power-synth
+  step "release 2.4: macro clock gates on the workload, synthesized netlist" make four-lanes-1100mhz-low-power-gated-clocks-synth
+  step "release 2.4: gated-clock check fails on a gate held open" \
+    fails_with "(the gate never shuts)" make four-lanes-1100mhz-low-power-gated-clocks-broken
+}
+
 # the sources that the lanes read are made before they start
-if ! make -j 4 eco-src four-lanes-src four-lanes-1100mhz-src four-lanes-1100mhz-lock-lost-src > "$logs/sources.log" 2>&1; then
+if ! make -j 4 eco-src four-lanes-src four-lanes-1100mhz-src four-lanes-1100mhz-lock-lost-src \
+    four-lanes-1100mhz-low-power-src > "$logs/sources.log" 2>&1; then
   cat "$logs/sources.log"
   echo "the changed sources were not made"
   exit 1
 fi
 
-lanes=(layouts_1 layouts_2 bench_1_0_and_layouts_2_2 bench_1_1 bench_2_0 bench_2_1 bench_2_3)
+lanes=(layouts_1 layouts_2 bench_1_0_and_layouts_2_2 bench_1_1 bench_2_0 bench_2_1 bench_2_3 bench_2_4)
 for lane in "${lanes[@]}"; do
   "$lane" > "$logs/$lane.log" 2>&1 &
 done

@@ -2,8 +2,9 @@
 # make signoff: the layout to GDS, the sign-off command, and the project's own
 # checks, of release 1.1, or of the four-lane derivative (four_lanes), its
 # 1.1 GHz grade (four_lanes_1100mhz), the grade with spare cells
-# (four_lanes_1100mhz_spares) or its metal-only change
-# (four_lanes_1100mhz_lock_lost). A failing own check whose key stands in
+# (four_lanes_1100mhz_spares), its metal-only change
+# (four_lanes_1100mhz_lock_lost) or its power recovery
+# (four_lanes_1100mhz_low_power). A failing own check whose key stands in
 # signoff/pending is reported as open; any other failure fails the run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 set -uo pipefail
@@ -64,7 +65,7 @@ release() {
   step views_check "timing views read at an empty top" make THREADS="$threads" FLOW="$flow" views-check
 }
 
-# releases 2.0, 2.1 and 2.2: a configuration with a whole flow of its own,
+# releases 2.0, 2.1, 2.2 and 2.4: a configuration with a whole flow of its own,
 # given its folder, its make prefix and the folder of its mode constraints
 own_layout() {
   local configuration=$1 prefix=$2 modes=$3
@@ -86,6 +87,10 @@ own_layout() {
   step clocks "clock insertion, skew and schedule at SS and FF" make "$prefix-check-clocks"
   step cells "hold-buffer area and SLVT share" make "$prefix-check-cells"
   step shift "scan shift on the routed netlist" make "$prefix-shift" SHIFT_NETLIST="$routed"
+  if grep -q '^export MACRO_GATE_REACH' "$configuration/config.mk"; then
+    step gated_clocks "macro clock gates on the workload, routed netlist" make "$prefix-gated-clocks"
+    step gate_enables "macro gate enables at SS and FF" make "$prefix-gate-enables"
+  fi
   step four_state_rtl "four-state check on the RTL" make "$prefix-four-state-rtl"
   step four_state_synth "four-state check on the synthesized netlist" make "$prefix-four-state-netlist"
   step four_state_netlist "four-state check on the routed netlist" make "$prefix-four-state-netlist" \
@@ -139,6 +144,10 @@ case "${1:-release}" in
   # table compares with that layout
   four_lanes_1100mhz_lock_lost) metal_change four_lanes_1100mhz_lock_lost four-lanes-1100mhz-lock-lost four_lanes_1100mhz \
     four-lanes-1100mhz-spares ;;
+  # release 2.4 is built again in every layer, and its [frozen] table
+  # compares with release 2.3's changed layout
+  four_lanes_1100mhz_low_power) own_layout four_lanes_1100mhz_low_power four-lanes-1100mhz-low-power four_lanes_1100mhz \
+    four-lanes-1100mhz-spares-route four-lanes-1100mhz-lock-lost-change ;;
   *) release ;;
 esac
 

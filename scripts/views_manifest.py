@@ -47,12 +47,14 @@ ADDED["four_lanes_1100mhz_spares"] = ADDED["four_lanes_1100mhz"] + [
     ("spare_report.txt", "every planned spare present, tied, unloaded and within reach of every register", "spares")]
 ADDED["four_lanes_1100mhz_lock_lost"] = ADDED["four_lanes_1100mhz_spares"] + [
     ("scan_chains.json", "every scan chain's flops in shift order, traced from the changed netlist", "change")]
+ADDED["four_lanes_1100mhz_low_power"] = ADDED["four_lanes_1100mhz_spares"]
 LAYOUT = {
     "release": "release 1.1's change on the routed layout, key {route_key}",
     "four_lanes": "the four-lane derivative's route step, key {route_key}",
     "four_lanes_1100mhz": "the 1.1 GHz grade's route step, key {route_key}",
     "four_lanes_1100mhz_spares": "the grade's route step with spare cells, key {route_key}",
     "four_lanes_1100mhz_lock_lost": "release 2.3's metal-only change on release 2.2's routed layout, key {route_key}",
+    "four_lanes_1100mhz_low_power": "release 2.4's route step, with the macro clock gates and spare cells, key {route_key}",
 }
 MADE_BY = {
     "route": None,
@@ -95,7 +97,8 @@ def sdc_settings(path):
 def constraints_note(views, configuration):
     func, _ = sdc_settings(os.path.join(views, "constraints/func.sdc"))
     # a configuration's own func constraints set their figures before the block's
-    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost"):
+    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost",
+                         "four_lanes_1100mhz_low_power"):
         func.update(sdc_settings(os.path.join(views, "constraints/four_lanes_1100mhz_func.sdc"))[0])
     shift, _ = sdc_settings(os.path.join(views, "constraints/shift.sdc"))
     _, clocks = sdc_settings(os.path.join(views, "constraints/clocks.sdc"))
@@ -119,7 +122,8 @@ def constraints_note(views, configuration):
                  "ranges and source func.sdc or shift.sdc, and these source clocks.sdc, interfaces.sdc and",
                  "crossings.sdc by that relative path. interfaces.sdc"]
         crossing = "through the readout buffer, under the bounds of crossings.sdc."
-    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost"):
+    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost",
+                         "four_lanes_1100mhz_low_power"):
         modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
                  "constraints/four_lanes_1100mhz_func.sdc, or four_lanes_1100mhz_shift.sdc), which set the grade's",
                  "periods and scan chain ranges and source func.sdc or shift.sdc, and these source clocks.sdc,",
@@ -158,7 +162,7 @@ def constraints_note(views, configuration):
 def results(views, configuration):
     lines = []
     judged = dict(RESULTS)
-    if configuration == "four_lanes_1100mhz_spares":
+    if configuration in ("four_lanes_1100mhz_spares", "four_lanes_1100mhz_low_power"):
         judged["spare_report.txt"] = ("present", "not resized", "tied", "unloaded", "reach")
     if configuration == "four_lanes_1100mhz_lock_lost":
         judged["spare_report.txt"] = ("present", "not resized", "tied", "unloaded", "used", "reach", "used reach")

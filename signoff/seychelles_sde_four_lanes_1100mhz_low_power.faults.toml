@@ -1,0 +1,79 @@
+# Release 2.4's project faults: the grade's nine and release 2.3's two,
+# planted in release 2.4's copy of the sources (make
+# four-lanes-1100mhz-low-power-src), and two in the macro clock gates.
+
+# mark queue and lanes
+
+[[fault]]
+name = "arbiter_fixed_priority"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/arbiter_fixed_priority.patch"
+fails = "bench:run/test=short_runs*"
+
+[[fault]]
+name = "frame_fifo_second_entry"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/frame_fifo_second_entry.patch"
+fails = "bench:run/test=short_runs*"
+
+[[fault]]
+name = "lane_gate_inverted"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/lane_gate_inverted.patch"
+fails = "bench:run/test=short_runs*"
+
+# flush handshake and resets
+
+[[fault]]
+name = "flush_peer_reset"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/flush_peer_reset.patch"
+fails = "bench:run/test=reset_min*"
+
+[[fault]]
+name = "flush_wait_through_reset"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/flush_wait_through_reset.patch"
+fails = "bench:run/test=reset_min*"
+
+[[fault]]
+name = "reset_min_no_both_resets"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/four_state_no_both_resets.patch"
+fails = "bench:run/test=reset_min*"
+
+# the bench half of this patch holds rst_cfg_n for two edges at the random start
+[[fault]]
+name = "response_delay_short_reset"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/response_delay_short_reset.patch"
+fails = "bench:run/test=reset_min*"
+
+# four-state check after reset, on the derivative's RTL
+
+[[fault]]
+name = "four_state_broken"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/four_state_broken.patch"
+command = "make four-lanes-1100mhz-low-power-four-state-rtl"
+says = "axi_bvalid is 1'bx"
+
+[[fault]]
+name = "four_state_no_both_resets"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/four_state_no_both_resets.patch"
+command = "make four-lanes-1100mhz-low-power-four-state-rtl"
+says = "u_issue.u_flush.requester_q is 3'b100"
+
+# lock-lost flag
+
+[[fault]]
+name = "lock_lost_never_set"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/lock_lost_never_set.patch"
+fails = "bench:run/test=disable*"
+
+[[fault]]
+name = "lock_lost_cleared_by_disable"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/lock_lost_cleared_by_disable.patch"
+fails = "bench:run/test=disable*"
+
+# macro clock gates
+
+# the mark queue's read gate held open: the ports cannot see it, so the
+# gated-clock check on the netlist synthesized from the planted sources must
+[[fault]]
+name = "gate_enable_stuck_open"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/gate_enable_stuck_open.patch"
+command = "make four-lanes-1100mhz-low-power-gated-clocks-synth"
+says = "u_mark_queue.u_queue_ram.u_macro/rclk (the gate never shuts)"
