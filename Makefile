@@ -148,7 +148,8 @@ FLOW_ENV := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(shell echo lanes=$(LANES) $(call key,design.json $(SYNTH_RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc) $(SYNTH_SDC)) | sha256sum | cut -c1-16)
 FLOORPLAN_KEY := $(shell echo $(SYNTH_KEY) $(call key,$(FLOW_CONFIG) flow/config.mk $(LAYOUT_SDC) tools/step.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_map.tcl $(PIN_MAP)) | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl flow/macro_gates.tcl flow/place_macro_gates.tcl flow/report_macro_gates.tcl) | sha256sum | cut -c1-16)
+PLACE_KEY := $(shell echo $(FLOORPLAN_KEY) $(call key,flow/place.tcl flow/scan_stitch.tcl flow/report_loops.tcl \
+  $(if $(MACRO_GATE_REACH),flow/macro_gates.tcl flow/place_macro_gates.tcl flow/report_macro_gates.tcl)) | sha256sum | cut -c1-16)
 # A configuration with a spare plan places its spares between placement and the tree.
 SPARES_KEY := $(shell echo $(PLACE_KEY) $(call key,flow/spares.tcl $(SPARE_PLAN)) | sha256sum | cut -c1-16)
 TREE_INPUT_KEY := $(if $(SPARE_PLAN),$(SPARES_KEY),$(PLACE_KEY))
@@ -888,6 +889,13 @@ $(LOW_POWER_SRC_DONE):
 
 four-lanes-1100mhz-low-power-%: $(LOW_POWER_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_low_power $*
+
+# hand-made variants of the macro clock gate enables, each on its own copy of
+# the project, against their expected bench outcomes; outside CI
+.PHONY: four-lanes-1100mhz-low-power-gate-variants
+four-lanes-1100mhz-low-power-gate-variants: $(LOW_POWER_SRC_DONE)
+	python3 scripts/gate_variants.py --config signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml --src $(LOW_POWER_SRC) \
+	  --variants tests/cases/gate_variants --work $(LOW_POWER)/gate_variants --jobs $(THREADS)
 
 ifneq ($(CHANGE_LIST),)
 .PHONY: change equivalence-change change-list

@@ -38,4 +38,20 @@ foreach {gate pin} [macro_gate_pins $block] {
   puts $out [format "%-48s %-6s %9.1f %9.1f %9.1f  %s" $name $corners [get_property $setup slack] \
     [get_property $hold slack] $stub $start]
 }
+
+# the tag's valid bit, registered a cycle ahead for the gates, is the one
+# path from the issue unit that meets the 64-way select before a lane register
+set ahead [get_cells -quiet *tag_valid_ahead*]
+if {![llength $ahead]} {
+  error "no tag_valid_ahead register"
+}
+foreach cell $ahead {
+  set setup [lindex [find_timing_paths -path_delay max -to $cell -group_path_count 1] 0]
+  set hold [lindex [find_timing_paths -path_delay min -to $cell -group_path_count 1] 0]
+  if {$setup eq "" || $hold eq ""} {
+    error "no timed path into [get_full_name $cell]"
+  }
+  puts $out [format "%-48s %-6s %9.1f %9.1f %9s  %s" [get_full_name $cell] $corners [get_property $setup slack] \
+    [get_property $hold slack] - [get_full_name [get_property $setup startpoint]]]
+}
 close $out

@@ -190,6 +190,12 @@ def find_pins(netlist, clocks):
             if inverted:
                 faults.append(f"{label}: {plain(gate)} takes {root} inverted")
                 continue
+            # shift and capture need every gate open under scan_en alone
+            test, inverted, _ = netlist.through_repeaters(netlist.net(gate, "SE"))
+            if test != "scan_en" or inverted:
+                faults.append(f"{label}: the test enable of {plain(gate)} comes from "
+                              f"{'an inverted ' if inverted else ''}{netlist.source(test)}, not scan_en")
+                continue
             pins.append({"instance": name, "pin": clock_pin, "enable": enable_pin, "gate": gate, "clock": root,
                          "buffers": buffers})
     return pins, faults

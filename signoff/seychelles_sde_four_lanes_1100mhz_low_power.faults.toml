@@ -70,10 +70,19 @@ fails = "bench:run/test=disable*"
 
 # macro clock gates
 
-# the mark queue's read gate held open: the ports cannot see it, so the
-# gated-clock check on the netlist synthesized from the planted sources must
+# The mark queue's read gate held open, which the ports cannot see. Synthesis
+# drops a gate whose enable is constant, so the gated-clock check on the
+# netlist synthesized from the planted sources finds the pin ungated; a gate
+# kept but never shut is its broken-input case (make gated-clocks-broken).
 [[fault]]
 name = "gate_enable_stuck_open"
 build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/gate_enable_stuck_open.patch"
 command = "make four-lanes-1100mhz-low-power-gated-clocks-synth"
-says = "u_mark_queue.u_queue_ram.u_macro/rclk (the gate never shuts)"
+says = "u_mark_queue.u_queue_ram.u_macro/rclk: no clock gate drives the pin"
+
+# the carry-state gate's enable a cycle late: the swap reads and write-backs
+# reach a shut gate, which the wrapper's assertion and the bench's marks show
+[[fault]]
+name = "gate_enable_late"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/gate_enable_late.patch"
+fails = "bench:run/test=workload*"

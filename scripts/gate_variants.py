@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import csv
+import json
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+PASSES = "passes bench"
+
+
+def read_outcomes(path):
+    with open(path, newline="") as table:
+        rows = list(csv.DictReader(table))
+    if not rows or set(rows[0]) != {"variant", "fails", "first_failure", "caught_by"}:
+        sys.exit(f"{path}: wanted the columns variant, fails, first_failure, caught_by")
+    outcomes = {}
+    for row in rows:
+        fails = row["fails"].strip()
+        runs = set() if fails == PASSES else set(fails.split())
+        if not runs and fails != PASSES:
+            sys.exit(f"{path}: {row['variant']} names no run and does not say '{PASSES}'")
+        if bool(runs) != bool(row["first_failure"].strip()):
+            sys.exit(f"{path}: {row['variant']} needs a first failure exactly where it names runs")
+        outcomes[row["variant"]] = (runs, row["first_failure"].strip())
+    return outcomes
+
+
+def run_name(item):
+    found = re.match(r"run/test=([^,]+)", item)
+    return found.group(1) if found else item
+
+
+def copy_project(root, source, destination):
+    shutil.copytree(root, destination, symlinks=True,
+                    ignore=lambda folder, names: {"build", ".git"} if pathlib.Path(folder) == root else set())
+    shutil.copytree(root / source, destination / source, symlinks=True)
+
+
+def bench(name, patch, base, source, config, work):
+    folder = work / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree(base, folder / "tree", symlinks=True)
+    if patch is not None:
+        with open(patch) as text:
+            applied = subprocess.run(["patch", "-s", "-p1", "-d", str(folder / "tree" / source)], stdin=text,
+                                     capture_output=True, text=True)
+        if applied.returncode != 0:
+            return name, 0, None, f"patch does not apply: {applied.stdout}{applied.stderr}".strip()
+
+    start = time.time()
+    result = subprocess.run(["signoff", "run", str(config), "--only", "bench", "-j", "1", "--out", str(folder / "signoff")],
+                            cwd=folder / "tree", capture_output=True, text=True)
+    seconds = round(time.time() - start)
+    (folder / "signoff.log").write_text(result.stdout + result.stderr)
+    shutil.rmtree(folder / "signoff" / "bench" / "obj", ignore_errors=True)
+
+    # a report without runs counts as not run, never as a pass
+    try:
+        check = json.loads((folder / "signoff" / "report.json").read_text())["checks"]["bench"]
+        items = check["items"]
+    except (OSError, ValueError, KeyError) as error:
+        return name, seconds, None, f"no bench report: {error}"
+    if not any(item["name"].startswith("run/") for item in items):
+        return name, seconds, None, "the bench report lists no run"
+    failed = [(run_name(item["name"]), item.get("text", "")) for item in items if item["status"] != "pass"]
+    return name, seconds, failed, ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--src", required=True)
+    parser.add_argument("--variants", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--only", nargs="+")
+    args = parser.parse_args()
+
+    root = pathlib.Path.cwd()
+    variants = pathlib.Path(args.variants)
+    outcomes = read_outcomes(variants / "outcomes.csv")
+    patches = {path.stem: path for path in variants.glob("*.patch")}
+    if set(patches) != set(outcomes):
+        sys.exit(f"patches without a row: {sorted(set(patches) - set(outcomes))}; "
+                 f"rows without a patch: {sorted(set(outcomes) - set(patches))}")
+    chosen = sorted(outcomes)
+    if args.only:
+        unknown = set(args.only) - set(outcomes)
+        if unknown:
+            sys.exit(f"no such variant: {' '.join(sorted(unknown))}")
+        chosen = sorted(args.only)
+    if not (root / args.src / "rtl").is_dir():
+        sys.exit(f"{args.src}: the sources are not made")
+
+    work = pathlib.Path(args.work).resolve()
+    base = work / "base"
+    if base.exists():
+        shutil.rmtree(base)
+    work.mkdir(parents=True, exist_ok=True)
+    copy_project(root, pathlib.Path(args.src), base)
+
+    # the unpatched copy first, since every outcome is judged against it
+    _, seconds, failed, problem = bench("unpatched", None, base, args.src, args.config, work)
+    if problem or failed:
+        sys.exit(f"unpatched: {problem or ' '.join(run for run, _ in failed)} ({seconds} s); no variant is judged")
+    print(f"unpatched: passes bench ({seconds} s)", flush=True)
+
+    rows = []
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        jobs = [pool.submit(bench, name, patches[name], base, args.src, args.config, work) for name in chosen]
+        for job in concurrent.futures.as_completed(jobs):
+            name, seconds, failed, problem = job.result()
+            wanted_runs, wanted_first = outcomes[name]
+            if problem:
+                verdict, got, first = "NOT RUN", problem, ""
+            else:
+                runs = {run for run, _ in failed}
+                first = failed[0][1].split("; see ")[0] if failed else ""
+                got = " ".join(sorted(runs)) if runs else PASSES
+                same = runs == wanted_runs and (wanted_first in first if wanted_first else not failed)
+                verdict = "as expected" if same else "DIFFERS"
+            rows.append((name, verdict, seconds, got, first))
+            print(f"{name}: {verdict} ({seconds} s): {got}" + (f"; first: {first}" if first else ""), flush=True)
+            if verdict == "DIFFERS":
+                print(f"  expected: {' '.join(sorted(wanted_runs)) or PASSES}; first: {wanted_first or '-'}", flush=True)
+
+    with open(work / "results.csv", "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["variant", "verdict", "seconds", "fails", "first_failure"])
+        writer.writerows(sorted(rows))
+    wrong = [row[0] for row in rows if row[1] != "as expected"]
+    print(f"{len(rows) - len(wrong)} of {len(rows)} variants as expected; results in {work / 'results.csv'}")
+    if wrong:
+        sys.exit(f"not as expected: {' '.join(sorted(wrong))}")
+
+
+if __name__ == "__main__":
+    main()
