@@ -648,7 +648,8 @@ crossing bound of 800 ps, the supply of beats, and the bench's rounding at
        of the 0 rows' arrivals for the grade.
      - low
      - The grade's routed figures are measured by the own clock check and
-       given in the release record and the README.
+       given in the release record and the release history (section
+       Release 2.1).
      - ``make four-lanes-1100mhz-check-clocks``; runs/, record 028
    * - DR58
      - "Searched 10% sooner" is 9.1% less time; "every port budget keeps its
@@ -926,3 +927,119 @@ reach of every kind that the change leaves.
        connect to it through used spares.
      - ``make check-scripts-broken`` (a used spare beyond reach); the spare
        check on the changed layout
+
+Review of release 2.4
+---------------------
+
+The plan of release 2.4 and its first RTL and layout were read against the
+requirements before the sign-off run, with the four-state bench, the twelve
+bench runs and the gated-clock check run on the patched RTL and its
+synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR84
+     - ``tag_lookup_ahead`` compared ``tag_valid_ahead`` with
+       ``segment_valid[i0_tag]`` in every cycle after reset, but the tag has
+       no reset and is unknown until the first beat issues, so the
+       four-state bench failed 560 times although it printed its pass, and
+       the two four-state faults could not pass on a clean copy.
+     - serious
+     - The assertion compares the two where a beat uses them
+       (``i0_issued |->``), and is off while the unit reset is not known to
+       be high.
+     - ``make four-lanes-1100mhz-low-power-four-state-rtl`` and
+       ``-four-state-skew-rtl`` with no assertion failure; ``faults``
+   * - DR85
+     - The late-enable fault was missing from the configuration, and its
+       patch and one variant no longer applied once the carry-state wrapper
+       took a reset for its assertion.
+     - minor
+     - ``gate_enable_late`` is a fault that must fail ``test=workload``, and
+       every patch of the variants is checked to apply before it runs.
+     - ``faults``; the variants' runner
+   * - DR86
+     - ``tag_valid_ahead`` takes ``issue_tag`` from the issue unit through
+       the 64-way select in one cycle, against the rule that control from
+       the issue unit is registered once inside each lane.
+     - minor
+     - The path is named in the specification with its slack at SS and FF,
+       as the exception to that rule.
+     - ``make four-lanes-1100mhz-low-power-gate-enables``; ``slack``
+   * - DR87
+     - The plan said that ``scan_en`` opens every gate in capture, where it
+       is low, and nothing checked that each gate's test enable is on
+       ``scan_en``: equivalence holds it at 0 and the shift simulation does
+       not pass through the macros.
+     - minor
+     - The specification says how the gates act in shift and capture, and
+       the gated-clock check fails a gate whose test enable does not trace
+       to ``scan_en``.
+     - the gated-clock check, seen failing on a copy with one test enable
+       tied low (runs/, record 036)
+   * - DR88
+     - The workload streams beats in 3,387 of its 18,737 cycles, so its
+       94 mW is an average over a mostly idle run, and the goal of 150 mW
+       would still pass with both readout groups ungated. The gates' own
+       power was not given.
+     - minor
+     - The release record gives each gate's saving against the screen and
+       the gates' own power, and the gated-clock check, which fails a gate
+       that never shuts, runs in every release run. No power figure is
+       taken over the streaming cycles alone.
+     - the gated-clock check; ``power``
+   * - DR89
+     - The spare plan's 2 um margin is less than the 2.6 um by which
+       registers moved between two placements of release 2.2 (DR70), and
+       the plan was older than the last placement.
+     - minor
+     - The plan is made from the final placement, which the generator
+       reproduces exactly, and the spare check measures the margin on the
+       routed layout.
+     - ``make four-lanes-1100mhz-low-power-check-spares``
+   * - DR90
+     - The queue read gate's enable starts at the macro's read data, whose
+       delay rests on the typical-only view.
+     - low
+     - Its slack is marked as an estimate.
+     - ``make four-lanes-1100mhz-low-power-gate-enables``
+   * - DR91
+     - The tree step moves a gate up the tree by its macro pin's arrival
+       alone, without regard to the load that it adds to the other sinks of
+       that net.
+     - low
+     - The clocks check judges every sink against its clock's mean at SS
+       and FF after the move.
+     - ``make four-lanes-1100mhz-low-power-check-clocks``
+   * - DR92
+     - The specification cited records that runs/ did not yet hold.
+     - low
+     - Records 035 and 036 are written.
+     - runs/
+   * - DR93
+     - The placement and tree scripts changed for every configuration, so
+       every earlier release is rebuilt by them.
+     - low
+     - The new steps run only where ``MACRO_GATE_REACH`` is set.
+     - the clean clone's md5 sums of releases 2.3 down to 1.0
+   * - DR94
+     - The plan named none of the integration items: the chains' new order,
+       the views written again with gated macro clocks, the power figure's
+       window, and that the ID does not tell release 2.4 from release 2.3.
+     - minor
+     - The integration notes have a section for release 2.4.
+     - the integration notes
+   * - DR95
+     - In five of the seven gated ports the assertion compares a net with
+       itself, so it can fail only where the enable is changed.
+     - low
+     - Hand-made variants of each enable are run through the bench, and the
+       gated-clock check counts each pin's edges on the netlist.
+     - the variants' outcome table (specification); the gated-clock check

@@ -361,10 +361,10 @@ bits 22:0 on ``clk_core`` (479 or 480 flops a chain), 25:23 on ``clk_rd``
 ``clk_rd`` chain in the three-lane block.
 
 The figures below are those of the derivative's layouts in runs/ (records
-022 and 023), and release 2.0's release record and the README give the
-final ones. The insertion delays of the routed layout of record 023, with
-the flow's own extraction, over the registers that the skew schedule does
-not name:
+022 and 023), and release 2.0's release record and the release history
+(section Release 2.0) give the final ones. The insertion delays of the
+routed layout of record 023, with the flow's own extraction, over the
+registers that the skew schedule does not name:
 
 ========== ================= ================= =================
 clock      SS mean           SS spread         FF mean (spread)
@@ -609,3 +609,56 @@ The spare map in the hand-off folder (``spare_map.csv``, written by
 spares ``used``. What a second change has left is in the specification:
 221 ``clk_core`` and 75 ``clk_cfg`` spare flops, and every register within
 25 um of an unused spare of every kind.
+
+Release 2.4: gated macro clocks
+-------------------------------
+
+Release 2.4 is release 2.3's function built again through every layer with
+a clock gate in front of each macro clock pin (specification, section Power
+recovery of release 2.4). It takes release 2.3's place: the same die, core,
+keep-out, macro places, supply pins, signal pins and their order (sign-off's
+``frozen`` check holds pins, pin order and outline to release 2.3's routed
+layout), the clocks, port budgets, latencies and register map. The ID still
+reads 0x5DE50304, so software sees no change and cannot tell release 2.4
+from release 2.3 by a register.
+
+Sign-off gives 94.2 mW at TT on the workload, against release 2.3's
+168.8 mW, and 36.2 mW of it without the requirements' 58 mW of per-macro
+figures (runs/, record 037). The figure rests on the macros' typical-only
+views and is an estimate. It is an average over the bench's workload,
+which streams beats in 3,387 of its 18,737 ``clk_core`` cycles, so a top
+that streams without pause draws more in its readout macros, up to the
+2.96 and 3.23 mW of each clock pin that release 2.3 drew in every cycle.
+
+What the top must redo:
+
+* Scan patterns. Every cell is placed again, so the chains keep their
+  pins, clocks and lengths (``clk_core`` 23 chains of 479 and 480 flops,
+  ``clk_rd`` 3 of 491 and 492, ``clk_cfg`` 6 of 461 and 462) but follow
+  release 2.4's own placement, and the four ``tag_valid_ahead`` registers
+  are on them. The enable logic of the macro clock gates is observed only
+  at the gates and the macros, which are black boxes to scan. No pattern
+  generation is part of the project.
+* Timing at the top. ``make four-lanes-1100mhz-low-power-views`` writes the
+  hand-off folder from the routed layout, with the views made again at SS,
+  TT and FF. Each macro clock pin is a sink one gate deeper than the
+  registers, balanced to its clock's mean, so the views' clock insertion
+  holds the gates. Read at an empty top, they time every port as the block
+  does.
+* The spare map. The spare groups are planned again on release 2.4's own
+  placement: 76 groups of 26 cells, g00 to g75, in the map's columns of
+  release 2.2, none of them used. Every register lies within 22.98 um of a
+  group that holds every kind. The spare flops stay on the free clocks, so
+  a metal-only fix wires them as in release 2.3.
+
+The insertion delays of release 2.4's routed layout, with the flow's own
+extraction, over the registers that the skew schedule does not name
+(runs/, record 037):
+
+========== ================= ================= =================
+clock      SS mean           SS spread         FF mean (spread)
+========== ================= ================= =================
+clk_core   238.1 ps          23.0 ps           145.2 ps (19.3 ps)
+clk_cfg    238.9 ps          15.0 ps           134.2 ps (13.7 ps)
+clk_rd     151.9 ps          15.5 ps           94.9 ps (12.9 ps)
+========== ================= ================= =================

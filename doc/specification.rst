@@ -913,8 +913,9 @@ and the route come from the layout of record 023, which the same flow built
 from the sources that are released. Sign-off's timing, IR drop and power come
 from the layout of record 022, built by the same flow before the channel
 choice registers were taken out. The final figures of release 2.0 are in its
-release record and the README. Timing through the macros, the power and the
-IR drop rest on the typical-only SRAM models and are estimates.
+release record and the release history (section Release 2.0). Timing
+through the macros, the power and the IR drop rest on the typical-only SRAM
+models and are estimates.
 
 Channels and registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1987,3 +1988,224 @@ OR2, and the lane groups g30, g31, g48 and g53 their AND2, AO21, HB1, a
 NOR2 and an inverter (g48 also a NAND2). Seven groups no longer hold every
 kind, so a second change that needs one of those kinds near them takes it
 from the next group, and the spare map marks what is used.
+
+Power recovery of release 2.4
+-----------------------------
+
+Release 2.4 is release 2.3's function with each of the 30 macro clock pins
+behind a clock gate of its own, built again through every layer from
+release 2.3's sources with the patch of ``four_lanes_1100mhz_low_power/``.
+The register map, the ID (0x5DE50304), the latencies in cycles, the clocks,
+the outline, the pins and their order are release 2.3's, so the block drops
+into release 2.3's place. ``make four-lanes-1100mhz-low-power-TARGET``
+builds in ``build/four_lanes_1100mhz_low_power``, and
+``signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml`` signs it off
+against the grade's locked limits with one goal, ``power_mw`` at most 150.0,
+and ``frozen`` keeping the pins, their order and the outline of release
+2.3's routed layout.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check on release 2.3's routed layout gives 168.8 mW at TT
+on the workload run (17,033.6 ns, runs/, record 035). The macro views are
+typical only, so every macro figure is an estimate.
+
+=========================================== ============
+class                                       mW
+=========================================== ============
+macros, the requirements' per-macro figures 58.0
+macros, clock pins                          85.0
+macros, leakage and data pins               2.2
+clock tree                                  8.9
+sequential cells                            12.9
+combinational cells                         1.8
+total                                       168.8
+=========================================== ============
+
+The limits add 3.0 mW for each 128x64 register file, 2.0 mW for the 64x64
+one and 5.0 mW for each carry-state memory, whatever the macro does. The
+typical view charges 1.345 pJ on each clock edge, rising and falling,
+whether or not the port is enabled: 2.96 mW for a port on ``clk_core``,
+3.23 mW on ``clk_rd`` and 1.48 mW on ``clk_cfg``. A readout macro takes
+6.32 mW, a symbol macro 4.57 mW, a carry-state macro 3.09 mW and the mark
+queue 6.05 mW, each with 0.13 mW of leakage. The standard cells' 23.6 mW
+include 2.3 mW of leakage.
+
+Port duty on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enabled cycles of each port were counted on the workload run of release
+2.3's RTL, at the falling edge of the port's clock (runs/, record 035). The
+gated-clock check counts the same on release 2.4's netlists.
+
+=================== ========== ========== ============= ===========
+port                clock      edges      enabled       duty
+=================== ========== ========== ============= ===========
+readout write (8)   clk_rd     20,441     3,900         19.08%
+readout read (8)    clk_core   18,737     3,900         20.81%
+carry-state (4)     clk_core   18,737     67            0.36%
+symbol write        clk_core   18,737     436 to 1,241  2.33 to 6.62%
+symbol read (4)     clk_cfg    9,369      256           2.73%
+queue write         clk_core   18,737     157           0.84%
+queue read          clk_core   18,737     157           0.84%
+=================== ========== ========== ============= ===========
+
+The readout read ports are not enabled in nearly every cycle, as the plan
+assumed. The bench measures 16 samples per lane and cycle over the 3,387
+cycles in which beats stream, but the workload runs 18,737 cycles and reads
+each readout macro in 3,900 of them. Every port therefore saves far more
+than its gate costs, and every port is gated. The expected saving is each
+port's clock-pin power times its idle share, 74.4 mW in all, which puts the
+estimate near 94 mW rather than the plan's 140 to 146 mW.
+
+=================== ============== ============
+ports               saving (mW)    share
+=================== ============== ============
+readout write       20.9           28%
+readout read        18.8           25%
+carry-state         11.8           16%
+symbol write        11.4           15%
+symbol read         5.8            8%
+queue write, read   5.9            8%
+=================== ============== ============
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each memory wrapper holds one ICG, through the ``clock_gate`` wrapper, in
+front of each of its macro's clock pins, with the test enable on ``scan_en``.
+The gate's enable is the port's access enable of the same cycle, computed
+where the gate can see it before the edge:
+
+=================== =========================================================== ==================================
+port                gate enable                                                 from
+=================== =========================================================== ==================================
+readout write       ``readout_write_enable``, the registered beat while open    registers, in the access cycle
+readout read        ``i0_issued && (i0_first || tag_valid_ahead)``              registers, the tag's valid bit a cycle ahead
+carry-state         ``(i0_newseg && !i0_first && tag_valid_ahead) || carry_write`` registers, the tag's valid bit a cycle ahead
+symbol write        the symbol writer's ``write_enable``                        a register
+symbol read         the register file's ``history_read_enable``                 a register
+queue write         ``arbiter_valid``                                           a register
+queue read          ``read_enable``, from the result state and the read data    registers and the macro's read register
+=================== =========================================================== ==================================
+
+The readout read and the carry-state ports are enabled through the valid
+bit of the beat's segment, ``segment_valid[i0_tag]``, a 64-way select behind
+the I0 registers. Each lane therefore registers that bit a cycle ahead as
+``tag_valid_ahead``, from ``segment_valid[issue_tag]`` and the valid bit that
+the beat in I0 sets, cleared with ``segment_valid``. It is a pipeline
+register, not a register of the map, and no port is added. The assertion
+``tag_lookup_ahead`` holds it equal to ``segment_valid[i0_tag]`` after reset
+in every bench run, so both gates open exactly in the access cycles.
+
+The ports see no change. A macro acts only on a clock edge with its port
+enabled, and a gate is shut only in a cycle whose access enable is low, so
+every access keeps its edge and an idle cycle loses an edge that did
+nothing. A read port that is not read holds its output register, with or
+without the edge, which the mark queue relies on. In shift ``scan_en``
+opens every gate, as it opens the lane gates, and the gated-clock check
+fails a gate whose test enable does not come from ``scan_en``. In capture,
+with ``scan_en`` low, each gate follows its enable as in function. The
+macros are black boxes to scan, so the enable logic is observed only at the
+gates' enable pins and the macros' own pins. Each gated wrapper
+carries assertions, ignored by synthesis, that fail if an access reaches a
+shut gate (``write_gate_open``, ``read_gate_open``, ``gate_open``), in every
+bench run on the RTL.
+
+Checks of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The ports cannot show a gate that opens too often, so four checks share the
+work. The wrapper assertions and ``tag_lookup_ahead`` fail an access that
+meets a shut gate, in every bench run on the RTL. The gated-clock check
+(``make four-lanes-1100mhz-low-power-gated-clocks``) runs the workload on
+the routed netlist and counts, for each macro clock pin, its edges, the
+root clock's edges and the cycles with the port enabled. It fails a pin with
+no gate, a gate whose test enable is not ``scan_en``, a gate that never
+shuts, a share of edges above the port's access duty, and any access at a
+shut gate. Sign-off's faults plant a late enable and a gate held open, and
+38 hand-made variants of the enables, listed with their outcomes in
+``tests/cases/gate_variants/outcomes.csv``, are run through the bench by
+``make four-lanes-1100mhz-low-power-gate-variants``:
+
+======================================== ========= ===============================
+variants                                 count     caught by
+======================================== ========= ===============================
+gate shut, enable late, wrong access term 22       assertion and bench
+look-ahead bit wrong                     3         ``tag_lookup_ahead`` or a gate
+                                                   assertion, with the bench
+look-ahead bit not cleared, or held at 1 3         ``tag_lookup_ahead`` alone
+gate held open                           7         gated-clock check alone
+gate opened at swaps that need no read   1         gated-clock check alone
+gate opened in cycles the workload lacks 2         none
+======================================== ========= ===============================
+
+The two that nothing catches open a gate in more cycles than it needs, and
+the workload, which is locked, has none of those cycles: readout reads for
+a beat that a flush or a disabled lane discards, and a look-ahead bit set
+for a beat whose tag follows a ``replay_first`` beat of another segment.
+Both cost power only and are listed as open.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate latches its enable against its own clock pin, which sees the edge
+earlier than the macro by the gate and the stub behind it (63 to 70 ps at
+SS, 35 to 38 ps at FF). ``make four-lanes-1100mhz-low-power-gate-enables``
+reports each enable's slack at the gate, at SS and FF in sessions of their
+own. On the release's routed layout (runs/, record 037) the least setup
+slack at SS is +210.8 ps and the least hold slack at FF +87.6 ps:
+
+=================== ================ ================
+enable              setup SS (ps)    hold FF (ps)
+=================== ================ ================
+readout write       +214.2 to +410.1 +122.5 to +196.2
+readout read        +210.8 to +362.0 +145.0 to +180.6
+carry-state         +241.7 to +363.8 +103.7 to +161.8
+symbol write        +578.4 to +622.5 +87.6 to +107.8
+symbol read         +1,389.6         +101.5
+queue write         +479.4           +143.6
+queue read          +235.4           +103.6
+=================== ================ ================
+
+The queue read enable starts at the macro's read data, so its slack rests on
+the typical-only view and is an estimate. ``tag_valid_ahead`` is the one
+register that takes control from the issue unit in the cycle after it
+leaves ``issue_tag_q``, through the 64-way select of ``segment_valid``,
+where every other such signal is first registered in the lane (section
+Lane pipeline). The exception keeps +133.8 ps of setup at SS and
++21.0 ps of hold at FF on the routed layout.
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+After global placement each gate is put just outside its macro's halo, on
+the edge that holds the clock pin and level with it, and legalized there.
+Placement stops if a gate lies more than 5 um from its pin, pin to pin
+(``MACRO_GATE_REACH``), and the release's layout has them 2.5 to 3.8 um
+away. The
+tree builder balances through the gates, so each macro pin is a sink one
+gate deeper than the registers. The tree's target for a gated macro pin is
+its clock's mean insertion, as the skew schedule's SRAM rows at 0 ask. After
+the tree, the clock pin of each gate whose macro pin lands off the mean
+moves up the tree, net by net, to the net that brings the macro pin nearest
+the mean. The clocks check holds every macro pin within 25 ps of its
+clock's mean at SS and FF, and on the routed layout they arrive within
+-11.0 to +11.3 ps of it at SS and -8.7 to +7.0 ps at FF. Hold into the macros' data pins is repaired at
+FF on the short paths only, as before.
+
+Spares
+~~~~~~
+
+Every cell moves in an all-layer build, so the spare groups are planned
+again from release 2.4's own placement, with release 2.2's kinds and D =
+25 um. The plan covers each register from 23 um, so that the spare check,
+which measures from the centre of each group's cells at 25 um, keeps 2 um of
+margin where release 2.2 kept 0.05 um. It gives 76 groups of 26 cells
+(1,976 cells, 258.2 um2, 2.07% of the standard-cell area), and on the
+routed layout the farthest register lies 22.98 um from a group that holds
+every kind, 2.02 um inside D. The spare flops stay on the free clocks. A gate
+in front of them would save about 0.35 mW, 0.4% of the estimate, but every
+fix that uses a spare flop would then also rewire that gate's enable and
+take a flop that sits a gate deeper than the tree's mean.

@@ -47,7 +47,7 @@ were copied in), frozen views, antennas (the kit has no rules), rebuilt
 views, levels (one flat block) and faults. The mutants' control draw has
 one survivor, the register file's write-response delay without its reset,
 which is equivalent at the ports under the minimum reset length (README,
-Building and testing). The schedule at FF is reported and not judged.
+Open). The schedule at FF is reported and not judged.
 
 ``make check`` at commit 3584ed0 fails the reference model's test that the
 committed cases are current, because two test fixtures of the views check

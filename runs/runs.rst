@@ -23,7 +23,10 @@ Runs from 025 on build release 2.1, the four-lane derivative at 1.1 GHz
 2.1's outline and pins; run 030 makes a metal-only change on release 2.2's
 routed layout, and its incremental global route reports no overflow
 figure. Runs from 032 on make release 2.3's metal-only change on release
-2.2's routed layout, with the same incremental route.
+2.2's routed layout, with the same incremental route. Run 035 measures release
+2.3's routed layout for power. Runs from 036 on build release 2.4, release
+2.3's function with a clock gate on each macro clock pin, through the whole
+flow in release 2.3's outline and pins.
 
 ====================================== =============== ========== ========== ================ ======== ===== ===============
 run                                    stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -64,4 +67,6 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`032-lock-lost-probe`             change, GDS     +18.6      0          +4.1 (FF)        n/a      0     12,375; dry-run list, the hop into lane 0's flag at +4.1 ps
 :doc:`033-lock-lost-change`            change, GDS     +18.6      0          +8.4 (FF)        n/a      0     12,375; committed list, 31 spares, 81 nets, frozen base
 :doc:`034-release-2.3`                 release         +18.6      0          +8.4 (FF)        n/a      0     12,375; SIGNOFF PASS, frozen and faults judged
+:doc:`035-power-screen`                power           +18.6      0          +8.4 (FF)        n/a      0     12,375; 168.8 mW at TT, readout reads 20.8% of cycles
+:doc:`036-low-power-first-layout`      GDS, sign-off   +58.7      0          +7.1 (FF)        0        0     12,485; 30 macro clock gates, 94.2 mW at TT
 ====================================== =============== ========== ========== ================ ======== ===== ===============
