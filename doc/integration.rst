@@ -644,7 +644,7 @@ What the top must redo:
   TT and FF. Each macro clock pin is a sink one gate deeper than the
   registers, balanced to its clock's mean, so the views' clock insertion
   holds the gates. Read at an empty top, they time every port as the block
-  does.
+  does, within -19.3 to +23.3 ps.
 * The spare map. The spare groups are planned again on release 2.4's own
   placement: 76 groups of 26 cells, g00 to g75, in the map's columns of
   release 2.2, none of them used. Every register lies within 22.98 um of a

@@ -2078,17 +2078,17 @@ front of each of its macro's clock pins, with the test enable on ``scan_en``.
 The gate's enable is the port's access enable of the same cycle, computed
 where the gate can see it before the edge:
 
-=================== =========================================================== ==================================
-port                gate enable                                                 from
-=================== =========================================================== ==================================
-readout write       ``readout_write_enable``, the registered beat while open    registers, in the access cycle
-readout read        ``i0_issued && (i0_first || tag_valid_ahead)``              registers, the tag's valid bit a cycle ahead
-carry-state         ``(i0_newseg && !i0_first && tag_valid_ahead) || carry_write`` registers, the tag's valid bit a cycle ahead
-symbol write        the symbol writer's ``write_enable``                        a register
-symbol read         the register file's ``history_read_enable``                 a register
-queue write         ``arbiter_valid``                                           a register
-queue read          ``read_enable``, from the result state and the read data    registers and the macro's read register
-=================== =========================================================== ==================================
+============= ============================================================== ============================================
+port          gate enable                                                    from
+============= ============================================================== ============================================
+readout write ``readout_write_enable``, the registered beat while open       registers, in the access cycle
+readout read  ``i0_issued && (i0_first || tag_valid_ahead)``                 registers, the tag's valid bit a cycle ahead
+carry-state   ``(i0_newseg && !i0_first && tag_valid_ahead) || carry_write`` registers, the tag's valid bit a cycle ahead
+symbol write  the symbol writer's ``write_enable``                           a register
+symbol read   the register file's ``history_read_enable``                    a register
+queue write   ``arbiter_valid``                                              a register
+queue read    ``read_enable``, from the result state and the read data       registers and the macro's read register
+============= ============================================================== ============================================
 
 The readout read and the carry-state ports are enabled through the valid
 bit of the beat's segment, ``segment_valid[i0_tag]``, a 64-way select behind
@@ -2129,17 +2129,17 @@ shut gate. Sign-off's faults plant a late enable and a gate held open, and
 ``tests/cases/gate_variants/outcomes.csv``, are run through the bench by
 ``make four-lanes-1100mhz-low-power-gate-variants``:
 
-======================================== ========= ===============================
-variants                                 count     caught by
-======================================== ========= ===============================
-gate shut, enable late, wrong access term 22       assertion and bench
-look-ahead bit wrong                     3         ``tag_lookup_ahead`` or a gate
-                                                   assertion, with the bench
-look-ahead bit not cleared, or held at 1 3         ``tag_lookup_ahead`` alone
-gate held open                           7         gated-clock check alone
-gate opened at swaps that need no read   1         gated-clock check alone
-gate opened in cycles the workload lacks 2         none
-======================================== ========= ===============================
+========================================== ===== ===============================================
+variants                                   count caught by
+========================================== ===== ===============================================
+gate shut, enable late, wrong access term  22    assertion and bench
+look-ahead bit wrong                       3     ``tag_lookup_ahead`` or a gate assertion, and
+                                                 the bench
+look-ahead bit not cleared, or held at 1   3     ``tag_lookup_ahead`` alone
+gate held open                             7     gated-clock check alone
+gate opened at swaps that need no read     1     gated-clock check alone
+gate opened in cycles the workload lacks   2     none
+========================================== ===== ===============================================
 
 The two that nothing catches open a gate in more cycles than it needs, and
 the workload, which is locked, has none of those cycles: readout reads for

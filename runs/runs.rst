@@ -69,4 +69,5 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`034-release-2.3`                 release         +18.6      0          +8.4 (FF)        n/a      0     12,375; SIGNOFF PASS, frozen and faults judged
 :doc:`035-power-screen`                power           +18.6      0          +8.4 (FF)        n/a      0     12,375; 168.8 mW at TT, readout reads 20.8% of cycles
 :doc:`036-low-power-first-layout`      GDS, sign-off   +58.7      0          +7.1 (FF)        0        0     12,485; 30 macro clock gates, 94.2 mW at TT
+:doc:`037-release-2.4`                 release         +58.7      0          +7.1 (FF)        0        0     12,485; SIGNOFF PASS, frozen, faults and power goal judged
 ====================================== =============== ========== ========== ================ ======== ===== ===============
