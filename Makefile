@@ -895,7 +895,7 @@ four-lanes-1100mhz-low-power-%: $(LOW_POWER_SRC_DONE)
 .PHONY: four-lanes-1100mhz-low-power-gate-variants
 four-lanes-1100mhz-low-power-gate-variants: $(LOW_POWER_SRC_DONE)
 	python3 scripts/gate_variants.py --config signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml --src $(LOW_POWER_SRC) \
-	  --variants tests/cases/gate_variants --work $(LOW_POWER)/gate_variants --jobs $(THREADS)
+	  --variants tests/cases/gate_variants.csv --work $(LOW_POWER)/gate_variants --jobs $(THREADS)
 
 ifneq ($(CHANGE_LIST),)
 .PHONY: change equivalence-change change-list

@@ -2126,7 +2126,7 @@ no gate, a gate whose test enable is not ``scan_en``, a gate that never
 shuts, a share of edges above the port's access duty, and any access at a
 shut gate. Sign-off's faults plant a late enable and a gate held open, and
 38 hand-made variants of the enables, listed with their outcomes in
-``tests/cases/gate_variants/outcomes.csv``, are run through the bench by
+``tests/cases/gate_variants.csv``, are run through the bench by
 ``make four-lanes-1100mhz-low-power-gate-variants``:
 
 ========================================== ===== ===============================================

@@ -76,16 +76,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
     parser.add_argument("--src", required=True)
-    parser.add_argument("--variants", required=True)
+    parser.add_argument("--variants", required=True, help="the outcome table; the variants are the gate_variant_*.patch beside it")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="+")
     args = parser.parse_args()
 
     root = pathlib.Path.cwd()
-    variants = pathlib.Path(args.variants)
-    outcomes = read_outcomes(variants / "outcomes.csv")
-    patches = {path.stem: path for path in variants.glob("*.patch")}
+    outcomes = read_outcomes(pathlib.Path(args.variants))
+    patches = {path.stem[len("gate_variant_"):]: path
+               for path in pathlib.Path(args.variants).parent.glob("gate_variant_*.patch")}
     if set(patches) != set(outcomes):
         sys.exit(f"patches without a row: {sorted(set(patches) - set(outcomes))}; "
                  f"rows without a patch: {sorted(set(outcomes) - set(patches))}")
