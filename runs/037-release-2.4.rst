@@ -77,6 +77,22 @@ signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml --release`` took
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS seychelles_sde_four_lanes_1100mhz_low_power: 31 passed; not applicable: antenna, rebuilt, levels
 
+CI
+--
+
+``.ci/run`` then ran on a second clean clone, of commit e2d3925, with an
+empty HOME and nothing else on the machine. It passed 40 of 43 steps in
+16.6 minutes: the reference model's test of the generated cases failed in
+each of its three configurations, since it takes every folder of
+tests/cases for a generated case and the variants of the gate enables had a
+folder of their own. The variants became files beside the cases (commit
+5ebf126), which changes no source of any layout, and on a third clean
+clone, of that commit, 43 of 43 steps passed in 19.1 minutes on 15 threads,
+in eight lanes. The longest lane was release 1.0's layouts (1,134 s), and
+release 2.4's bench with its coverage and mutants took 1,071 s. Not run:
+``make model``, and the sign-offs of releases 1.0 to 2.3, whose layouts came
+out byte for byte as signed off.
+
 Routed DEFs
 -----------
 
