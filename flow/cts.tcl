@@ -38,6 +38,32 @@ proc arrival {pin} {
   list $clock [expr {($early + $late) / 2.0}]
 }
 
+# Moves a clock pin up the tree, net by net toward the root, and leaves it on
+# the net where the sink arrives nearest the target at the slow corner. Gives
+# that net and the miss.
+proc climb {pin sink target} {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set best [list $net [expr {abs([lindex [arrival $sink] 1] - $target)}]]
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {$driver eq ""} break
+    set upper [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    if {[llength $upper] != 1} break
+    disconnect_pin $net $pin
+    set net [get_full_name $upper]
+    connect_pin $net $pin
+    estimate_parasitics -placement
+    set miss [expr {abs([lindex [arrival $sink] 1] - $target)}]
+    if {$miss < [lindex $best 1]} {
+      set best [list $net $miss]
+    }
+  }
+  disconnect_pin $net $pin
+  connect_pin [lindex $best 0] $pin
+  estimate_parasitics -placement
+  return $best
+}
+
 proc clock_sinks {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
@@ -156,25 +182,7 @@ foreach {pattern offset} $schedule {
     foreach pin [scheduled_pins $pattern] {
       lassign [arrival $pin] clock
       set target [expr {[mean [unscheduled_arrivals $clock]] + $offset}]
-      set net [get_full_name [get_nets -of_objects $pin]]
-      set best [list $net [expr {abs([lindex [arrival $pin] 1] - $target)}]]
-      while 1 {
-        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-        if {$driver eq ""} break
-        set upper [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-        if {[llength $upper] != 1} break
-        disconnect_pin $net $pin
-        set net [get_full_name $upper]
-        connect_pin $net $pin
-        estimate_parasitics -placement
-        set miss [expr {abs([lindex [arrival $pin] 1] - $target)}]
-        if {$miss < [lindex $best 1]} {
-          set best [list $net $miss]
-        }
-      }
-      disconnect_pin $net $pin
-      connect_pin [lindex $best 0] $pin
-      estimate_parasitics -placement
+      set best [climb $pin $pin $target]
       puts [format "schedule: %s on %s, %.1f ps from its offset" [get_full_name $pin] [lindex $best 0] [lindex $best 1]]
     }
     continue
@@ -219,25 +227,7 @@ if {[info exists ::env(MACRO_GATE_REACH)] && $::env(MACRO_GATE_REACH) ne ""} {
     set sink [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
     lassign [arrival $sink] clock
     set target [mean [unscheduled_arrivals $clock]]
-    set net [get_full_name [get_nets -of_objects $pin]]
-    set best [list $net [expr {abs([lindex [arrival $sink] 1] - $target)}]]
-    while 1 {
-      set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-      if {$driver eq ""} break
-      set upper [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-      if {[llength $upper] != 1} break
-      disconnect_pin $net $pin
-      set net [get_full_name $upper]
-      connect_pin $net $pin
-      estimate_parasitics -placement
-      set miss [expr {abs([lindex [arrival $sink] 1] - $target)}]
-      if {$miss < [lindex $best 1]} {
-        set best [list $net $miss]
-      }
-    }
-    disconnect_pin $net $pin
-    connect_pin [lindex $best 0] $pin
-    estimate_parasitics -placement
+    set best [climb $pin $sink $target]
     puts [format "macro gate: %s on %s, its macro pin %.1f ps from the %s mean" [$gate getName] [lindex $best 0] [lindex $best 1] $clock]
   }
 }
