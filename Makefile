@@ -124,6 +124,7 @@ MODE_SDC_DIR ?= $(CONFIGURATION)
 include $(FLOW_CONFIG)
 include tools/flow.mk
 include tools/gated_clocks.mk
+include tools/gate_cases.mk
 -include model/model.mk
 
 FLOW ?= build/flow
@@ -889,6 +890,82 @@ $(LOW_POWER_SRC_DONE):
 
 four-lanes-1100mhz-low-power-%: $(LOW_POWER_SRC_DONE)
 	$(MAKE) --no-print-directory CONFIGURATION=four_lanes_1100mhz_low_power $*
+
+# Exact macro clock gates on release 2.4's RTL: the directed gate cases with
+# the gate monitor, the same on a copy whose readout read gate takes i0_valid
+# (variant readout_read_unqualified), which must fail, and the monitor beside
+# every run of the bench. gate-cases-of runs the cases on any source folder.
+GATE_CLOCKS := +period_ns=0.90909 +rd_period_ns=0.83333
+GATE_CASES_DIR ?= $(LOW_POWER)/gate_cases
+GATE_EXACT_DIR ?= $(LOW_POWER)/gate_exact
+# each run keeps about two cores busy
+GATE_JOBS ?= 2
+
+.PHONY: four-lanes-1100mhz-low-power-gate-cases four-lanes-1100mhz-low-power-gate-cases-broken
+.PHONY: four-lanes-1100mhz-low-power-gate-exact gate-cases-of
+four-lanes-1100mhz-low-power-gate-cases: $(LOW_POWER_SRC_DONE)
+	$(call run_gate_cases,$(GATE_CASES_DIR),$(LOW_POWER_SRC),$(GATE_CLOCKS))
+
+four-lanes-1100mhz-low-power-gate-cases-broken: $(LOW_POWER_SRC_DONE)
+	rm -rf $(GATE_CASES_DIR)_broken && mkdir -p $(GATE_CASES_DIR)_broken
+	cp -r $(LOW_POWER_SRC) $(GATE_CASES_DIR)_broken/src
+	patch -s -p1 -d $(GATE_CASES_DIR)_broken/src < tests/cases/gate_variant_readout_read_unqualified.patch
+	$(call run_gate_cases,$(GATE_CASES_DIR)_broken/run,$(GATE_CASES_DIR)_broken/src,$(GATE_CLOCKS))
+
+four-lanes-1100mhz-low-power-gate-exact: $(LOW_POWER_SRC_DONE)
+	$(call run_gate_exact,$(GATE_EXACT_DIR),four_lanes_1100mhz_low_power/design.json,$(MACRO_MODELS),$(GATE_CLOCKS),$(GATE_JOBS))
+
+gate-cases-of:
+	test -n "$(GATE_CASES_SRC)" -a -d "$(GATE_CASES_SRC)/rtl" || { echo "GATE_CASES_SRC names no source folder"; exit 1; }
+	$(call run_gate_cases,$(GATE_CASES_DIR),$(GATE_CASES_SRC),$(GATE_CLOCKS))
+
+# Issue unit rules on release 2.4's RTL (formal/issue_rules.sv): the unit and
+# one lane from free inputs, proved by PDR, with covers that reach each rule's
+# case. The broken target runs the same on a copy whose swap hold is one
+# cycle, which must fail, and the variant target on a copy with the gate
+# variant tag_ahead_set_any_tag, which must pass. A run passes only if every
+# assertion is proved and every cover reached, so an undecided proof or a
+# time-out fails. TMPDIR is short because the prover's engine can hang under
+# a long one.
+ISSUE_PROOF_DIR ?= $(LOW_POWER)/issue_proof
+
+# proof: folder, source folder
+define run_issue_proof
+	rm -rf $(1) && mkdir -p $(1)
+	TIMEFORMAT='issue proof: %R s'; time TMPDIR=/tmp ISSUE_RTL=$(abspath $(2)/rtl) ISSUE_MACROS=$(abspath $(2)/macros) ISSUE_FORMAL=$(CURDIR)/formal \
+	  sby -j 2 --prefix $(1)/run formal/issue_rules.sby > $(1)/sby.log 2>&1 || status=$$?; \
+	sby --statusfmt csv --latest $(1)/run_prove > $(1)/properties.csv 2>> $(1)/sby.log || status=$${status:-1}; \
+	prove=$$(cut -d ' ' -f 1 $(1)/run_prove/status 2>/dev/null); cover=$$(cut -d ' ' -f 1 $(1)/run_cover/status 2>/dev/null); \
+	asserts=$$(grep -c ': assert (' formal/issue_rules.sv); covers=$$(grep -c ': cover (' formal/issue_rules.sv); \
+	proved=$$(grep -c ',ASSERT,PASS,' $(1)/properties.csv); reached=$$(grep -c ',COVER,PASS,' $(1)/properties.csv); \
+	failed=$$(awk -F , '$$7 == "ASSERT" && $$8 == "FAIL" && $$9 !~ /induct/ { sub(/^issue_rules[.]/, "", $$5); print $$5 }' $(1)/properties.csv | sort | paste -sd ' '); \
+	echo "issue proof: $$proved of $$asserts assertions proved, $$reached of $$covers covers reached"; \
+	if [ -z "$$status" ] && [ "$$prove" = PASS ] && [ "$$cover" = PASS ] && [ "$$asserts" -gt 0 ] \
+	  && [ "$$proved" -eq "$$asserts" ] && [ "$$reached" -eq "$$covers" ]; then \
+	  echo "ISSUE PROOF PASS"; \
+	else \
+	  echo "ISSUE PROOF FAIL: prove $${prove:-ERROR}, cover $${cover:-ERROR}$${failed:+, counterexample to $$failed}"; \
+	  grep -E 'summary: +(engine|counterexample)' $(1)/sby.log; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: four-lanes-1100mhz-low-power-issue-proof four-lanes-1100mhz-low-power-issue-proof-broken
+.PHONY: four-lanes-1100mhz-low-power-issue-proof-variant
+four-lanes-1100mhz-low-power-issue-proof: $(LOW_POWER_SRC_DONE)
+	$(call run_issue_proof,$(ISSUE_PROOF_DIR),$(LOW_POWER_SRC))
+
+four-lanes-1100mhz-low-power-issue-proof-broken: $(LOW_POWER_SRC_DONE)
+	rm -rf $(ISSUE_PROOF_DIR)_broken && mkdir -p $(ISSUE_PROOF_DIR)_broken/src
+	cp -r $(LOW_POWER_SRC)/rtl $(LOW_POWER_SRC)/macros $(ISSUE_PROOF_DIR)_broken/src/
+	patch -s -p1 -d $(ISSUE_PROOF_DIR)_broken/src < tests/cases/issue_swap_spacing_broken.patch
+	$(call run_issue_proof,$(ISSUE_PROOF_DIR)_broken/run,$(ISSUE_PROOF_DIR)_broken/src)
+
+four-lanes-1100mhz-low-power-issue-proof-variant: $(LOW_POWER_SRC_DONE)
+	rm -rf $(ISSUE_PROOF_DIR)_variant && mkdir -p $(ISSUE_PROOF_DIR)_variant/src
+	cp -r $(LOW_POWER_SRC)/rtl $(LOW_POWER_SRC)/macros $(ISSUE_PROOF_DIR)_variant/src/
+	patch -s -p1 -d $(ISSUE_PROOF_DIR)_variant/src < tests/cases/gate_variant_tag_ahead_set_any_tag.patch
+	$(call run_issue_proof,$(ISSUE_PROOF_DIR)_variant/run,$(ISSUE_PROOF_DIR)_variant/src)
 
 # hand-made variants of the macro clock gate enables, each on its own copy of
 # the project, against their expected bench outcomes; outside CI

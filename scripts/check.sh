@@ -128,7 +128,8 @@ bench_2_3() {
 }
 
 # release 2.4: the gated RTL's bench, then its synthesized netlist through
-# the gated-clock check, which must also fail on a gate held open
+# the gated-clock check, which must also fail on a gate held open, the gate
+# monitor on the RTL and the proof of the issue unit's rules
 bench_2_4() {
   export THREADS
   THREADS=$(share 2)
@@ -137,6 +138,16 @@ bench_2_4() {
   step "release 2.4: macro clock gates on the workload, synthesized netlist" make four-lanes-1100mhz-low-power-gated-clocks-synth
   step "release 2.4: gated-clock check fails on a gate held open" \
     fails_with "(the gate never shuts)" make four-lanes-1100mhz-low-power-gated-clocks-broken
+  step "release 2.4: every gate open exactly in its access cycles, directed cases" make four-lanes-1100mhz-low-power-gate-cases
+  step "release 2.4: gate cases fail on a readout read gate that ignores the lane's enable" \
+    fails_with "lanes[2].u_readout_low read gate open without access" make four-lanes-1100mhz-low-power-gate-cases-broken
+  step "release 2.4: every gate open exactly in its access cycles, in every bench run" make four-lanes-1100mhz-low-power-gate-exact
+  step "release 2.4: issue unit rules proved, swap hold, tag after a first beat, no beat in a flush" \
+    make four-lanes-1100mhz-low-power-issue-proof
+  step "release 2.4: issue unit proof fails on a swap hold of one cycle" \
+    fails_with "ISSUE PROOF FAIL: prove FAIL, cover PASS, counterexample to same_tag_after_first swap_spacing" \
+    make four-lanes-1100mhz-low-power-issue-proof-broken
+  step "release 2.4: issue unit proof holds for the look-ahead bit set for any tag" make four-lanes-1100mhz-low-power-issue-proof-variant
 }
 
 # the sources that the lanes read are made before they start

@@ -11,13 +11,14 @@ import sys
 import time
 
 PASSES = "passes bench"
+PASSES_CASES = "passes"
 
 
 def read_outcomes(path):
     with open(path, newline="") as table:
         rows = list(csv.DictReader(table))
-    if not rows or set(rows[0]) != {"variant", "fails", "first_failure", "caught_by"}:
-        sys.exit(f"{path}: wanted the columns variant, fails, first_failure, caught_by")
+    if not rows or set(rows[0]) != {"variant", "fails", "first_failure", "cases", "caught_by"}:
+        sys.exit(f"{path}: wanted the columns variant, fails, first_failure, cases, caught_by")
     outcomes = {}
     for row in rows:
         fails = row["fails"].strip()
@@ -26,7 +27,9 @@ def read_outcomes(path):
             sys.exit(f"{path}: {row['variant']} names no run and does not say '{PASSES}'")
         if bool(runs) != bool(row["first_failure"].strip()):
             sys.exit(f"{path}: {row['variant']} needs a first failure exactly where it names runs")
-        outcomes[row["variant"]] = (runs, row["first_failure"].strip())
+        if not row["cases"].strip():
+            sys.exit(f"{path}: {row['variant']} needs the gate cases' first message, or '{PASSES_CASES}'")
+        outcomes[row["variant"]] = (runs, row["first_failure"].strip(), row["cases"].strip())
     return outcomes
 
 
@@ -72,6 +75,28 @@ def bench(name, patch, base, source, config, work):
     return name, seconds, failed, ""
 
 
+# the directed gate cases with the gate monitor, on the variant's sources; gives
+# the first message of a failed run, or PASSES_CASES
+def gate_cases(root, folder, source):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "gate-cases-of",
+                             f"GATE_CASES_SRC={folder / 'tree' / source}", f"GATE_CASES_DIR={folder / 'cases'}"],
+                            cwd=root, capture_output=True, text=True)
+    (folder / "cases.log").write_text(result.stdout + result.stderr)
+    log = folder / "cases" / "simulation.log"
+    text = log.read_text() if log.exists() else ""
+    if result.returncode == 0:
+        if "GATE CASES PASS" not in text or "GATE EXACT PASS" not in text:
+            return None, "the gate cases passed without their verdicts"
+        return PASSES_CASES, ""
+    messages = re.findall(r"^ERROR: [^:]+:\d+: (?:gate exact|gate cases): (.*)$", text, re.M)
+    if messages:
+        return messages[0].strip(), ""
+    verdicts = re.findall(r"^GATE CASES FAIL: (.*)$", text, re.M)
+    if verdicts:
+        return verdicts[0].strip(), ""
+    return None, f"the gate cases failed with no message (see {folder / 'cases.log'})"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
@@ -109,14 +134,20 @@ def main():
     _, seconds, failed, problem = bench("unpatched", None, base, args.src, args.config, work)
     if problem or failed:
         sys.exit(f"unpatched: {problem or ' '.join(run for run, _ in failed)} ({seconds} s); no variant is judged")
-    print(f"unpatched: passes bench ({seconds} s)", flush=True)
+    cases, problem = gate_cases(root, work / "unpatched", args.src)
+    if problem or cases != PASSES_CASES:
+        sys.exit(f"unpatched: gate cases: {problem or cases}; no variant is judged")
+    print(f"unpatched: passes bench and gate cases ({seconds} s)", flush=True)
 
     rows = []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         jobs = [pool.submit(bench, name, patches[name], base, args.src, args.config, work) for name in chosen]
         for job in concurrent.futures.as_completed(jobs):
             name, seconds, failed, problem = job.result()
-            wanted_runs, wanted_first = outcomes[name]
+            wanted_runs, wanted_first, wanted_cases = outcomes[name]
+            cases = ""
+            if not problem:
+                cases, problem = gate_cases(root, work / name, args.src)
             if problem:
                 verdict, got, first = "NOT RUN", problem, ""
             else:
@@ -124,15 +155,17 @@ def main():
                 first = failed[0][1].split("; see ")[0] if failed else ""
                 got = " ".join(sorted(runs)) if runs else PASSES
                 same = runs == wanted_runs and (wanted_first in first if wanted_first else not failed)
-                verdict = "as expected" if same else "DIFFERS"
-            rows.append((name, verdict, seconds, got, first))
-            print(f"{name}: {verdict} ({seconds} s): {got}" + (f"; first: {first}" if first else ""), flush=True)
+                verdict = "as expected" if same and cases == wanted_cases else "DIFFERS"
+            rows.append((name, verdict, seconds, got, first, cases))
+            print(f"{name}: {verdict} ({seconds} s): {got}" + (f"; first: {first}" if first else "")
+                  + (f"; gate cases: {cases}" if cases else ""), flush=True)
             if verdict == "DIFFERS":
-                print(f"  expected: {' '.join(sorted(wanted_runs)) or PASSES}; first: {wanted_first or '-'}", flush=True)
+                print(f"  expected: {' '.join(sorted(wanted_runs)) or PASSES}; first: {wanted_first or '-'}; "
+                      f"gate cases: {wanted_cases}", flush=True)
 
     with open(work / "results.csv", "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["variant", "verdict", "seconds", "fails", "first_failure"])
+        writer.writerow(["variant", "verdict", "seconds", "fails", "first_failure", "cases"])
         writer.writerows(sorted(rows))
     wrong = [row[0] for row in rows if row[1] != "as expected"]
     print(f"{len(rows) - len(wrong)} of {len(rows)} variants as expected; results in {work / 'results.csv'}")
