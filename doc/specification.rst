@@ -2097,7 +2097,8 @@ the I0 registers. Each lane therefore registers that bit a cycle ahead as
 the beat in I0 sets, cleared with ``segment_valid``. It is a pipeline
 register, not a register of the map, and no port is added. The assertion
 ``tag_lookup_ahead`` holds it equal to ``segment_valid[i0_tag]`` after reset
-in every bench run, so both gates open exactly in the access cycles.
+in every bench run, and the issue proof (section Checks of the gates) holds
+it for every issued beat, so both gates open exactly in the access cycles.
 
 The ports see no change. A macro acts only on a clock edge with its port
 enabled, and a gate is shut only in a cycle whose access enable is low, so
@@ -2116,36 +2117,52 @@ bench run on the RTL.
 Checks of the gates
 ~~~~~~~~~~~~~~~~~~~
 
-The ports cannot show a gate that opens too often, so four checks share the
-work. The wrapper assertions and ``tag_lookup_ahead`` fail an access that
-meets a shut gate, in every bench run on the RTL. The gated-clock check
-(``make four-lanes-1100mhz-low-power-gated-clocks``) runs the workload on
-the routed netlist and counts, for each macro clock pin, its edges, the
-root clock's edges and the cycles with the port enabled. It fails a pin with
-no gate, a gate whose test enable is not ``scan_en``, a gate that never
-shuts, a share of edges above the port's access duty, and any access at a
-shut gate. Sign-off's faults plant a late enable and a gate held open, and
-38 hand-made variants of the enables, listed with their outcomes in
-``tests/cases/gate_variants.csv``, are run through the bench by
-``make four-lanes-1100mhz-low-power-gate-variants``:
+The ports cannot show a gate that opens too often, so several checks share
+the work. The wrapper assertions and ``tag_lookup_ahead`` fail an access that
+meets a shut gate, in every bench run on the RTL. The gate monitor holds each
+gate's enable equal to its macro's access enable at every edge of the port's
+clock, after the unit reset and with ``scan_en`` low. It runs on the RTL
+beside every run of the bench (``make four-lanes-1100mhz-low-power-gate-exact``)
+and beside a directed testbench (``make four-lanes-1100mhz-low-power-gate-cases``)
+that makes the cycles that the locked workload lacks: beats reaching a
+disabled lane, flushes while beats stream, ``replay_first`` beats followed by
+beats of other segments, valid or not, and SEGMENT_CLEAR while beats stream.
+The gated-clock check (``make four-lanes-1100mhz-low-power-gated-clocks``)
+runs the workload on the routed netlist and counts, for each macro clock pin,
+its edges, the root clock's edges and the cycles with the port enabled. It
+fails a pin with no gate, a gate whose test enable is not ``scan_en``, a gate
+that never shuts, a share of edges above the port's access duty, and any
+access at a shut gate. Sign-off's faults plant a late enable and a gate held
+open, and 38 hand-made variants of the enables, listed with their outcomes
+in ``tests/cases/gate_variants.csv``, are run through the bench and the
+directed cases by ``make four-lanes-1100mhz-low-power-gate-variants``:
 
 ========================================== ===== ===============================================
 variants                                   count caught by
 ========================================== ===== ===============================================
-gate shut, enable late, wrong access term  22    assertion and bench
-look-ahead bit wrong                       3     ``tag_lookup_ahead`` or a gate assertion, and
-                                                 the bench
-look-ahead bit not cleared, or held at 1   3     ``tag_lookup_ahead`` alone
-gate held open                             7     gated-clock check alone
-gate opened at swaps that need no read     1     gated-clock check alone
-gate opened in cycles the workload lacks   2     none
+gate shut, enable late, wrong access term  22    assertion, bench and gate monitor
+look-ahead bit wrong                       3     ``tag_lookup_ahead`` or a gate assertion, the
+                                                 bench and the gate monitor
+look-ahead bit not cleared, or held at 1   3     ``tag_lookup_ahead`` and the gate monitor
+gate held open                             7     gated-clock check and gate monitor
+gate opened at swaps that need no read     1     gated-clock check and gate monitor
+gate opened for beats of a disabled lane   1     gate monitor, in the directed cases and in
+                                                 three runs of the bench
+look-ahead bit set after any first beat    1     none, equivalent
 ========================================== ===== ===============================================
 
-The two that nothing catches open a gate in more cycles than it needs, and
-the workload, which is locked, has none of those cycles: readout reads for
-a beat that a flush or a disabled lane discards, and a look-ahead bit set
-for a beat whose tag follows a ``replay_first`` beat of another segment.
-Both cost power only and are listed as open.
+Three rules of the issue unit are proved on the RTL of the unit and one lane,
+with every input free (``make four-lanes-1100mhz-low-power-issue-proof``):
+issued swaps are at least nine cycles apart, a first beat and a beat of
+another segment are each a swap, and no beat is issued while a flush runs.
+An issued ``replay_first`` beat is therefore never followed in the next
+cycle by a beat of another tag, and the proof shows ``tag_valid_ahead``
+equal to ``segment_valid[i0_tag]`` for every issued beat. The last variant,
+which sets the look-ahead bit after any first beat whatever tag follows,
+differs from the design only in that cycle, and the same proof holds on it,
+so it is equivalent. The variant that opens the readout read gate for
+``i0_valid`` rather than the issued beat opens it for beats of a disabled
+lane alone, since a flushing lane has none in I0.
 
 Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~

@@ -26,7 +26,8 @@ figure. Runs from 032 on make release 2.3's metal-only change on release
 2.2's routed layout, with the same incremental route. Run 035 measures release
 2.3's routed layout for power. Runs from 036 on build release 2.4, release
 2.3's function with a clock gate on each macro clock pin, through the whole
-flow in release 2.3's outline and pins.
+flow in release 2.3's outline and pins. Run 038 checks release 2.4's gates
+on the RTL and proves the issue unit's rules, with no layout.
 
 ====================================== =============== ========== ========== ================ ======== ===== ===============
 run                                    stage reached   WNS (ps)   TNS (ps)   hold (ps)        overflow DRC   area (um2)
@@ -70,4 +71,5 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`035-power-screen`                power           +18.6      0          +8.4 (FF)        n/a      0     12,375; 168.8 mW at TT, readout reads 20.8% of cycles
 :doc:`036-low-power-first-layout`      GDS, sign-off   +58.7      0          +7.1 (FF)        0        0     12,485; 30 macro clock gates, 94.2 mW at TT
 :doc:`037-release-2.4`                 release         +58.7      0          +7.1 (FF)        0        0     12,485; SIGNOFF PASS, frozen, faults and power goal judged
+:doc:`038-gate-monitor`                RTL, proof      n/a        n/a        n/a              n/a      n/a   gate monitor, gate cases and issue proof; 37 of 38 variants caught, 1 equivalent
 ====================================== =============== ========== ========== ================ ======== ===== ===============
