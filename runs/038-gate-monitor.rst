@@ -98,6 +98,26 @@ daf3571). In a scratch clone at eight threads, the routed DEFs of releases
 Releases 1.1 and 2.3 are made from the routed layouts of 1.0 and 2.2 and
 were not run again.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit 5340ca4 with an empty HOME, only
+``PATH`` kept in the environment, and nothing else on the machine. It
+passed 49 of 49 steps in 17.4 minutes on 15 threads, in eight lanes:
+
+.. code-block:: text
+
+   === release 2.4: every gate open exactly in its access cycles, directed cases: passed in 1 s
+   === release 2.4: gate cases fail on a readout read gate that ignores the lane's enable: passed in 1 s
+   === release 2.4: every gate open exactly in its access cycles, in every bench run: passed in 6 s
+   === release 2.4: issue unit rules proved, swap hold, tag after a first beat, no beat in a flush: passed in 5 s
+   === release 2.4: issue unit proof fails on a swap hold of one cycle: passed in 3 s
+   === release 2.4: issue unit proof holds for the look-ahead bit set for any tag: passed in 6 s
+   49 passed, 0 failed
+
+The longest lanes were release 1.0's layouts (1,030 s) and release 2.4's
+bench with its coverage, mutants and the steps above (1,018 s).
+
 Not run
 -------
 
