@@ -1041,5 +1041,9 @@ synthesized netlist.
        itself, so it can fail only where the enable is changed.
      - low
      - Hand-made variants of each enable are run through the bench, and the
-       gated-clock check counts each pin's edges on the netlist.
-     - the variants' outcome table (specification); the gated-clock check
+       gated-clock check counts each pin's edges on the netlist. After the
+       release the gate monitor compares each gate's enable with its
+       macro's access enable, and the issue proof covers the look-ahead bit.
+     - the variants' outcome table (specification); the gated-clock check;
+       the gate cases, the gate monitor and the issue proof (runs/, record
+       038)
