@@ -635,7 +635,13 @@ A lane that is disabled, by register or by ``rst_cfg_n``, stops at once,
 discards its beats in flight and its pending write-back, clears its segment
 valid bits and takes no part in the hold rule, so the other lanes run on.
 The issue unit stops reading only when every lane is disabled, and credits
-then stop. A lane's clock gate stays open while its unit reset is asserted
+then stop. The first beat that it issues after every lane was disabled, as
+after a flush, is a swap. A lane that is disabled or flushing takes its next
+issued beat as the start of a new segment, so a lane enabled again while the
+others stream treats its first beat as a change of segment, though the issue
+unit does not mark that beat a swap. The lane's valid bits are clear by
+then, so that beat reads no carry state and is skipped unless it carries
+``replay_first``. A lane's clock gate stays open while its unit reset is asserted
 and for sixteen cycles after a disable, so that the synchronous clear
 reaches every flop of the lane. The gate closes only when the clear is done.
 
