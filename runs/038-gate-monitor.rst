@@ -95,8 +95,9 @@ The clock tree step's two walks toward the root became one procedure (commit
 daf3571). In a scratch clone at eight threads, the routed DEFs of releases
 1.0, 2.0, 2.1, 2.2 and 2.4 came out with their signed-off md5 sums
 (a3701a1e, 18cf61c0, 6e0304a0, da368108 and beec563a), in 139 to 211 s each.
-Releases 1.1 and 2.3 are made from the routed layouts of 1.0 and 2.2 and
-were not run again.
+Release 1.1's change on release 1.0's routed layout and release 2.3's on
+release 2.2's, made again in the same clone, kept theirs too (43a222ad and
+52d5b311).
 
 CI
 --
