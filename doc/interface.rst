@@ -73,7 +73,9 @@ while ``replay_active`` is low, and a beat presented then is discarded. Each
 ``replay_credit`` pulse (one cycle high at a ``clk_rd`` edge) grants one beat.
 When ``replay_active`` rises the block sends one pulse for each free entry,
 128 after a flush, at most one a cycle. After that it sends one pulse for
-each beat that the issue unit has read from the buffer.
+each beat that the issue unit has read from the buffer. ``clk_rd`` may stop
+between beats outside a reset and its flush exchange, and the block keeps
+every beat and credit while it is stopped.
 
 A beat with ``replay_first`` at 1 starts its segment anew in every lane,
 also if the tag is unchanged. A lane decodes a segment only from such a beat.
@@ -90,10 +92,10 @@ A mark is transferred at a ``clk_core`` edge where ``mark_valid`` and
 unchanged until the transfer. One frame gives one mark for each enabled
 pattern that matches, in pattern order, one after another. Marks of one lane
 leave in the order in which the lane completed its frames. Marks of different
-lanes leave in the order in which their frames entered the queue, and frames
-that complete in the same cycle enter in round-robin lane order, starting
-with the lane after the one that entered last; the first lane after a reset
-is not specified. Marks are
+lanes leave in the order in which their frames complete, except that frames
+of different lanes that complete within ``2 x LANES`` cycles of each other may
+leave in either order, since the round-robin arbiter can let a later frame of
+one lane into the queue before an earlier frame of another. Marks are
 never dropped. When ``mark_ready`` is held low, the queue fills and the issue
 unit stops issuing beats, which holds back credits.
 
@@ -112,10 +114,13 @@ address and data may come in either order or together. Once it holds both it
 performs the write at the next edge and raises ``axi_bvalid`` two cycles
 later, held until ``axi_bready``; a SEGMENT_CLEAR has then taken effect. A
 read raises ``axi_arready`` for one cycle and answers with ``axi_rvalid`` two
-cycles after the address is taken for a register, and later for a history
-word, held until ``axi_rready``. A new address is taken only after the
-previous response on its channel has been transferred. Counters and status
-are sampled in the first cycle of the read. A ready
+cycles after the address is taken, for a register or a history word, held
+until ``axi_rready``. A new address is taken only after the
+previous response on its channel has been transferred, and ``axi_awready``
+and ``axi_wready`` stay low from their handshake until the write response has
+been transferred. A read returns each register, counter and status bit as it
+stands after the edge at which its address is taken, so it sees a write
+performed at that edge. A ready
 output is never high in two consecutive cycles, because the inputs are
 registered before the slave decides. Both responses are OKAY. A read and a
 write that are taken in the same cycle are independent: a read of a register
@@ -153,10 +158,10 @@ offset name           access reset       fields
 0x08   PERIOD         RW     0x00000028  [10:0] samples per bit times 16; used clamped to 40..1024
 0x0C   SEGMENT_CLEAR  WO     reads 0     writing 1 to bit 0 clears every segment valid bit of the lane
 0x10   STATUS         RO                 [0] enabled, [1] locked, [2] history frozen, [3] lock lost (release 2.3), [14:8] history write pointer
-0x14   FRAMES         RO     0           frames completed, wrapping
-0x18   MATCHES        RO     0           frames with at least one enabled match, wrapping
-0x1C   CODE_ERRORS    RO     0           8b/10b symbols with a code error and 64b/66b blocks with an invalid header while locked, wrapping
-0x20   SKIPPED        RO     0           beats skipped because their segment was not valid, wrapping
+0x14   FRAMES         RO     0           [31:0] frames completed, wrapping
+0x18   MATCHES        RO     0           [31:0] frames with at least one enabled match, wrapping
+0x1C   CODE_ERRORS    RO     0           [31:0] 8b/10b symbols with a code error and 64b/66b blocks with an invalid header while locked, wrapping
+0x20   SKIPPED        RO     0           [31:0] beats skipped because their segment was not valid, wrapping
 0x24   VALID_LOW      RO     0           segment valid bits 31 to 0
 0x28   VALID_HIGH     RO     0           segment valid bits 63 to 32
 0x2C   CHANNEL        RW     k, see text [1:0] channel chosen: k or a spare channel (LANES to 3); [9:8] channel applied (RO)
@@ -169,7 +174,9 @@ The counters (FRAMES to SKIPPED) and VALID_LOW and VALID_HIGH count in
 ``clk_core`` and are cleared by ``rst_core_n`` only. A disabled lane counts no
 skipped beats, starts no new history entry and keeps its counters; entries
 already in its four-entry holding FIFO are written within four cycles. STATUS[1] is the lock of
-the segment whose beats last left A5.
+the segment whose beats last left A5. It holds through skipped beats, a
+disable and a flush, and ``rst_core_n`` clears it. The history write pointer
+in STATUS[14:8] is cleared by ``rst_core_n`` only.
 
 Lock lost. From release 2.3 (ID version 0x03), STATUS[3] shows that a
 64b/66b segment of the lane lost lock since the lane was last enabled: the
@@ -290,11 +297,15 @@ rst_core_n alone
 
 From the third ``clk_core`` edge with ``rst_core_n`` low, ``mark_valid`` is 0,
 the mark queue is empty, the lanes are cleared with their segment valid bits
-and counters, and the read side requests a flush. The write side
-acknowledges it: ``replay_active`` falls within the synchronizer latency,
-presented beats are discarded and credits stop. The registers keep their
-values, so enabled lanes run again after the flush. A ``mark_ready`` in the
-first cycle after the reset ends meets ``mark_valid`` at 0.
+and counters, and the read side requests a flush at the third ``clk_core``
+edge. The write side acknowledges it: ``replay_active`` is 0 from the eighth
+``clk_rd`` edge after ``rst_core_n`` falls (the synchronizer, the output
+register and one edge for the request changing within the first flop's
+sampling window), presented beats are discarded and credits stop. The
+registers keep their values, so enabled lanes run again after the flush. An
+enabled lane then takes its protocol and period from CONTROL and PERIOD as
+they stand. A ``mark_ready`` in the first cycle after the reset ends meets
+``mark_valid`` at 0.
 
 rst_cfg_n alone
 ~~~~~~~~~~~~~~~

@@ -242,6 +242,13 @@ beat. For a point placed at an edge this is exactly the edge's sample. The
 reset state is phase 0 and beat count 0. R3 also increments the beat count; the beat's
 count travels with it to M7.
 
+H2 holds the old level for a sample between the thresholds, so at an edge
+with such a sample R3 sees the edge one sample late and places the sampling
+point up to two samples plus half a bit after the true edge. That point lies
+inside the bit only for PERIOD 63 or more, about 4 samples per bit. Below
+4 samples per bit, bits are taken exactly only where each edge crosses the
+threshold band between two samples.
+
 G4 gather
 ~~~~~~~~~
 
@@ -290,8 +297,9 @@ valid if they differ.
 * Locked: an invalid header increments the bad count, a valid one clears it.
   The fourth bad header in a row clears lock, the good count and the bad
   count; that block is not passed on, but its invalid header is counted as a
-  code error like the three before it, and the search goes on without a slip from the next
-  block.
+  code error like the three before it. The block's bits are still counted to
+  its 66th bit, and the search starts again at the next block boundary
+  without a slip.
 
 When the 66th bit of a block arrives while locked, the block, its header
 validity and the time of its first bit are passed to D6. At most one block
@@ -485,7 +493,9 @@ The issue unit issues a beat only if the free space is at least
 was issued in the last eight cycles, and 1 otherwise. The free space is
 ``QUEUE`` less the frame results in the frame FIFOs, the arbiter register and
 the queue macro, counting the result whose marks the output stage is handing
-out until its last mark has entered the output register. At 2.5 samples per bit or more a frame takes at
+out until its last mark has left the macro's read register; the output
+register and the skid register behind it can hold the last marks of two more
+results. At 2.5 samples per bit or more a frame takes at
 least nine symbols, so one lane completes at most one frame of a run in any
 ten beats, and the eight beats in flight hold at most ``k`` completions in
 each lane. Each frame FIFO has two entries, which the round-robin arbiter
