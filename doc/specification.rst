@@ -488,23 +488,45 @@ holds frame results and the output stage turns each into one mark for each
 set flag, in pattern order. Each queue entry thus holds up to four marks. A
 frame result (48 + 6 + 2 + 4 = 60 bits) fits the 64-bit queue macro.
 
-The issue unit issues a beat only if the free space is at least
-``LANES * k`` entries. ``k`` is 2 if the candidate beat starts a swap or a swap
-was issued in the last eight cycles, and 1 otherwise. The free space is
-``QUEUE`` less the frame results in the frame FIFOs, the arbiter register and
-the queue macro, counting the result whose marks the output stage is handing
-out until its last mark has left the macro's read register; the output
-register and the skid register behind it can hold the last marks of two more
-results. At 2.5 samples per bit or more a frame takes at
-least nine symbols, so one lane completes at most one frame of a run in any
-ten beats, and the eight beats in flight hold at most ``k`` completions in
-each lane. Each frame FIFO has two entries, which the round-robin arbiter
-drains within ``LANES`` cycles. A held beat stays in the buffer and holds
-back its credit, so the controller stops.
+The free count is ``QUEUE`` less the frame results in the frame FIFOs, the
+arbiter register and the queue macro, counting the result whose marks the
+output stage is handing out until its last mark has left the macro's read
+register; the output register and the skid register behind it can hold the
+last marks of two more results. The count is registered.
+
+A beat decided in cycle ``c`` passes the issue register, the lane's input
+register, stages I0 to M7 and M7's output register, so its frame results are
+pushed into the frame FIFOs in cycle ``c+10`` and the count shows them from
+``c+11``. At a decision the beats decided in cycles ``c-10`` to ``c``, eleven
+with the candidate, can still complete frames that the count does not show.
+At 2.5 samples per bit or more a frame takes at least nine symbols, 225
+samples, so a segment completes at most one frame in each lane in any 14 of
+its beats. Swaps are issued at least nine cycles apart, so the eleven beats
+belong to at most three segment runs: the candidate's, one more if the
+candidate starts a swap, and one more if a swap was issued in cycles ``c-9``
+to ``c-1``.
+
+The issue unit therefore issues a beat only if the free count is at least
+``LANES * k``, where ``k`` is 1, plus 1 if the candidate starts a swap, plus 1
+if a swap was issued in cycles ``c-9`` to ``c-1``. Every result that arrives
+after a decision then has its entry reserved, and the count never goes below
+zero. While the count is at or above zero a frame FIFO that holds a result
+always finds room in the macro. A lane pushes at most two results within nine
+cycles (the last beat of one run and the first of the next), and the
+round-robin arbiter drains both within ``2 * LANES - 1`` cycles, so the two
+entries of a frame FIFO never overflow. Assertions in the mark queue
+(``free_not_negative``) and in each frame FIFO (``push_into_full``) check both
+in every simulation. A held beat stays in the buffer and holds back its
+credit, so the controller stops.
 
 The issue unit issues at most one beat a cycle, so a lane decodes 16 samples
 a cycle while the buffer holds beats, the queue has room and no swap is
-held.
+held. Runs of nine beats or more are never held by the swap spacing.
+
+Releases 1.0 to 2.3 reserve ``LANES * 2`` entries only at a swap and for
+eight cycles after it, and ``LANES`` otherwise, which misses the results of a
+run between two swaps nine cycles apart. They can lose marks when the queue
+fills while segments interleave in short runs.
 
 Credits
 -------
