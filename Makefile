@@ -125,6 +125,7 @@ include $(FLOW_CONFIG)
 include tools/flow.mk
 include tools/gated_clocks.mk
 include tools/gate_cases.mk
+include tools/mark_space.mk
 -include model/model.mk
 
 FLOW ?= build/flow
@@ -918,6 +919,22 @@ four-lanes-1100mhz-low-power-gate-exact: $(LOW_POWER_SRC_DONE)
 gate-cases-of:
 	test -n "$(GATE_CASES_SRC)" -a -d "$(GATE_CASES_SRC)/rtl" || { echo "GATE_CASES_SRC names no source folder"; exit 1; }
 	$(call run_gate_cases,$(GATE_CASES_DIR),$(GATE_CASES_SRC),$(GATE_CLOCKS))
+
+# Marks against a full mark queue on release 2.4's RTL (tb/mark_space_tb.sv)
+# at LANES 4, 3 and 2, and the same on a copy whose issue unit reserves as
+# before the mend, which must fail with marks lost and the assertions on the
+# free count and the frame FIFOs firing.
+MARK_SPACE_DIR ?= $(LOW_POWER)/mark_space
+
+.PHONY: four-lanes-1100mhz-low-power-mark-space four-lanes-1100mhz-low-power-mark-space-broken
+four-lanes-1100mhz-low-power-mark-space: $(LOW_POWER_SRC_DONE)
+	$(call run_mark_space,$(MARK_SPACE_DIR),$(LOW_POWER_SRC),$(GATE_CLOCKS))
+
+four-lanes-1100mhz-low-power-mark-space-broken: $(LOW_POWER_SRC_DONE)
+	rm -rf $(MARK_SPACE_DIR)_broken && mkdir -p $(MARK_SPACE_DIR)_broken
+	cp -r $(LOW_POWER_SRC) $(MARK_SPACE_DIR)_broken/src
+	patch -s -p1 -d $(MARK_SPACE_DIR)_broken/src < tests/cases/mark_space_old_reservation.patch
+	$(call run_mark_space,$(MARK_SPACE_DIR)_broken/run,$(MARK_SPACE_DIR)_broken/src,$(GATE_CLOCKS))
 
 # Issue unit rules on release 2.4's RTL (formal/issue_rules.sv): the unit and
 # one lane from free inputs, proved by PDR, with covers that reach each rule's

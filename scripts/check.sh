@@ -148,6 +148,9 @@ bench_2_4() {
     fails_with "ISSUE PROOF FAIL: prove FAIL, cover PASS, counterexample to same_tag_after_first swap_spacing" \
     make four-lanes-1100mhz-low-power-issue-proof-broken
   step "release 2.4: issue unit proof holds for the look-ahead bit set for any tag" make four-lanes-1100mhz-low-power-issue-proof-variant
+  step "release 2.4: no mark lost against a full queue, LANES 4, 3 and 2" make four-lanes-1100mhz-low-power-mark-space
+  step "release 2.4: mark space fails with the reservation before the mend" \
+    fails_with "LANES 4: MARK SPACE FAIL: 1492 marks lost" make four-lanes-1100mhz-low-power-mark-space-broken
 }
 
 # the sources that the lanes read are made before they start

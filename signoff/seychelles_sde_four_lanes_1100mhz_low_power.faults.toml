@@ -1,6 +1,7 @@
 # Release 2.4's project faults: the grade's nine and release 2.3's two,
 # planted in release 2.4's copy of the sources (make
-# four-lanes-1100mhz-low-power-src), and two in the macro clock gates.
+# four-lanes-1100mhz-low-power-src), two in the macro clock gates and one in
+# the mark-space reservation.
 
 # mark queue and lanes
 
@@ -86,3 +87,14 @@ says = "u_mark_queue.u_queue_ram.u_macro/rclk: no clock gate drives the pin"
 name = "gate_enable_late"
 build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/gate_enable_late.patch"
 fails = "bench:run/test=workload*"
+
+# mark space
+
+# the issue unit's reservation before the mend: marks are lost when the queue
+# fills while segments interleave in short runs, which the mark-space
+# testbench shows and the locked bench's workload does not reach
+[[fault]]
+name = "mark_space_old_reservation"
+build = "make four-lanes-1100mhz-low-power-src && patch -p1 -d build/four_lanes_1100mhz_low_power/src < tests/cases/mark_space_old_reservation.patch"
+command = "make four-lanes-1100mhz-low-power-mark-space"
+says = "MARK SPACE FAIL"
