@@ -105,7 +105,7 @@ BUMP_SOURCES := signoff/bump_sources_four_lanes.toml
 LIMITS := signoff/seychelles_sde_four_lanes_1100mhz.limits.toml
 SCAN_SDC := four_lanes_1100mhz/func.sdc
 SYNTH_SDC := four_lanes_1100mhz/func.sdc
-MODE_SDC_DIR := four_lanes_1100mhz
+MODE_SDC_DIR := four_lanes_1100mhz_low_power
 endif
 
 FLOW_CONFIG ?= flow/config.mk

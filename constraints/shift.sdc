@@ -4,8 +4,11 @@ set rd_period 10000
 
 source constraints/clocks.sdc
 
-# every scan flop takes its scan input in shift mode
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input in shift mode. A configuration that
+# times scan_en from its port leaves it free here.
+if {![info exists ::scan_en_timed] || !$::scan_en_timed} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # every port takes half the shift period
 set replay_input_delay [expr {$rd_period / 2}]

@@ -27,11 +27,11 @@ reason = "release 2.4 takes release 2.3's place in the ASIC, so it keeps release
 
 [[mode]]
 name = "func"
-sdc = ["four_lanes_1100mhz/func.sdc"]
+sdc = ["four_lanes_1100mhz_low_power/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["four_lanes_1100mhz/shift.sdc"]
+sdc = ["four_lanes_1100mhz_low_power/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
