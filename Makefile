@@ -581,6 +581,23 @@ report-offsets:
 	$(call offsets_report,FF,$(CHECK_SPEF_FF))
 	cat $(CHECKS_DIR)/offsets_SS.txt
 
+# Worst slack into and out of each scheduled register group and SRAM macro
+# group, with the hold buffers in front of them, each corner in a session of
+# its own: the figures that the schedule's reasons give.
+define schedule_report
+	$(call run_offsets_report,flow/report_schedule.tcl,$(CHECKS_DIR)/schedule_$(1).log,LAYOUT=$(CHECK_DEF) SPEF=$(2) CORNERS=$(1) \
+	  HOLD_BUFFERS=$(CHECK_HOLD_BUFFERS) SCHEDULE_REPORT=$(CHECKS_DIR)/schedule_$(1).txt) || { tail -5 $(CHECKS_DIR)/schedule_$(1).log; exit 1; }
+endef
+
+.PHONY: report-schedule
+report-schedule:
+	mkdir -p $(CHECKS_DIR)
+	for input in $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SPEF_FF) $(CHECK_HOLD_BUFFERS); do \
+	  test -f $$input || { echo "report-schedule: no $$input"; exit 1; }; done
+	$(call schedule_report,SS,$(CHECK_SPEF))
+	$(call schedule_report,FF,$(CHECK_SPEF_FF))
+	cat $(CHECKS_DIR)/schedule_SS.txt $(CHECKS_DIR)/schedule_FF.txt
+
 # clk_core endpoints under SLACK_LIMIT ps at SS, by the units that they run
 # between: on the placement with ideal clocks when CHECK_SPEF is empty
 SLACK_LIMIT ?= 100

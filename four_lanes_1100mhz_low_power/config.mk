@@ -17,3 +17,6 @@ SPARE_PLAN_SOURCE = release 2.4's placed layout (make four-lanes-1100mhz-low-pow
 
 # the macro clock gates, each within this many um of its macro's clock pin
 export MACRO_GATE_REACH = 5
+
+# skew schedule: its own, with the reasons of its routed layout
+export SKEW_SCHEDULE = four_lanes_1100mhz_low_power/skew_schedule.csv
