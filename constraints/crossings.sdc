@@ -19,10 +19,17 @@ set core_first_stages [registers_named clk_core *.stage1_q*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_rd] -to $core_first_stages
 set_false_path -hold -from [get_clocks clk_rd] -to $core_first_stages
 
-# the same bound and reason for the read pointer and the read-side flush levels
+# The same bound and reason for the read pointer and the read-side flush
+# levels. A shift mode that times scan_en starts them at the clk_core
+# registers, so that scan_en keeps its own check at these stages' scan
+# enables.
 set rd_first_stages [registers_named clk_rd *.stage1_q*]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $rd_first_stages
-set_false_path -hold -from [get_clocks clk_core] -to $rd_first_stages
+set core_launch [get_clocks clk_core]
+if {[info exists ::scan_en_timed] && $::scan_en_timed} {
+  set core_launch [all_registers -clock clk_core -cells]
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_launch -to $rd_first_stages
+set_false_path -hold -from $core_launch -to $rd_first_stages
 
 # The issue unit reads the tag column combinationally under the synchronized
 # write pointer, so an entry is stable for at least two clk_core cycles
