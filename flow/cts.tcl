@@ -38,6 +38,17 @@ proc arrival {pin} {
   list $clock [expr {($early + $late) / 2.0}]
 }
 
+# a net whose driver or sinks break the slew or capacitance limits
+proc overloaded {net} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[string first "\n[string map {\\ {}} [get_full_name $pin]] " "\n$text"] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Moves a clock pin up the tree, net by net toward the root, and leaves it on
 # the net where the sink arrives nearest the target at the slow corner. Gives
 # that net and the miss.
@@ -53,6 +64,10 @@ proc climb {pin sink target} {
     set net [get_full_name $upper]
     connect_pin $net $pin
     estimate_parasitics -placement
+
+    # A weak cell near the root, such as clk_cfg's balance cell, cannot take
+    # another load, so the walk ends below the net that it would overload.
+    if {[overloaded $net]} break
     set miss [expr {abs([lindex [arrival $sink] 1] - $target)}]
     if {$miss < [lindex $best 1]} {
       set best [list $net $miss]
