@@ -1047,3 +1047,49 @@ synthesized netlist.
      - the variants' outcome table (specification); the gated-clock check;
        the gate cases, the gate monitor and the issue proof (runs/, record
        038)
+
+Faults found after release 2.4's sign-off
+-----------------------------------------
+
+These were found in release 2.4 as first signed off (runs/, record 037) and
+are mended in the layout that replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR96
+     - The mark-space reservation counted eight beats in flight and two
+       segment runs, but eleven beats are decided before the free count
+       shows their results, and two swaps nine cycles apart put three runs
+       among them. With ``mark_ready`` low and segments interleaved in short
+       runs the count went below zero and wrapped, the frame FIFOs
+       overwrote their tails, and several hundred beats' marks were lost.
+     - serious
+     - The issue unit reserves ``LANES * k`` with ``k`` up to 3 over the
+       real depth (specification, Mark-space reservation and
+       backpressure). Releases 1.0 to 2.3 keep the fault.
+     - assertions ``free_not_negative`` and ``push_into_full`` in every
+       simulation; the mark-space testbench at LANES 4, 3 and 2, which
+       fails on the RTL before the mend
+   * - DR97
+     - ``scan_en`` was held by case analysis in both modes, so its port
+       budget was timed nowhere, though the integration notes called it met.
+     - minor
+     - Release 2.4's shift mode leaves ``scan_en`` free, so the port is
+       timed to every scan enable and clock gate test enable at SS and FF.
+     - sign-off's ``slack`` in shift mode; the views check
+   * - DR98
+     - The 1.1 GHz grade's skew schedule was release 2.0's file, whose
+       reasons cite release 2.0's records and figures, and release 2.4
+       handed it off.
+     - minor
+     - Release 2.4 has its own schedule, whose reasons give its routed
+       layout's figures.
+     - ``make four-lanes-1100mhz-low-power-report-schedule``; the hand-off
+       folder's schedule report

@@ -64,9 +64,14 @@ scan         by chain  half period    half period    ``scan_en`` on clk_core, ``
 ============ ========= ============== ============== ===============================
 
 Hold is budgeted at 0 ps outside the block on every port. In shift mode
-every clock runs at 10 ns and every port takes half the period. The routed
-block meets these budgets with the following worst slack at its ports, with
-the flow's own extraction (``make views-check``, block sessions):
+every clock runs at 10 ns and every port takes half the period.
+``scan_en`` must be 0 and static in functional mode, where both modes of
+releases 1.0 to 2.3 hold it by case analysis, so its budget is timed in
+neither and is not met by any check. Release 2.4's shift mode leaves it
+free and times it to every scan enable and clock gate test enable, at half
+the 10 ns period (section Release 2.4). The routed block meets the other
+budgets with the following worst slack at its ports, with the flow's own
+extraction (``make views-check``, block sessions):
 
 ============ ========= ============== ============== ==================
 interface    direction setup at SS    hold at SS     hold at FF

@@ -1,9 +1,11 @@
 Release history
 ===============
 
-Seychelles-SDE was released six times before release 2.4, and every one of
-those releases still comes out byte for byte as signed off (runs/, record
-034). The same RTL is built in four configurations, and a fifth is made from
+Seychelles-SDE was released six times before the current release 2.4, and
+every one of those releases still comes out byte for byte as signed off
+(runs/, record 039). Release 2.4 itself was first signed off with a fault
+in its mark-space reservation and was then laid out again with the mend
+(below). The same RTL is built in four configurations, and a fifth is made from
 the fourth's layout in the metal layers alone:
 
 ======= ===== ====== ======== ================= ============================================================= ==========================================
@@ -19,6 +21,39 @@ release lanes macros clk_core die (um)          sign-off configuration          
 Release 1.0 has no row of its own, since release 1.1 is made on its
 routed layout. Timing, power and IR drop through the SRAMs rest on their
 typical-only views and are estimates in every release.
+
+Release 2.4 as first signed off
+-------------------------------
+
+Release 2.4 was first signed off from a clean clone of commit 9fabee5, and
+``--release`` from commit 0e0aae0 (runs/, record 037). Its issue unit kept
+the reservation of releases 1.0 to 2.3, which loses marks when the queue
+fills while segments interleave in short runs (design review, DR96), and
+its shift mode held ``scan_en`` by case analysis. The current release 2.4
+replaces that layout. The first layout is built by ``make
+four-lanes-1100mhz-low-power-signoff`` at commit 0e0aae0, and its routed
+DEF's md5 sum began beec563a there (record 037) and at commit 5e337f6
+(record 038).
+
+Its figures, sign-off's unless an own check is named, with the timing,
+power and IR drop through the SRAMs estimates:
+
+========================================== ===================================================
+target                                     release 2.4 as first signed off
+========================================== ===================================================
+setup at SS, func / shift                  +73.4 / +126.0 ps
+hold at FF / SS                            +5.9 / +14.3 ps
+clk_core insertion, mean / latest sink     238.1 / 252.7 ps
+skew among unscheduled clk_core flops      23.0 ps
+clk_cfg against clk_core's mean            +0.8 ps
+routed arrivals against the schedule       74 of 74 within +11.3 (SS) and -8.7 ps (FF)
+hold-buffer area, SLVT share               3.02%, 7.77%
+static IR drop                             VDD 0.99%, VSS 1.16%
+power on the workload                      94.2 mW at TT (macros 70.8 mW), 36.2 mW without the 58 mW
+placed cells                               86,224 routed, 1,976 of them spares in 76 groups
+spare reach                                22.98 um
+sign-off                                   PASS, 30 checks, 13 of 13 faults; ``--release`` PASS, 31 checks
+========================================== ===================================================
 
 Release 2.3
 -----------

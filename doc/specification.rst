@@ -2250,6 +2250,23 @@ clock's mean at SS and FF, and on the routed layout they arrive within
 -11.0 to +11.3 ps of it at SS and -8.7 to +7.0 ps at FF. Hold into the macros' data pins is repaired at
 FF on the short paths only, as before.
 
+Skew schedule
+~~~~~~~~~~~~~
+
+Release 2.4 has a schedule of its own (``four_lanes_1100mhz_low_power/``),
+with the grade's rows and bounds, each reason giving the figures of release
+2.4's routed layout from ``make four-lanes-1100mhz-low-power-report-schedule``,
+which times each scheduled group at SS and FF in a session of its own. Every
+offset stays 0:
+
+========================== ====== ==================================================================================
+registers                  offset reason
+========================== ====== ==================================================================================
+R3 ``phase_q``, each lane  0      paths into the loop keep +71.8 to +110.3 ps of setup at SS and +28.4 ps or more of hold at FF, with no hold buffer in front of a phase register
+H2 ``level_q``, each lane  0      paths into the loop keep +162.4 ps or more at SS, and out of it +271.1 ps or more
+every SRAM clock pin       0      paths into and out of every macro group keep +112.5 ps or more at SS and +13.5 ps or more of hold at FF
+========================== ====== ==================================================================================
+
 Spares
 ~~~~~~
 
