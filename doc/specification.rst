@@ -2159,7 +2159,10 @@ The ports cannot show a gate that opens too often, so several checks share
 the work. The wrapper assertions and ``tag_lookup_ahead`` fail an access that
 meets a shut gate, in every bench run on the RTL. The gate monitor holds each
 gate's enable equal to its macro's access enable at every edge of the port's
-clock, after the unit reset and with ``scan_en`` low. It runs on the RTL
+clock, after the unit reset and with ``scan_en`` low. Every clock gate also
+asserts that its gated clock rises only while its clock is high
+(``gated_clock_in_phase``), since a gate clocked in the wrong phase passes a
+zero-delay simulation. The gate monitor runs on the RTL
 beside every run of the bench (``make four-lanes-1100mhz-low-power-gate-exact``)
 and beside a directed testbench (``make four-lanes-1100mhz-low-power-gate-cases``)
 that makes the cycles that the locked workload lacks: beats reaching a
