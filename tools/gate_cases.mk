@@ -39,7 +39,7 @@ define run_gate_exact
 	  if [ "$$(cat $(1)/$$name.status)" = 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATE EXACT PASS' $$log; then \
 	    echo "gate exact: $$name passes"; \
 	  else \
-	    failed=1; echo "gate exact: $$name FAILS:"; grep -E '^(ERROR|BENCH FAIL|GATE EXACT FAIL)' $$log | head -n 6; \
+	    failed=1; echo "gate exact: $$name FAILS:"; { grep -E '^(ERROR|BENCH FAIL|GATE EXACT FAIL)' $$log || true; } | head -n 6; \
 	  fi; \
 	done; \
 	runs=$$(wc -l < $(1)/runs.txt); logs=$$(ls $(1)/*.log | wc -l); \
