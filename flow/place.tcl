@@ -28,6 +28,45 @@ if {$macro_gated} {
 buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
+
+# Repair can leave a load on a port's own net beside the port's buffer, as
+# it did with an inferred clock gate's SE on scan_en. Where scan_en is timed,
+# such loads move behind the buffer.
+if {[info exists ::env(PORT_LOADS_BUFFERED)] && $::env(PORT_LOADS_BUFFERED) ne ""} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set moved 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports || [set net [$term getNet]] eq "NULL"} continue
+    set buffer ""
+    set others {}
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {$buffer eq "" && [string match BUF* [$master getName]]} {
+        set buffer [$load getInst]
+      } else {
+        lappend others $load
+      }
+    }
+    if {$buffer eq "" || ![llength $others]} continue
+    foreach pin [$buffer getITerms] {
+      if {[$pin isOutputSignal]} {
+        set buffered [$pin getNet]
+      }
+    }
+    foreach load $others {
+      $load disconnect
+      $load connect $buffered
+      incr moved
+    }
+  }
+  puts "ports: $moved loads moved behind their port's buffer"
+  estimate_parasitics -placement
+}
 detailed_placement
 check_placement -verbose
 if {$macro_gated} {

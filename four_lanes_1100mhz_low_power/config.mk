@@ -20,3 +20,6 @@ export MACRO_GATE_REACH = 5
 
 # skew schedule: its own, with the reasons of its routed layout
 export SKEW_SCHEDULE = four_lanes_1100mhz_low_power/skew_schedule.csv
+
+# scan_en is timed in shift mode, so its port feeds one buffer alone
+export PORT_LOADS_BUFFERED = 1
