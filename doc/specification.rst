@@ -2265,9 +2265,9 @@ offset stays 0:
 ========================== ====== ==================================================================================
 registers                  offset reason
 ========================== ====== ==================================================================================
-R3 ``phase_q``, each lane  0      paths into the loop keep +71.8 to +110.3 ps of setup at SS and +28.4 ps or more of hold at FF, with no hold buffer in front of a phase register
-H2 ``level_q``, each lane  0      paths into the loop keep +162.4 ps or more at SS, and out of it +271.1 ps or more
-every SRAM clock pin       0      paths into and out of every macro group keep +112.5 ps or more at SS and +13.5 ps or more of hold at FF
+R3 ``phase_q``, each lane  0      paths into the loop keep +68.7 to +115.4 ps of setup at SS and +28.0 ps or more of hold at FF, with no hold buffer in front of a phase register
+H2 ``level_q``, each lane  0      paths into the loop keep +158.1 ps or more at SS, and out of it +265.4 ps or more
+every SRAM clock pin       0      paths into and out of every macro group keep +111.6 ps or more at SS and +16.2 ps or more of hold at FF
 ========================== ====== ==================================================================================
 
 Spares
