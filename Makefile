@@ -122,6 +122,10 @@ SYNTH_SDC ?= constraints/func.sdc
 MODE_SDC_DIR ?= $(CONFIGURATION)
 
 include $(FLOW_CONFIG)
+# release 2.4 hands off mode constraints of its own, which the views check reads
+ifeq ($(CONFIGURATION),four_lanes_1100mhz_low_power)
+export VIEWS_SDC_PREFIX := $(MODE_SDC_DIR)_
+endif
 include tools/flow.mk
 include tools/gated_clocks.mk
 include tools/gate_cases.mk

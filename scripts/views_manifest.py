@@ -47,7 +47,11 @@ ADDED["four_lanes_1100mhz_spares"] = ADDED["four_lanes_1100mhz"] + [
     ("spare_report.txt", "every planned spare present, tied, unloaded and within reach of every register", "spares")]
 ADDED["four_lanes_1100mhz_lock_lost"] = ADDED["four_lanes_1100mhz_spares"] + [
     ("scan_chains.json", "every scan chain's flops in shift order, traced from the changed netlist", "change")]
-ADDED["four_lanes_1100mhz_low_power"] = ADDED["four_lanes_1100mhz_spares"]
+ADDED["four_lanes_1100mhz_low_power"] = [
+    ("constraints/four_lanes_1100mhz_low_power_func.sdc", "release 2.4's functional mode: the grade's periods and "
+     "scan chain ranges, then func.sdc", "checkout"),
+    ("constraints/four_lanes_1100mhz_low_power_shift.sdc", "release 2.4's shift mode: the grade's scan chain ranges, "
+     "then shift.sdc with scan_en left free and timed", "checkout")] + ADDED["four_lanes_1100mhz_spares"][2:]
 LAYOUT = {
     "release": "release 1.1's change on the routed layout, key {route_key}",
     "four_lanes": "the four-lane derivative's route step, key {route_key}",
@@ -97,9 +101,10 @@ def sdc_settings(path):
 def constraints_note(views, configuration):
     func, _ = sdc_settings(os.path.join(views, "constraints/func.sdc"))
     # a configuration's own func constraints set their figures before the block's
-    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost",
-                         "four_lanes_1100mhz_low_power"):
+    if configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost"):
         func.update(sdc_settings(os.path.join(views, "constraints/four_lanes_1100mhz_func.sdc"))[0])
+    if configuration == "four_lanes_1100mhz_low_power":
+        func.update(sdc_settings(os.path.join(views, "constraints/four_lanes_1100mhz_low_power_func.sdc"))[0])
     shift, _ = sdc_settings(os.path.join(views, "constraints/shift.sdc"))
     _, clocks = sdc_settings(os.path.join(views, "constraints/clocks.sdc"))
     needed = ["core_period", "cfg_period", "rd_period", "replay_input_delay", "replay_output_delay",
@@ -122,8 +127,14 @@ def constraints_note(views, configuration):
                  "ranges and source func.sdc or shift.sdc, and these source clocks.sdc, interfaces.sdc and",
                  "crossings.sdc by that relative path. interfaces.sdc"]
         crossing = "through the readout buffer, under the bounds of crossings.sdc."
-    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost",
-                         "four_lanes_1100mhz_low_power"):
+    elif configuration == "four_lanes_1100mhz_low_power":
+        modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
+                 "constraints/four_lanes_1100mhz_low_power_func.sdc, or four_lanes_1100mhz_low_power_shift.sdc), which",
+                 "set the grade's periods and scan chain ranges and source func.sdc or shift.sdc, and these source",
+                 "clocks.sdc, interfaces.sdc and crossings.sdc by that relative path. The shift mode leaves scan_en",
+                 "free, so it is timed to every scan enable and clock gate test enable. interfaces.sdc"]
+        crossing = "through the readout buffer, under the bounds of crossings.sdc."
+    elif configuration in ("four_lanes_1100mhz", "four_lanes_1100mhz_spares", "four_lanes_1100mhz_lock_lost"):
         modes = ["Each mode is read from the folder that holds constraints/ (read_sdc",
                  "constraints/four_lanes_1100mhz_func.sdc, or four_lanes_1100mhz_shift.sdc), which set the grade's",
                  "periods and scan chain ranges and source func.sdc or shift.sdc, and these source clocks.sdc,",
