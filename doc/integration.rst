@@ -648,11 +648,25 @@ What the top must redo:
   hand-off folder from the routed layout, with the views made again at SS,
   TT and FF. Each macro clock pin is a sink one gate deeper than the
   registers, balanced to its clock's mean, so the views' clock insertion
-  holds the gates. Read at an empty top, they time every port as the block
-  does, within -19.3 to +23.3 ps.
+  holds the gates. Read at an empty top, they time every port but
+  ``scan_en`` as the block does, within -12.5 to +21.8 ps. They are written
+  from the functional constraints, where ``scan_en`` is constant, so they
+  carry no check at ``scan_en``.
+* ``scan_en``. Release 2.4's shift mode leaves ``scan_en`` free, so sign-off
+  times it from the port, with half the 10 ns shift period outside, to the
+  scan enable of every flop and the test enable of every clock gate, at SS,
+  TT and FF. In functional mode it must be 0 and static, and is not timed.
+  The hand-off's mode constraints are ``four_lanes_1100mhz_low_power_func.sdc``
+  and ``four_lanes_1100mhz_low_power_shift.sdc``.
+* Marks. The issue unit reserves queue space for every frame result that
+  can arrive after a decision, up to ``3 x LANES`` entries where two swaps
+  fall within eleven beats, so no mark is lost when ``mark_ready`` holds the
+  queue full. The issue unit may therefore hold beats a few entries earlier
+  than release 2.3 while the queue is nearly full; nothing else that the top
+  sees changes.
 * The spare map. The spare groups are planned again on release 2.4's own
-  placement: 76 groups of 26 cells, g00 to g75, in the map's columns of
-  release 2.2, none of them used. Every register lies within 22.98 um of a
+  placement: 79 groups of 26 cells, g00 to g78, in the map's columns of
+  release 2.2, none of them used. Every register lies within 23.11 um of a
   group that holds every kind. The spare flops stay on the free clocks, so
   a metal-only fix wires them as in release 2.3.
 

@@ -2248,9 +2248,10 @@ gate deeper than the registers. The tree's target for a gated macro pin is
 its clock's mean insertion, as the skew schedule's SRAM rows at 0 ask. After
 the tree, the clock pin of each gate whose macro pin lands off the mean
 moves up the tree, net by net, to the net that brings the macro pin nearest
-the mean. The clocks check holds every macro pin within 25 ps of its
-clock's mean at SS and FF, and on the routed layout they arrive within
--11.0 to +11.3 ps of it at SS and -8.7 to +7.0 ps at FF. Hold into the macros' data pins is repaired at
+the mean, and stops below a net whose driver or sinks it would take over
+their slew or capacitance limit. The clocks check holds every macro pin
+within 25 ps of its clock's mean at SS and FF, and on the routed layout they
+arrive within -22.9 to +10.8 ps of it at SS and -16.1 to +7.6 ps at FF. Hold into the macros' data pins is repaired at
 FF on the short paths only, as before.
 
 Skew schedule
@@ -2277,10 +2278,10 @@ Every cell moves in an all-layer build, so the spare groups are planned
 again from release 2.4's own placement, with release 2.2's kinds and D =
 25 um. The plan covers each register from 23 um, so that the spare check,
 which measures from the centre of each group's cells at 25 um, keeps 2 um of
-margin where release 2.2 kept 0.05 um. It gives 76 groups of 26 cells
-(1,976 cells, 258.2 um2, 2.07% of the standard-cell area), and on the
-routed layout the farthest register lies 22.98 um from a group that holds
-every kind, 2.02 um inside D. The spare flops stay on the free clocks. A gate
+margin where release 2.2 kept 0.05 um. It gives 79 groups of 26 cells
+(2,054 cells, 268.4 um2, 2.15% of the standard-cell area), and on the
+routed layout the farthest register lies 23.11 um from a group that holds
+every kind, 1.89 um inside D. The spare flops stay on the free clocks. A gate
 in front of them would save about 0.35 mW, 0.4% of the estimate, but every
 fix that uses a spare flop would then also rewire that gate's enable and
 take a flop that sits a gate deeper than the tree's mean.
