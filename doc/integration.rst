@@ -629,7 +629,7 @@ from release 2.3 by a register.
 
 Sign-off gives 94.2 mW at TT on the workload, against release 2.3's
 168.8 mW, and 36.2 mW of it without the requirements' 58 mW of per-macro
-figures (runs/, record 037). The figure rests on the macros' typical-only
+figures (runs/, record 040). The figure rests on the macros' typical-only
 views and is an estimate. It is an average over the bench's workload,
 which streams beats in 3,387 of its 18,737 ``clk_core`` cycles, so a top
 that streams without pause draws more in its readout macros, up to the
@@ -672,12 +672,12 @@ What the top must redo:
 
 The insertion delays of release 2.4's routed layout, with the flow's own
 extraction, over the registers that the skew schedule does not name
-(runs/, record 037):
+(runs/, record 040):
 
 ========== ================= ================= =================
 clock      SS mean           SS spread         FF mean (spread)
 ========== ================= ================= =================
-clk_core   238.1 ps          23.0 ps           145.2 ps (19.3 ps)
-clk_cfg    238.9 ps          15.0 ps           134.2 ps (13.7 ps)
-clk_rd     151.9 ps          15.5 ps           94.9 ps (12.9 ps)
+clk_core   230.2 ps          19.9 ps           140.5 ps (21.3 ps)
+clk_cfg    236.4 ps          12.3 ps           140.5 ps (13.2 ps)
+clk_rd     145.1 ps          24.7 ps           90.3 ps (19.5 ps)
 ========== ================= ================= =================

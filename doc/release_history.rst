@@ -3,7 +3,7 @@ Release history
 
 Seychelles-SDE was released six times before the current release 2.4, and
 every one of those releases still comes out byte for byte as signed off
-(runs/, record 039). Release 2.4 itself was first signed off with a fault
+(runs/, record 040). Release 2.4 itself was first signed off with a fault
 in its mark-space reservation and was then laid out again with the mend
 (below). The same RTL is built in four configurations, and a fifth is made from
 the fourth's layout in the metal layers alone:

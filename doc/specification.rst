@@ -2209,22 +2209,23 @@ Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~
 
 A gate latches its enable against its own clock pin, which sees the edge
-earlier than the macro by the gate and the stub behind it (63 to 70 ps at
-SS, 35 to 38 ps at FF). ``make four-lanes-1100mhz-low-power-gate-enables``
+earlier than the macro by the gate and the stub behind it (64 to 75 ps at
+SS, 35 to 41 ps at FF). ``make four-lanes-1100mhz-low-power-gate-enables``
 reports each enable's slack at the gate, at SS and FF in sessions of their
-own. On the release's routed layout (runs/, record 037) the least setup
-slack at SS is +210.8 ps and the least hold slack at FF +87.6 ps:
+own. On the release's routed layout (runs/, record 040) the least setup
+slack at SS is +142.5 ps and the least hold slack at FF +87.2 ps:
 
 =================== ================ ================
 enable              setup SS (ps)    hold FF (ps)
 =================== ================ ================
-readout write       +214.2 to +410.1 +122.5 to +196.2
-readout read        +210.8 to +362.0 +145.0 to +180.6
-carry-state         +241.7 to +363.8 +103.7 to +161.8
-symbol write        +578.4 to +622.5 +87.6 to +107.8
-symbol read         +1,389.6         +101.5
-queue write         +479.4           +143.6
-queue read          +235.4           +103.6
+readout write       +142.5 to +425.7 +115.7 to +230.6
+readout read        +222.1 to +329.0 +133.0 to +191.3
+carry-state         +201.1 to +291.4 +139.5 to +161.1
+symbol write        +610.8 to +625.5 +87.2 to +92.9
+symbol read         +1,329.5 to      +111.8 to +150.9
+                    +1,442.2
+queue write         +533.0           +119.2
+queue read          +247.0           +104.2
 =================== ================ ================
 
 The queue read enable starts at the macro's read data, so its slack rests on
@@ -2232,8 +2233,8 @@ the typical-only view and is an estimate. ``tag_valid_ahead`` is the one
 register that takes control from the issue unit in the cycle after it
 leaves ``issue_tag_q``, through the 64-way select of ``segment_valid``,
 where every other such signal is first registered in the lane (section
-Lane pipeline). The exception keeps +133.8 ps of setup at SS and
-+21.0 ps of hold at FF on the routed layout.
+Lane pipeline). The exception keeps +108.4 ps of setup at SS and
++23.1 ps of hold at FF on the routed layout.
 
 Gates in the layout
 ~~~~~~~~~~~~~~~~~~~

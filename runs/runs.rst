@@ -72,4 +72,6 @@ run                                    stage reached   WNS (ps)   TNS (ps)   hol
 :doc:`036-low-power-first-layout`      GDS, sign-off   +58.7      0          +7.1 (FF)        0        0     12,485; 30 macro clock gates, 94.2 mW at TT
 :doc:`037-release-2.4`                 release         +58.7      0          +7.1 (FF)        0        0     12,485; SIGNOFF PASS, frozen, faults and power goal judged
 :doc:`038-gate-monitor`                RTL, proof      n/a        n/a        n/a              n/a      n/a   gate monitor, gate cases and issue proof; 37 of 38 variants caught, 1 equivalent
+:doc:`039-mark-space`                  GDS, sign-off   +32.5      0          +5.7 (FF)        0        0     12,477; mark-space mend, scan_en timed in shift, walk bounded, port loads buffered
+:doc:`040-release-2.4-mended`          release         +32.5      0          +5.7 (FF)        0        0     12,477; SIGNOFF PASS, frozen, faults (14) and power goal judged
 ====================================== =============== ========== ========== ================ ======== ===== ===============

@@ -70,19 +70,19 @@ seychelles_sde_four_lanes_1100mhz_lock_lost,synth_cells,72506
 seychelles_sde_four_lanes_1100mhz_lock_lost,timed_endpoints,65526
 seychelles_sde_four_lanes_1100mhz_lock_lost,wire_length_um,584419
 seychelles_sde_four_lanes_1100mhz_low_power,bench_lane_samples_per_cycle,16
-seychelles_sde_four_lanes_1100mhz_low_power,cell_area_um2,12484.8
+seychelles_sde_four_lanes_1100mhz_low_power,cell_area_um2,12477.4
 seychelles_sde_four_lanes_1100mhz_low_power,core_area_um2,39373.1
 seychelles_sde_four_lanes_1100mhz_low_power,die_area_um2,40258.8
 seychelles_sde_four_lanes_1100mhz_low_power,excepted_endpoints,264
-seychelles_sde_four_lanes_1100mhz_low_power,exceptions,8
-seychelles_sde_four_lanes_1100mhz_low_power,hold_slack_ns,0.005915
+seychelles_sde_four_lanes_1100mhz_low_power,exceptions,7
+seychelles_sde_four_lanes_1100mhz_low_power,hold_slack_ns,0.005754
 seychelles_sde_four_lanes_1100mhz_low_power,max_delays_ns,0.8
 seychelles_sde_four_lanes_1100mhz_low_power,period_ns,0.90909
-seychelles_sde_four_lanes_1100mhz_low_power,power_mw,94.1517
-seychelles_sde_four_lanes_1100mhz_low_power,setup_slack_ns,0.073385
-seychelles_sde_four_lanes_1100mhz_low_power,synth_cells,72361
-seychelles_sde_four_lanes_1100mhz_low_power,timed_endpoints,65622
-seychelles_sde_four_lanes_1100mhz_low_power,wire_length_um,596635
+seychelles_sde_four_lanes_1100mhz_low_power,power_mw,94.2488
+seychelles_sde_four_lanes_1100mhz_low_power,setup_slack_ns,0.041673
+seychelles_sde_four_lanes_1100mhz_low_power,synth_cells,72623
+seychelles_sde_four_lanes_1100mhz_low_power,timed_endpoints,81289
+seychelles_sde_four_lanes_1100mhz_low_power,wire_length_um,596441
 seychelles_sde_four_lanes_1100mhz_spares,bench_lane_samples_per_cycle,16
 seychelles_sde_four_lanes_1100mhz_spares,cell_area_um2,12374.9
 seychelles_sde_four_lanes_1100mhz_spares,core_area_um2,39373.1
