@@ -58,8 +58,18 @@ same layout, is +220.5 ps at SS and +69.3 ps at FF.
 Release run
 -----------
 
-Pending: ``signoff run signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml
---release`` on the same build, with this record committed.
+With this record committed (commit 47a3c32, to which the clone was
+brought, no stage's input having changed), ``signoff run
+signoff/seychelles_sde_four_lanes_1100mhz_low_power.toml --release`` took
+53 minutes on the same build, on twelve jobs:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 374 s
+   PASS  frozen       3 of 3 items passed, 515 s
+   PASS  faults       14 of 14 items passed, 727 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS seychelles_sde_four_lanes_1100mhz_low_power: 31 passed; not applicable: antenna, rebuilt, levels
 
 Routed DEFs
 -----------
