@@ -499,9 +499,9 @@ register, stages I0 to M7 and M7's output register, so its frame results are
 pushed into the frame FIFOs in cycle ``c+10`` and the count shows them from
 ``c+11``. At a decision the beats decided in cycles ``c-10`` to ``c``, eleven
 with the candidate, can still complete frames that the count does not show.
-At 2.5 samples per bit or more a frame takes at least nine symbols, 225
-samples, so a segment completes at most one frame in each lane in any 14 of
-its beats. Swaps are issued at least nine cycles apart, so the eleven beats
+At 2.5 samples per bit or more two frames of one segment complete at least
+four 8b/10b pairs (80 bits, 200 samples) or two 64b/66b blocks apart, so a
+segment completes at most one frame in each lane in any 12 of its beats. Swaps are issued at least nine cycles apart, so the eleven beats
 belong to at most three segment runs: the candidate's, one more if the
 candidate starts a swap, and one more if a swap was issued in cycles ``c-9``
 to ``c-1``.
@@ -813,8 +813,8 @@ at most 7 bits a beat          P is at least 40 (2.5 samples per bit) and the ga
 swap spacing 9 cycles          the write-back is written in cycle i+8, one cycle after M7 (i+7) has handed over, so the next read is at i+9 or later
 ages 14 bits                   the longest pending time is a 64b/66b start block and the next block at 64 samples per bit: 132 x 64 + 48 = 8,496 samples < 16,384
 carry state 231 of 256 bits    the field table below; 25 bits spare
-mark queue 64 results          each holds up to four marks; the issue unit keeps LANES x k entries free (k at most 2), so the queue never overflows
-frame FIFO 2 entries           each lane completes at most one frame in ten beats; the round-robin arbiter serves every lane within LANES cycles
+mark queue 64 results          each holds up to four marks; the issue unit keeps LANES x k entries free (k at most 3), so the queue never overflows
+frame FIFO 2 entries           a lane pushes at most two results within nine cycles, and the round-robin arbiter drains both within 2 x LANES - 1 cycles
 symbol writer FIFO 4 entries   two blocks in consecutive cycles at a swap ask for four writes in two cycles; entries otherwise arrive at most two in nine cycles
 flush wait 8 cycles            longer than the two-flop synchronizer and one cycle of sampling uncertainty, three peer cycles, for either clock pair
 clk_core insertion 260 ps      the limit of 350 ps at every sink less the largest schedule offset of +90 ps
@@ -1254,9 +1254,10 @@ Sizes and margins at four lanes
        limit of 100,000. Three lanes placed 58,408 at the same stage
        (runs/, record 010), so the fourth lane adds 12,417 cells (21%).
    * - mark queue reserve 8 of 64
-     - ``LANES`` x k with k at most 2. The arbiter serves every lane
-       within 4 cycles, and a lane completes at most one frame in ten
-       beats.
+     - ``LANES`` x k with k at most 2, as in releases 1.0 to 2.3. The
+       arbiter serves every lane within 4 cycles. This reserve can lose
+       marks; section Mark-space reservation and backpressure gives why,
+       and release 2.4's reserve of up to 12.
 
 The derivative closes as follows. Sign-off's figures are from the layout of
 record 022, the others from that of record 023.
